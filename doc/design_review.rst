@@ -1,0 +1,188 @@
+NAE tile design review
+======================
+
+The plan of the tile was reviewed against its requirements before design work
+began. The reviewers worked concrete cases through it (area and pin counts
+against the floorplan, timing budgets, clock and power plans, and the
+design's own hazards) and reported each fault with the case that shows it. A
+second review of the fixed plan followed. Every fix below is part of the NAE
+tile specification. Later changes to the architecture are reviewed the same
+way.
+
+Bench runs are named by their ``test=`` argument. ``nae_messages`` and
+``nae_pipeline`` are the Murphi models of the protocol.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All-hit stream of 12-edge destinations. A row stays busy through its
+       edges, the pipeline and 12 drain beats, so every third destination
+       stalls 7 to 9 cycles and the tile takes about 750 edges per 1,000
+       cycles.
+     - high
+     - A drain register in every slice takes a closing row in one cycle and
+       the row is cleared. A row is busy for N + 9 cycles and the drain
+       register for 12, so N >= 12 runs at one edge per cycle.
+     - ``test=workload``, ``FIGURE hit_edges_per_kcycle`` at 1,000 (goal
+       ``bench_hit_edges_per_kcycle``)
+   * - R2
+     - Two misses to one set with fills returning back to back. The second
+       fill evicts the first vertex (lower degree) before its replays read
+       it, the replays miss with no entry or park slot free, an edge is lost
+       and its row never closes.
+     - high
+     - Set lock. A fill pair waits while an earlier FILL_WRITE of the same
+       set has replays not yet issued. A replay keeps its park slot until it
+       hits.
+     - ``test=protocol`` (two misses to one full set, low degree hints,
+       back-to-back fills), ``nae_pipeline``
+   * - R3
+     - A source compare at intake that forwards only the previous cycle's
+       allocation misses allocations made 2 to 8 cycles before M. Two edges
+       to one source three cycles apart allocate two entries, and the vertex
+       is read twice and lands in two ways.
+     - medium
+     - Compare at M against the registered table, which holds every earlier
+       allocation, the previous cycle's included.
+     - ``test=protocol`` (repeated misses to one source at gaps of 1 to 10
+       cycles, exact read count), ``nae_pipeline``
+   * - R4
+     - FILL_WRITE in the slot after FILL_READ has no victim, because the
+       victim is known only in S1. A bypass would add an unbudgeted path from
+       the macro outputs through the victim choice into six macros.
+     - medium
+     - Victim and merged tag words registered at the end of S1, FILL_WRITE
+       two slots after FILL_READ. A FILL_READ that finds its tag valid
+       cancels its FILL_WRITE.
+     - ``test=protocol`` (lookups of the filling source between the pair),
+       ``nae_pipeline``, ``nae_slice`` timing after placement
+   * - R5
+     - Core reset alone with reads outstanding. The interconnect returns
+       their beats after the release and, with one ID, every later fill pairs
+       with the wrong entry. The reset also withdraws an unaccepted ARVALID
+       and cuts a result short.
+     - high
+     - Edge, AXI4 read and result ports belong to the core reset domain, and
+       their partners are reset with ``rst_n``.
+     - ``test=reset_core``, ``test=reset_both`` (partner models reset with
+       the tile)
+   * - R6
+     - Tag macros power up random. The slices' copies of a set differ and
+       choose different victims, so one slice adds a vertex that slice 0
+       missed, and the replay adds it again.
+     - high
+     - Tag initialization of all 256 sets after every core reset, with
+       ``edge_ready`` low.
+     - sign-off ``gatesim`` (random starts and all ones),
+       ``test=reset_core``
+   * - R7
+     - A divider reset by the AXI4-Lite reset stops the clock of its own
+       reset synchronizer, leaves the AXI4-Lite valids undefined, and
+       restarts each tile in its own phase, so one fabric clock cannot meet
+       every tile's 1,250 ps budgets.
+     - high
+     - ``lite_phase`` input carries the fabric phase. The divider follows it,
+       has no reset and runs through both resets.
+     - ``test=reset_lite``, ``test=reset_both`` (``lite_clk`` phase checked)
+   * - R8
+     - Destination X ends without a last flag, Y follows and completes, and
+       Y waits behind X forever because results leave in order.
+     - medium
+     - A destination change closes the open row as if its last edge had
+       arrived and sets ERROR.PROTOCOL.
+     - ``test=protocol`` (destination change without last)
+   * - R9
+     - A 50 um spine has 1,822 M4 and M6 tracks, about 1,366 after the
+       router's reduction, against about 1,320 west-east wires before supply
+       and local nets.
+     - high
+     - Spine 80 um, slices 132 x 148 um, tile 574 x 386 um. The M7 strap
+       pitch divides the slice pitch.
+     - ``nae_tile`` floorplan (track count), global-route overflow and
+       congestion of the first top placement
+   * - R10
+     - The fakeram Liberty states about 2.3 mW per macro and the tool adds
+       ``power.macro_mw`` to it, so the SRAMs would count 3.5 and 3.0 mW
+       instead of 1.2 and 0.7 mW.
+     - medium
+     - ``power.macro_mw`` in ``nae_slice`` only, with a run-time copy of each
+       fakeram typical view whose power groups are removed.
+     - ``nae_slice`` sign-off ``power`` (macro power 6.2 mW)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A lookup of set S in S1 creates a pseudo-LRU update from the old tag
+       words in the cycle in which the FILL_WRITE of S is in S0. The update
+       is written later and restores the evicted vertex's tag over the new
+       data, so later hits read the wrong features.
+     - high
+     - A FILL_WRITE or INIT in S0 suppresses an update created for its set
+       in that cycle and cancels a pending one. FILL_WRITE stays two slots
+       after FILL_READ.
+     - ``test=protocol`` (a fill replacing one way while the other ways of
+       the set hit around the pair), ``test=random``
+   * - C2
+     - A core reset cleared the pass-through stages and dropped the
+       neighbour's words.
+     - high
+     - The pass-through stages have no reset and keep their two-cycle
+       latency through both resets.
+     - ``test=reset_core``, ``test=reset_both`` (every pass-through word
+       checked)
+   * - C3
+     - ``lite_phase`` described only as the fabric's phase could be driven in
+       antiphase, so ``lite_clk`` would rise with the fabric's falling edge
+       and the 1,250 ps budgets could not both be met.
+     - high
+     - ``lite_phase`` is defined by its waveform, high in the core cycle that
+       ends at each rising edge of the fabric clock.
+     - ``test=registers`` and every other run (AXI4-Lite driven from a
+       400 MHz fabric clock model in that phase), ``nae_tile`` sign-off
+       timing of the ``s_axil_*`` ports
+   * - C4
+     - A reset of one domain during a register access. After a core reset
+       the lite side waits forever for a cleared acknowledge, and after a
+       lite reset a stale acknowledge completes the next access.
+     - high
+     - A core reset answers an accepted access with SLVERR and no address is
+       taken during it. A lite reset cancels the access on both sides of a
+       four-phase request and acknowledge. Minimum lengths of 8 ``clk`` and 4
+       ``lite_clk`` cycles.
+     - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both`` (reset
+       in every cycle of an access, at the minimum length, and an access in
+       the first cycle after the reset)
+   * - C5
+     - Cached features stay valid after software moves to a new feature
+       table, so later results use the old data.
+     - medium
+     - CONTROL.FLUSH, with FEATURE_BASE staged and loaded only at a tag
+       initialization.
+     - ``test=registers`` (two tables without reset, flush between)
+   * - C6
+     - A read that returns an error response is cached as valid features
+       without any report.
+     - medium
+     - Sticky ERROR.READ. The fill and its replays complete, so no edge or
+       row is lost, and a flush removes the vertex.
+     - ``test=registers`` (read error segment)

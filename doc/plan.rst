@@ -1,0 +1,902 @@
+NAE tile specification
+======================
+
+The NAE tile is the sparse neighbor aggregation tile of a graph-inference
+accelerator. It takes one edge per cycle from a locality-reordered adjacency
+stream, looks the edge's source vertex up in a vertex cache, multiplies the
+vertex's 128 INT8 features by the edge weight, and adds the products into the
+accumulator row of the edge's destination. When the last edge of a destination
+has been added, the row is sent out as 12 beats of 256 bits. A source that
+misses is fetched over a 256-bit AXI4 read port, and the edges that wait for
+it are replayed when the fill arrives. The chip carries 16 of these tiles.
+
+The tile is built in ASAP7 for 800 MHz (1.25 ns at SS, 0.63 V, 100 C). It has
+two levels. ``nae_slice`` is a hardened partition placed eight times
+(``u_slice0`` to ``u_slice7``), and each copy holds 16 features of every cached
+vertex and 16 multiply-accumulate lanes. ``nae_tile`` is the top, which holds
+the shared logic and the pass-through pipeline of the neighbouring
+dense-transform tile in a spine between two rows of four slices.
+
+The lanes per slice are set by the parameter ``LANES``. The built value is 16,
+which gives 128 features per vertex, 4 read beats per vertex and 12 result
+beats per destination. 12 is the only other value that gives whole read and
+result beats, and it is synthesized once for a cell count only. The result
+packing and the serializer's beat map are written for 16 lanes, so only the
+16-lane build is verified and taken through the flow.
+
+The ports, registers and the outcomes that verification checks are given in
+the NAE tile interface. This document describes how the tile produces them.
+
+Function
+--------
+
+An edge names a destination, a source, a weight, a degree hint and a last
+flag. The intake gives the edge the accumulator row of its destination and
+the slot arbiter issues it as a LOOKUP to all eight slices at once. Each slice
+compares the source's tag against its own copy of the tags of the set, selects
+the hit way, multiplies its 16 features by the weight and adds the products
+into the row. Slice 0's hit flag goes back to the miss-status stage M in the
+top.
+
+On a miss, M merges the edge with a read already in flight for the same
+source, or allocates one of 32 miss-status entries and queues a read. The edge
+is parked in one of 32 park slots. When the four beats of the vertex have
+returned, the slot arbiter issues a fill pair (FILL_READ, then FILL_WRITE two
+slots later) that writes the vertex into every slice, after which the parked
+edges are replayed as lookups and hit.
+
+A row closes when its last edge has been added and nothing of it is
+outstanding. The slice copies the row into a drain register, and the
+serializer reads the drain registers of the eight slices as 12 beats.
+
+Replacement evicts the lowest degree priority first, so vertices with a high
+degree hint stay resident. With every lookup hitting, the tile adds one edge
+per cycle (128 multiply-accumulates) for destinations of 12 or more edges.
+
+Data formats
+------------
+
+The edge word, the read record and the result are laid out at the ports as
+given in the NAE tile interface (Edge stream, AXI4 read port, Result stream).
+
+Features and weights are signed INT8. A product is 16 bits signed, and an
+accumulator is 24 bits signed and wraps modulo 2^24. Wrapping, unlike
+saturation, makes a sum independent of the order in which edges are added,
+which the replays rely on.
+
+The cache has 256 sets of 4 ways. The set index is ``source[7:0]`` and the
+tag is ``source[25:8]`` (18 bits). Slice ``s`` holds features ``16s`` to
+``16s+15`` of a vertex, and lane ``l`` of slice ``s`` is feature ``16s+l``.
+Read beat ``k`` therefore carries the features of slices ``2k`` (bytes 0 to
+15) and ``2k+1`` (bytes 16 to 31).
+
+Each slice has four data banks (``fakeram_256x128``), one per way, whose word
+at a set holds the slice's 16 features of that way's vertex, lane ``l`` in
+bits ``[8l+7:8l]``. Two tag macros (``fakeram_256x64``) hold the tags. A way
+field is 22 bits, ``{degree[2:0], valid, tag[17:0]}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - macro
+     - word at a set
+   * - tag macro 0
+     - ``{18'b0, b01, root, way1[21:0], way0[21:0]}``
+   * - tag macro 1
+     - ``{19'b0, b23, way3[21:0], way2[21:0]}``
+
+The macros have no write mask, and the kit's model ORs a write into the old
+word, so every write carries a whole word. The project's simulation model of
+the macros replaces the word and returns the old data in a write cycle.
+
+Slice
+-----
+
+All macros sit behind the wrappers ``nae_sram_256x128`` and
+``nae_sram_256x64``. Every slice holds an identical copy of the tags, written
+by the same operations, so that a lookup resolves beside its data.
+
+Pipeline
+~~~~~~~~
+
+The slice runs one operation per cycle. Its inputs are registered at the pins
+and its outputs come from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - S0
+     - operation register at the pins, which drives address, chip enable,
+       write enable and write data of all six macros
+   * - S1
+     - tag compare over the 4 ways (18-bit tag and valid), hit way, way
+       multiplexer 4 x 128 to 128, hit and hit way into the output register,
+       victim choice of a FILL_READ
+   * - S2
+     - 8 x 8 signed multiplier, first half
+   * - S3
+     - multiplier, second half, 16-bit product register
+   * - S4
+     - add into the 24-bit accumulator of the operation's row
+
+The set index reaches all six macros in S0, so the tags and all four ways are
+read in parallel and the way is selected after the compare. The SRAM read
+output is undefined in a cycle after an operation with chip enable low, so
+every value that a later stage needs from a read is registered.
+
+The operations and their timing at the pins are listed in the NAE tile
+interface (Operations of nae_slice).
+
+Replacement
+~~~~~~~~~~~
+
+A FILL_READ chooses its victim in S1, in every slice by the same rule:
+
+#. the lowest-numbered invalid way
+#. otherwise, among the ways with the lowest degree priority, the first in
+   pseudo-LRU order
+
+The pseudo-LRU order is the pointed way, its sibling, the pointed way of the
+other pair, and its sibling. ``root`` = 0 points to the pair of ways 0 and 1,
+``b01`` = 0 to way 0, and ``b23`` = 0 to way 2. An access of way ``w`` (a hit
+or a fill) sets ``root = (w < 2)``, and sets ``b01 = (w == 0)`` if ``w < 2``,
+else ``b23 = (w == 2)``. The accessed way is then the last in the order.
+
+The victim and the merged tag words (new way field, the other ways unchanged,
+pseudo-LRU bits set as an access of the victim) are registered at the end of
+S1. The FILL_WRITE, two slots later, writes ``fill_data`` into the victim's
+data bank and both tag words. The new way field holds the tag, valid = 1 and
+``op_degree``, the degree hint of the edge that caused the miss. If the
+FILL_READ finds its tag already valid in the set, its FILL_WRITE writes
+nothing, so a vertex never occupies two ways.
+
+Pseudo-LRU updates
+~~~~~~~~~~~~~~~~~~
+
+A hit does not write the tag macros in its own slot, because every slot reads
+them. A LOOKUP hit whose pseudo-LRU bits change leaves one pending update (the
+set and the new tag words), which is written in the next slot whose operation
+is NOP. A newer such hit replaces it. A lookup of the pending set uses the
+pending bits.
+
+A FILL_READ, FILL_WRITE or INIT of the same set cancels the pending update. A
+FILL_WRITE or INIT in S0 also suppresses an update that a lookup of the same
+set creates in S1 in that cycle. Without this, the update would carry the tag
+words read before the fill and could later restore the evicted vertex's tag
+over the new data.
+
+Under a sustained all-hit stream no slot is NOP, so the pseudo-LRU bits are
+not written, and replacement among equal degree priorities follows fill order.
+The bits are a hint and never change a result.
+
+Rows and drain register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has two accumulator rows of 16 x 24 bits and one drain register of
+the same width. ``close_valid`` at the pins is registered, and in the next
+cycle the drain register takes the row and the row is cleared. The top
+guarantees that no product is added to that row in that cycle. The drain port
+reads the drain register as three 128-bit chunks. The top tracks whether the
+drain register is free.
+
+The slice resets its rows, its pending update, its victim register and the
+valid bits of its pipeline. The tag macros are cleared by the tag
+initialization (Tag initialization).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - unit
+     - module
+     - work
+   * - edge intake
+     - ``nae_edge_intake``
+     - edge input register (skid buffer), field decode, row assignment
+   * - slot arbiter
+     - ``nae_slot_arbiter``
+     - one slice operation per cycle
+   * - broadcast
+     - ``nae_broadcast``
+     - two register stages, one central and one beside each column of slices
+   * - miss-status table
+     - ``nae_miss_status``
+     - 32 entries, merge-or-allocate, park buffer of 32 edges, address queue,
+       return list
+   * - fill buffer
+     - ``nae_fill_buffer``
+     - two vertex buffers, each split into eight 128-bit parts beside their
+       slices
+   * - read master
+     - ``nae_read_master``
+     - AXI4 AR and R channels
+   * - initialization
+     - ``nae_init_control``
+     - tag initialization and flush sequence
+   * - row tracker
+     - ``nae_row_tracker``
+     - two rows, destination, outstanding count, last flag, close
+   * - serializer
+     - ``nae_serializer``
+     - drain windows, 12 beats, result skid buffer
+   * - registers
+     - ``nae_lite_slave``, ``nae_registers``
+     - AXI4-Lite slave on ``lite_clk``, register file on ``clk``
+   * - pass-through
+     - ``nae_pass_through``
+     - two register stages on the 512-bit bus and its valid
+   * - clock and reset
+     - ``nae_clock_divider``, ``nae_clock_mux``, ``nae_reset_sync``
+     - ``lite_clk``, test clock selection, reset synchronizers
+
+``nae_miss_side`` contains the slot arbiter, miss-status table, fill buffer,
+read master and initialization, and ``nae_tile`` instantiates it once beside
+the other units and the eight slices.
+
+Hit path
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - stage
+     - held in
+   * - 1
+     - edge at the port, taken at the end of the cycle
+     - port
+   * - 2
+     - intake, row assignment, slot arbiter issues
+     - edge input register
+   * - 3
+     - broadcast 1
+     - central broadcast register
+   * - 4
+     - broadcast 2, operation at the slice pins
+     - register beside each column
+   * - 5
+     - S0
+     - slice operation register
+   * - 6
+     - S1
+     - slice
+   * - 7
+     - S2, hit and hit way at the slice outputs (S0+2)
+     - slice output register
+   * - 8
+     - S3, stage M (S0+3)
+     - hit register in the top
+   * - 9
+     - S4, the product is added at the end of the cycle
+     - accumulator row
+
+A hit is added in cycle 9, within the limit of 11 cycles. The two spare cycles
+are kept for timing repair. The top takes slice 0's hit flag and compares the
+eight flags, and a difference sets ERROR.MISMATCH. The miss-status stage pairs
+the hit register with its own six-deep record of the issued operations.
+
+Slot arbiter
+~~~~~~~~~~~~
+
+The arbiter issues one operation per cycle with this priority:
+
+#. a fill pair, once its four beats are in a fill buffer and its set is not
+   locked
+#. replays of parked edges whose entry has been released
+#. new edges from the intake
+#. INIT, during a tag initialization only, with the intake closed
+
+A fill pair is FILL_READ, then one slot of any kind, then FILL_WRITE. The next
+fill pair may start in the slot after the FILL_WRITE.
+
+Miss handling
+-------------
+
+Merge-or-allocate
+~~~~~~~~~~~~~~~~~
+
+A LOOKUP that missed is handled at M, three cycles after its S0. Its source is
+compared with the source of every allocated entry. The table is a register
+written at the end of each M cycle, so the compare covers every allocation
+made by an earlier lookup, including the one in the previous cycle. On a match
+the edge is parked against that entry. Otherwise a free entry is allocated
+with the source and degree hint, its number is queued for a read, and the edge
+is parked. The compare is made at M and not earlier, because an earlier
+compare would also have to match every allocation made while its edge is in
+flight. This one-cycle merge over 32 entries is the critical path of the top.
+
+A hit at M ends the edge (``edge_done`` to the row tracker). A replay that
+misses, which the set lock prevents in normal operation, is merged or
+allocated like a new edge and keeps its own park slot.
+
+Reads and returns
+~~~~~~~~~~~~~~~~~
+
+The address queue issues reads in allocation order. All reads use one ID, so
+the interconnect returns them in issue order without interleaving, and the
+return list is a FIFO of entry numbers pushed at each AR transfer. Beats are
+written into a free fill buffer, split so that each slice's 128-bit part sits
+beside that slice. ``m_axi_rready`` is low while both fill buffers are in use.
+A buffer is free again after its FILL_WRITE has been at the slice pins.
+
+Fill pair timing
+~~~~~~~~~~~~~~~~
+
+Cycles are counted from the issue of the FILL_READ in cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - cycle
+     - FILL_READ
+     - slot between
+     - FILL_WRITE
+   * - t
+     - issued
+     -
+     -
+   * - t+1
+     - broadcast 1
+     - issued
+     -
+   * - t+2
+     - slice pins
+     - broadcast 1
+     - issued
+   * - t+3
+     - S0, tag words read
+     - slice pins
+     - broadcast 1
+   * - t+4
+     - S1, victim and words registered
+     - S0, reads the old contents
+     - slice pins, ``fill_data`` at the pins
+   * - t+5
+     - S2
+     - S1
+     - S0, data bank and tag words written
+   * - t+6
+     - M, no action
+     - S2
+     - S1
+   * - t+8
+     -
+     -
+     - M, entry released
+
+Lookups issued up to ``t+1`` read the old tag and, if they miss, still find
+the entry allocated at M, because M is in order and the entry is released only
+at ``t+8``. Lookups issued from ``t+3`` on read the new tag and hit. A vertex
+is therefore never read twice while its fill is in flight, and never stands in
+two ways of a set.
+
+Release and replays
+~~~~~~~~~~~~~~~~~~~
+
+An entry is released when its FILL_WRITE reaches M, also when the FILL_WRITE
+wrote nothing. Its parked edges then become ready, and the arbiter issues them
+as LOOKUPs with the weight and row stored in their park slots. The order of
+replays is free.
+
+Set lock
+~~~~~~~~
+
+A fill pair for set ``S`` waits while a FILL_WRITE of set ``S`` has been
+issued and not all the edges parked on its entry have been issued as replays.
+Without the lock, two misses to one set whose fills return back to back let
+the second fill evict the first vertex (when it has the lower degree priority)
+before its replays read it, and the replays then miss with no entry or park
+slot left. A replay issued before the next FILL_WRITE of the set reaches S0
+reads the vertex, so every replay hits.
+
+Reservations
+~~~~~~~~~~~~
+
+Every new edge's lookup holds a park slot and an entry in reserve from its
+issue until it hits, merges or allocates. A replay keeps its park slot until
+it hits. The intake stops offering new edges when reservations, parked edges
+and allocated entries reach 32 together, counting an edge issued in the same
+cycle. A miss therefore always finds a free entry and park slot at M. The sum
+is a conservative bound (each counted item needs either an entry or a slot),
+and it limits the misses in flight to about 16 with one parked edge each.
+
+Read response errors
+~~~~~~~~~~~~~~~~~~~~
+
+A beat with a response other than OKAY, or with a last flag that disagrees
+with the beat count, raises an error event that sets ERROR.READ. The fill
+buffer keeps the data as received, the fill pair runs, the entry is released
+and the replays run, so no edge and no row is lost. The data is cached as a
+valid vertex, and results that used it are not valid until a flush removes
+it.
+
+Rows and results
+----------------
+
+Rows
+~~~~
+
+The intake gives an edge the row of its destination. The first edge of a
+destination takes the other row if it is free, and otherwise waits at the
+intake. The row tracker keeps for each row the destination, whether the last
+edge has been accepted, and the outstanding count, which rises at issue and
+falls at ``edge_done`` when a lookup hits at M. Parked and in-flight edges
+are outstanding.
+
+A row is closed when all of these hold:
+
+* it is the older of the rows in use
+* its last edge has been accepted (or the protocol rule closed it)
+* its outstanding count is zero
+* the drain register is free
+
+``close_valid`` can be at the slice pins one cycle after the ``edge_done`` of
+the row's last edge (M+1), which is the cycle in which that edge's product is
+added. Rows close, and results leave, in the order in which destinations were
+opened.
+
+An edge whose destination differs from the open destination, while that
+destination has not seen its last flag, marks the open row as if its last edge
+had been accepted and sets ERROR.PROTOCOL (an error event). Without this rule
+a destination without a last flag would hold its row forever, and every later
+result would wait behind it.
+
+Result packing
+~~~~~~~~~~~~~~
+
+Slice ``s`` owns result bits ``384s`` to ``384s+383``, three 128-bit chunks of
+its drain register. Beat ``b`` carries result chunks ``2b`` and ``2b+1``, so a
+pair of slices fills three beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - beat
+     - low half ``res_data[127:0]``
+     - high half ``res_data[255:128]``
+   * - 3p
+     - slice 2p, chunk 0
+     - slice 2p, chunk 1
+   * - 3p+1
+     - slice 2p, chunk 2
+     - slice 2p+1, chunk 0
+   * - 3p+2
+     - slice 2p+1, chunk 1
+     - slice 2p+1, chunk 2
+
+``p`` runs from 0 to 3. Beat ``3p`` is read with ``drain_select`` 0 on slice
+``2p``. Beat ``3p+1`` uses 2 on slice ``2p``, whose window carries chunk 2 in
+its low half, and 0 on slice ``2p+1``, whose chunk 0 the top moves to the high
+half. Beat ``3p+2`` uses 1 on slice ``2p+1``. The top places and merges the
+halves beside each column before the result register.
+
+Drain timing
+~~~~~~~~~~~~
+
+For a lone edge (last flag set, source resident, tile idle, ``res_ready``
+high) accepted in cycle 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - event
+   * - 8
+     - M, ``edge_done``, the row tracker decides the close
+   * - 9
+     - ``close_valid`` at the slice pins, product added at the end of the cycle
+   * - 10
+     - slice close register, drain register takes the row at the end of the
+       cycle, row cleared, ``drain_select`` of beat 0 at the slice pins
+   * - 11
+     - slice select register, window read from the drain register
+   * - 12
+     - ``drain_data`` of beat 0 at the top, result register loaded
+   * - 13
+     - beat 0 on ``res_data`` with ``res_valid``
+   * - 24
+     - beat 11 with ``res_last``
+
+Beat ``k``'s select is at the slice pins in cycle ``10+k``. The drain register
+is free for the next row in the cycle in which the select of beat 11 of the
+row before is at the pins, so closes are at least 12 cycles apart. The
+serializer issues a select only while the result buffer has room for every
+beat in flight, so ``res_ready`` low stops the selects and no beat is lost.
+
+Throughput
+~~~~~~~~~~
+
+For a destination of ``N`` edges at one edge per cycle, the row is in use from
+the acceptance of its first edge until it is cleared, ``N + 9`` cycles, and
+the drain register for 12 cycles. With two rows, the next destination but one
+needs the row ``2N`` cycles after the first, so ``N + 9 <= 2N`` holds for
+``N >= 9``, and the drain register allows one destination per 12 cycles. A
+sustained all-hit stream of destinations with 12 or more edges therefore runs
+at one edge per cycle, and its results leave without a gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - destination (12 edges)
+     - edges at the port
+     - close at the pins
+     - result beats
+   * - A
+     - 1 to 12
+     - 20
+     - 24 to 35
+   * - B
+     - 13 to 24
+     - 32
+     - 36 to 47
+   * - C (row of A)
+     - 25 to 36
+     - 44
+     - 48 to 59
+
+Without the drain register a row would be in use for ``N + 21`` cycles, and
+two rows would need 21 edges per destination.
+
+Tag initialization
+------------------
+
+The tag macros power up with random contents, and the slices' copies of a set
+must start identical, or they choose different victims and disagree on hits.
+After every core reset, and in every flush, ``nae_init_control`` loads the
+active feature base and issues 256 INIT operations in consecutive slots, one
+per set, with the intake closed. Every slice writes both tag words of each
+set to zero (all ways invalid, degree 0, pseudo-LRU bits 0). The data banks
+are not written. STATUS.INIT is 1 while the INITs are issued, and the intake
+opens after the last one. A lookup issued after it passes S0 after the last
+INIT, so it sees the cleared tags.
+
+Flush and feature base
+----------------------
+
+A flush lets software change the feature table without a reset. The register
+file sends a one-cycle ``flush_request`` to ``nae_init_control`` when CONTROL
+is written with FLUSH set and no flush is pending. The flush closes the
+intake to new destinations, waits until the rows are idle and the serializer
+is empty (``rows_idle``) and no entry, park slot or read is in use, then runs
+the tag initialization, which loads the active base, and reopens the intake.
+The order seen at the ports is given in the NAE tile interface (Flush).
+
+FEATURE_BASE_LO and FEATURE_BASE_HI are staged. The read master uses the
+active base, which changes only at the start of a tag initialization, so a
+write of FEATURE_BASE during traffic can never split the reads of one table
+between two bases.
+
+Clocks
+------
+
+The core clock ``clk`` has a period of 1.25 ns. ``lite_clk`` (2.5 ns) is the
+output of ``nae_clock_divider``, a register on ``clk`` whose input is
+``lite_phase``. ``lite_phase`` is defined by its waveform, high in the core
+cycle that ends at each rising edge of the fabric's 400 MHz clock (NAE tile
+interface, Clocks), so ``lite_clk`` rises with the fabric clock plus the
+register's clock-to-output time, and every tile's AXI4-Lite clock has the
+fabric's phase. Its rising edges fall on every second rising edge of ``clk``.
+The divider needs no reset and runs through both resets, so the lite domain's
+reset synchronizer always has a clock.
+
+``nae_clock_mux`` (an ASAP7 AO22 and INV) selects ``clk`` for the lite domain
+when ``scan_mode`` is 1. In the ``shift`` mode the port ``clk`` carries
+``scan_clk`` (10 ns).
+
+The AXI4-Lite domain holds only the slave. The registers are in the ``clk``
+domain, and an access passes between the domains as a four-phase request and
+acknowledge on levels. Both clocks come from ``clk``, so these paths are timed
+like any other (one ``clk`` period in each direction) and need no
+synchronizer.
+
+Clock gates (``nae_clock_gate``, ASAP7 ICG) are used on wide registers that
+load under an enable, with their test enable on ``scan_en``.
+
+Resets
+------
+
+Both resets pass ``nae_reset_sync``, two ASAP7 flops with asynchronous clear
+(DFFASRHQNx1, not scanned) in their own domain. The output asserts at once
+and releases two clock edges after the pin rises. All other registers reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+synchronized core reset is registered once more in every slice.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The whole core domain is reset, the register file included. The edge, AXI4
+read and result ports go quiet as given in the NAE tile interface (Resets),
+and their partners are reset with ``rst_n`` because a read in flight or a
+result cut short cannot be recovered from one side. The lite side samples
+the synchronized core reset on ``lite_clk``. It accepts no address while the
+reset is asserted, and answers an access that is still waiting for its
+acknowledge with SLVERR and drops its request. The pass-through stages have no reset and keep their two-cycle
+latency. After the release, the tag initialization runs.
+
+Lite reset alone
+~~~~~~~~~~~~~~~~
+
+The lite side's ready and valid outputs go low and its request drops. The
+core side drops its acknowledge once the request is low, and the lite side
+starts a new request only when the acknowledge is low. A stale acknowledge can
+therefore never complete a new access. A write the core has performed stays
+performed, and the core domain keeps working.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 8 cycles of ``clk`` (10 ns). Counted in
+rising edges of ``clk`` after ``rst_n`` falls, the worst case is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 72 28
+
+   * - must be cleared
+     - edge
+   * - top registers, through the synchronizer that asserts at once
+     - 1
+   * - slice registers, one register further
+     - 2
+   * - lite side samples the reset at its next ``lite_clk`` edge, drops its
+       request and answers SLVERR
+     - 2
+   * - core side, its acknowledge held low, samples the dropped request
+     - 3
+
+With 8 cycles at the pin and two more edges of synchronizer release, the core
+domain is in reset for at least 9 edges, three times the longest of these. No
+pipeline needs more, because every register resets at once rather than being
+flushed through. The length is the same 10 ns that the lite reset needs.
+
+``lite_rst_n`` must be low for at least 4 cycles of ``lite_clk`` (10 ns). In
+rising edges of ``lite_clk``, the request drops at edge 1, the core side drops
+its acknowledge at the next edge of ``clk``, and the lite side sees it low at
+edge 2. A lite domain that leaves reset still waits for the acknowledge to be
+low before it starts a request. With two more edges of release, the lite side
+is in reset for at least 5 edges, which also gives the synchronizer's
+asynchronous clear a pulse far above its minimum width.
+
+Both minimums are 10 ns, so one pulse of that length serves both resets.
+
+Test modes
+----------
+
+The design has full scan with clock gating. The scan ports stand in the RTL
+with ``scan_out`` tied to 0, and the flow stitches the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - clock on ``clk``
+     - ``clk``, 1.25 ns
+     - ``scan_clk``, 10 ns
+   * - ``scan_mode``, ``scan_en``
+     - 0, 0
+     - 1, 1
+   * - lite domain clock
+     - ``lite_clk`` from the divider
+     - ``clk`` through ``nae_clock_mux``
+   * - reset synchronizer outputs
+     - synchronized
+     - bypassed to the pins
+   * - SRAMs
+     - enabled by the operations
+     - chip enable low (``test_disable``)
+   * - clock gates
+     - functional enable
+     - on, through the test enable
+
+Each slice has two chains that reach tile ports ``2s`` and ``2s+1``, and the
+top has chains 16 to 19. The reset synchronizer flops are not scanned, so no
+chain ends on the first stage of a synchronizer.
+
+Floorplan and clocking
+----------------------
+
+The tile is a rectangle of about 3:2. The slices sit in two rows of four,
+``u_slice0`` to ``u_slice3`` in the north row (orientation R0) and
+``u_slice4`` to ``u_slice7`` in the south row, mirrored (MX), so the pins of
+every slice face the spine. Channels between slices are 12 um, and a ring of
+about 5 um along the die edge holds the port buffers.
+
+The spine runs west to east between the rows. The pass-through bus enters on
+the west edge within the spine's height and leaves on the east edge. Its
+first stage sits a third of the way along the spine and its second two
+thirds, each placed by region. The intake, slot arbiter, miss-status table and
+read master sit at the centre of the spine under the north ports, and the
+serializer and register file at the centre over the south ports. Each slice's
+part of the fill buffers and its second broadcast register sit in the spine
+beside that slice. North ports reach the spine over the central channel and
+over slices 1 and 2 on M7, and south ports over slices 5 and 6.
+
+Inside a slice the six macros stand upright along the edge away from the
+spine. Data banks 0 and 1 face each other across a pin channel of about 12 um,
+as do banks 2 and 3, and the two tag macros stand one above the other against
+the side edge. The tag compare and way multiplexer sit at the mouths of the
+channels, the multipliers and accumulators between them and the pin edge, and
+the drain multiplexer at the pins.
+
+``clk`` enters on the south edge at the centre. The top's tree drives the
+spine registers and one ``clk`` pin per slice, and each slice has its own
+tree. ``lite_clk`` drives only the AXI4-Lite slave, beside the south ports.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Slices route M1 to M6. The top routes M1 to M7, and M8 and M9 carry power
+only. Each slice has M1 and M2 rails, M5 straps over the macros that meet
+the macros' M4 supply stripes, and M6 straps that are its supply pins. The
+top has its own rails and M5 straps in the spine, channels and ring, M7 straps
+over the whole tile that land on the slices' M6 straps, M8 straps, and M9
+straps under the bumps. The slice pitch is a multiple of the M7 strap pitch,
+so that all eight instances in both orientations connect alike with one grid
+design. The bump map is given in the NAE tile integration notes (Bumps).
+
+For the IR analysis each SRAM counts 1.2 mW (``fakeram_256x128``) or 0.7 mW
+(``fakeram_256x64``) at full access rate, 6.2 mW per slice. The
+kit's Liberty of the fakeram already states about 2.3 mW of clock and leakage
+power, to which the sign-off tool adds ``power.macro_mw``. ``nae_slice``
+therefore gives the tool a run-time copy of each fakeram typical view with its
+power groups removed and its timing kept. The top has no SRAM of its own.
+
+Sizes and margins
+-----------------
+
+The cell area below is an estimate made before synthesis. The figures that
+follow from it are replaced by those of the trial synthesis and the first
+placement.
+
+Slice outline
+~~~~~~~~~~~~~
+
+A slice holds four ``fakeram_256x128`` of 16.72 x 84.0 um and two
+``fakeram_256x64`` of 16.72 x 42.0 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - macros, 4 x 1,404.5 + 2 x 702.2 um2
+     - 7,022 um2
+   * - standard cells, estimate
+     - about 3,100 um2
+   * - total at 52% utilization, 10,122 / 0.52
+     - 19,465 um2
+   * - outline 132 x 148 um
+     - 19,536 um2 (51.8%)
+
+The aspect is chosen so that the tile comes out at 3:2. With the channels,
+ring and spine below, ``(4w + 46) / (2h + 90) = 1.5`` and ``w h = 19,500``
+give ``h`` = 147 um and ``w`` = 133 um, which are rounded to 148 and 132 um.
+The macro columns need 2 x (16.72 + 12 + 16.72) + 12 + 16.72 = 119.6 um of the
+132 um width and 84 um of the 148 um height, which leaves 64 um between the
+macros and the pin edge for the lanes and the drain.
+
+The slice has 440 signal pins, all on the 132 um edge that faces the spine.
+On M5 (48 nm pitch) that edge has 2,750 tracks, so the pins use about 16% of
+them.
+
+Spine height
+~~~~~~~~~~~~
+
+Every west-east wire of the top runs in the spine on M4 and M6, because the
+slices own M1 to M6 and M7 is vertical. At the cut beside the central block
+there are about 1,320 such wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group
+     - wires
+   * - pass-through bus and valid
+     - 513
+   * - read data to the fill buffers
+     - 256
+   * - result collection
+     - 256
+   * - broadcast and control
+     - about 95
+   * - port wires to the central units
+     - about 200
+   * - total
+     - about 1,320
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per um
+of spine height. After about 25% for the global router's reduction and
+supply vias, 27.3 tracks per um remain. Keeping the wires to 60% of those, to
+leave room for local nets and detours, needs 1,320 / (0.6 x 27.3) = 80.5 um,
+so the spine is 80 um high. It holds 2,916 tracks, about 2,187 after the
+reduction. A spine of 50 um would have 1,822 tracks, about 1,366 after the
+reduction, and would be full.
+
+Tile outline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - direction
+     - sum
+     - um
+   * - width, 4 slices, 3 channels, 2 ring
+     - 4 x 132 + 3 x 12 + 2 x 5
+     - 574
+   * - height, 2 slices, spine, 2 ring
+     - 2 x 148 + 80 + 2 x 5
+     - 386
+
+The ratio is 1.49. The slice pitch is 132 + 12 = 144 um, and the M7 strap
+pitch is chosen as a divisor of it.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times the peak-workload power. Static drop is
+linear in current, so this is 3% / 1.25 = 2.4% at the workload's power, which
+is what the analysis runs. The levels' drops add, so the limit is shared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level
+     - path
+     - limit
+   * - ``nae_tile``
+     - bumps to the slice pins
+     - 1.8%
+   * - ``nae_slice``
+     - its pins to its cells
+     - 0.6%
+
+The slice takes the smaller share because its M6 pins are fed along their
+whole length from the M7 straps above, and its own current path is short. The
+sum is reported for each of the eight instances.
+
+Verification
+------------
+
+A Python reference model implements the edge-level behaviour and the cache
+(hits, misses, merges, replacement, results). The rules of the miss, fill and
+replay protocol are model-checked in Murphi at the smallest size at which
+requests collide (2 entries, 2 ways of 1 set, 3 vertices, 2 rows).
+``nae_messages`` models the messages between intake, miss-status table, read
+master and slices, and treats a message that a state does not expect as an
+error. ``nae_pipeline`` models the slot, slice and miss-status pipeline cycle
+by cycle with all its tables, and allows back-to-back fill pairs, a lookup
+between FILL_READ and FILL_WRITE, and a core reset together with the partners
+of its ports. Both check ownership (one entry and one way per vertex), data
+(a lookup reads its own vertex), order and deadlock.
+
+The tile testbench is written from this specification and the NAE tile
+interface. Its runs are ``test=protocol`` (directed cases), ``test=random``
+(random traffic against the model), ``test=reset_core``, ``test=reset_lite``
+and ``test=reset_both`` (each reset alone and together in mid-traffic, at the
+minimum length and in every cycle of a register access), ``test=registers``,
+and ``test=workload``. The workload is a sustained all-hit gather of
+destinations with exactly 12 edges, whose feature and weight values are
+maximum-distance complement pairs from multiple controlled antirandom
+testing, so that they invert from one cycle to the next. It prints
+``FIGURE hit_edges_per_kcycle N``, the hit edges taken per 1,000 cycles in
+the all-hit window, which must be 1,000, and it gives the activity for power.
