@@ -1,0 +1,1382 @@
+`timescale 1ns/1ps
+
+module nae_tile_tb;
+
+  import nae_tb_memory::*;
+
+  localparam logic [31:0] ID_VALUE = 32'h4E414510;
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_ERROR = 12'h00C;
+  localparam logic [11:0] ADDRESS_BASE_LOW = 12'h010;
+  localparam logic [11:0] ADDRESS_BASE_HIGH = 12'h014;
+  localparam logic [11:0] ADDRESS_EDGE_COUNT = 12'h018;
+  localparam logic [11:0] ADDRESS_READ_COUNT = 12'h01C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int KIND_EDGE = 1;
+  localparam int KIND_RESULT = 2;
+  localparam int KIND_READ = 3;
+  localparam int KIND_SEGMENT = 4;
+  localparam int KIND_PATTERN = 6;
+  localparam int KIND_PATTERN_ADDRESS = 7;
+  localparam int KIND_END = 255;
+
+  localparam int EXACT_READS = 0;
+  localparam int CHECK_LATENCY = 1;
+  localparam int PROTOCOL_ERROR = 2;
+  localparam int WORKLOAD = 3;
+  localparam int READ_ERROR = 4;
+  localparam int FLUSH_BEFORE = 5;
+  localparam int FLUSH_DURING = 6;
+
+  localparam int FAULT_RRESP = 0;
+  localparam int FAULT_RLAST_MISSING = 1;
+  localparam int FAULT_RLAST_EARLY = 2;
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_LITE = 2;
+  localparam int RESET_BOTH = 3;
+
+  localparam int VECTOR_LIMIT = 16384;
+  localparam int SEGMENT_LIMIT = 32;
+  localparam int HIT_LATENCY = 12;
+  localparam int INTAKE_LATEST = 273;
+  localparam int INIT_CYCLES = 256;
+
+  // run settings
+  longint core_cycle = 0;
+  logic fabric_clk = 1'b0;
+  real period_ns = 1.25;
+  real drive_ns;
+  string test_name = "protocol";
+  string case_name;
+  int seed = 1;
+  int errors = 0;
+  longint watchdog_cycles = 200000;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic lite_rst_n = 1'b0;
+  logic lite_phase = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  logic edge_valid = 1'b0;
+  logic edge_ready;
+  logic [63:0] edge_data = '0;
+
+  logic [39:0] m_axi_araddr;
+  logic m_axi_arvalid;
+  logic m_axi_arready = 1'b0;
+  logic [255:0] m_axi_rdata = '0;
+  logic [1:0] m_axi_rresp = '0;
+  logic m_axi_rlast = 1'b0;
+  logic m_axi_rvalid = 1'b0;
+  logic m_axi_rready;
+
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [255:0] res_data;
+  logic res_last;
+  logic [25:0] res_dest;
+
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  logic [511:0] pt_in_data = '0;
+  logic pt_in_valid = 1'b0;
+  logic [511:0] pt_out_data;
+  logic pt_out_valid;
+
+  // Every port is named, and .* then fails the build on any port of the tile
+  // that this list lacks, such as an ARLEN that must stay off the ports.
+  nae_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_rst_n(lite_rst_n),
+    .lite_phase(lite_phase),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .edge_valid(edge_valid),
+    .edge_ready(edge_ready),
+    .edge_data(edge_data),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .res_last(res_last),
+    .res_dest(res_dest),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .pt_in_data(pt_in_data),
+    .pt_in_valid(pt_in_valid),
+    .pt_out_data(pt_out_data),
+    .pt_out_valid(pt_out_valid),
+    .*
+  );
+
+  // reporting
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, core_cycle, message);
+  endtask
+
+  task automatic finish_bench();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // bench random numbers, independent of the simulator's own
+  logic [31:0] random_state = 32'h1;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < 32'(percent);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // Core and fabric clocks rise in one step, so that no process sees one edge
+  // before the other. The fabric clock toggles at every core edge (400 MHz).
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_ns = period_ns / 5.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      fabric_clk = ~fabric_clk;
+      core_cycle++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // lite_phase is high in the core cycle that ends at a rising fabric edge
+  always @(posedge clk) begin
+    #(drive_ns);
+    lite_phase = ~fabric_clk;
+  end
+
+  task automatic wait_core(int count);
+    repeat (count) @(posedge clk);
+    #(drive_ns);
+  endtask
+
+  task automatic wait_fabric(int count);
+    repeat (count) @(posedge fabric_clk);
+    #(drive_ns);
+  endtask
+
+  // reset history, counted in core edges
+  int core_reset_low = 0;
+  int core_reset_high = 0;
+  int lite_reset_low = 0;
+  int lite_reset_high = 0;
+
+  always @(posedge clk) begin
+    core_reset_low <= rst_n ? 0 : core_reset_low + 1;
+    core_reset_high <= rst_n ? core_reset_high + 1 : 0;
+    lite_reset_low <= lite_rst_n ? 0 : lite_reset_low + 1;
+    lite_reset_high <= lite_rst_n ? lite_reset_high + 1 : 0;
+  end
+
+  // case vectors
+  logic [295:0] vectors [VECTOR_LIMIT];
+  int vector_count = 0;
+  int segment_count = 0;
+  int segment_first [SEGMENT_LIMIT];
+  int segment_last [SEGMENT_LIMIT];
+
+  function automatic int line_kind(int index);
+    return int'(vectors[index][7:0]);
+  endfunction
+
+  function automatic logic [31:0] line_aux(int index);
+    return vectors[index][39:8];
+  endfunction
+
+  function automatic logic [255:0] line_data(int index);
+    return vectors[index][295:40];
+  endfunction
+
+  task automatic load_case();
+    string path;
+    path = {"tests/cases/", case_name, ".hex"};
+    for (int index = 0; index < VECTOR_LIMIT; index++)
+      vectors[index] = {288'b0, 8'(KIND_END)};
+    $readmemh(path, vectors);
+    for (int index = 0; index < VECTOR_LIMIT; index++) begin
+      case (line_kind(index))
+        KIND_SEGMENT: begin
+          if (segment_count > 0)
+            segment_last[segment_count - 1] = index;
+          segment_first[segment_count] = index;
+          segment_count++;
+        end
+        KIND_PATTERN_ADDRESS: begin
+          pattern_address[line_aux(index)] = line_data(index)[39:0];
+          pattern_count = int'(line_aux(index)) + 1;
+        end
+        KIND_PATTERN:
+          pattern_beat[line_aux(index)] = line_data(index);
+        default: ;
+      endcase
+      if (line_kind(index) == KIND_END) begin
+        vector_count = index;
+        break;
+      end
+    end
+    if (line_kind(vector_count) != KIND_END)
+      fail($sformatf("%s has no end line within %0d lines", path, VECTOR_LIMIT));
+    if (segment_count == 0)
+      fail($sformatf("no segments in %s", path));
+    else
+      segment_last[segment_count - 1] = vector_count;
+  endtask
+
+  // segment settings
+  int edge_percent = 100;
+  int result_percent = 100;
+  int arready_percent = 100;
+  int rvalid_percent = 100;
+  int latency_min = 4;
+  int latency_max = 4;
+  logic [7:0] segment_flags = '0;
+  int error_read = 0;
+  logic [39:0] segment_base = '0;
+  int reset_kind = 0;
+  int reset_after = 0;
+  int fault_kind = 0;
+  bit flush_owed = 1'b0;
+  int current_segment = -1;
+
+  // edge source
+  int feed_index = 0;
+  int feed_end = 0;
+  int feed_gap = 0;
+  bit feed_holding = 1'b0;
+  longint feed_offer_cycle = 0;
+  longint edges_since_reset = 0;
+  longint edges_in_segment = 0;
+  longint first_edge_cycle = -1;
+  longint last_edge_cycle = -1;
+  real first_edge_ns = 0.0;
+  real last_edge_ns = 0.0;
+  longint latency_mark = -1;
+  bit latency_armed = 1'b0;
+  logic edge_valid_next = 1'b0;
+  logic [63:0] edge_data_next = '0;
+
+  function automatic int next_line(int index, int last, int kind);
+    while (index < last && line_kind(index) != kind)
+      index++;
+    return index;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edge_valid_next = 1'b0;
+      feed_holding = 1'b0;
+      feed_index = feed_end;
+    end else begin
+      if (edge_valid && edge_ready) begin
+        edges_since_reset++;
+        edges_in_segment++;
+        if (segment_flags[WORKLOAD]) begin
+          if (first_edge_cycle < 0) begin
+            first_edge_cycle = core_cycle;
+            first_edge_ns = $realtime;
+          end
+          last_edge_cycle = core_cycle;
+          last_edge_ns = $realtime;
+        end
+        if (latency_armed && edge_data[63]) begin
+          latency_mark = core_cycle;
+          latency_armed = 1'b0;
+        end
+        feed_holding = 1'b0;
+        feed_index = next_line(feed_index + 1, feed_end, KIND_EDGE);
+        if (feed_index < feed_end)
+          feed_gap = int'(line_aux(feed_index));
+      end
+      if (!feed_holding) begin
+        edge_valid_next = 1'b0;
+        if (feed_index < feed_end) begin
+          if (feed_gap > 0)
+            feed_gap--;
+          else if (chance(edge_percent)) begin
+            edge_valid_next = 1'b1;
+            edge_data_next = line_data(feed_index)[63:0];
+            feed_holding = 1'b1;
+            feed_offer_cycle = core_cycle + 1;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #(drive_ns);
+    edge_valid = edge_valid_next && rst_n;
+    edge_data = edge_data_next;
+  end
+
+  // Edge intake stays closed during reset and the tag initialization after it
+  longint release_cycle = 0;
+  bit flush_active = 1'b0;
+  bit intake_seen_open = 1'b0;
+  longint intake_open_cycles = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_cycle = core_cycle;
+      intake_seen_open = 1'b0;
+    end else if (edge_ready && !intake_seen_open) begin
+      intake_seen_open = 1'b1;
+      intake_open_cycles = core_cycle - release_cycle - 1;
+      if (intake_open_cycles < INIT_CYCLES || intake_open_cycles > INTAKE_LATEST)
+        fail($sformatf("edge_ready rose %0d cycles after rst_n, outside %0d to %0d",
+                       intake_open_cycles, INIT_CYCLES, INTAKE_LATEST));
+    end
+    if ((core_reset_low >= 2 && !rst_n) || (rst_n && !intake_seen_open && release_cycle > 0 && !flush_active)) begin
+      if (edge_ready)
+        fail("edge_ready high in core reset");
+      if (m_axi_arvalid)
+        fail("m_axi_arvalid high in core reset");
+      if (m_axi_rready)
+        fail("m_axi_rready high in core reset");
+      if (res_valid)
+        fail("res_valid high in core reset");
+    end
+  end
+
+  // core outputs come from registers, so they never move inside a cycle
+  logic [326:0] core_outputs_early = '0;
+
+  always @(posedge clk) begin
+    if (rst_n && core_reset_high > 3
+        && core_outputs_early != {edge_ready, m_axi_arvalid, m_axi_araddr, m_axi_rready, res_valid, res_last,
+                                  res_dest, res_data})
+      fail("a core-domain output changed inside a cycle");
+    #(drive_ns / 2.0);
+    core_outputs_early = {edge_ready, m_axi_arvalid, m_axi_araddr, m_axi_rready, res_valid, res_last, res_dest,
+                          res_data};
+  end
+
+  // AXI4 read memory
+  logic [39:0] read_address [$];
+  longint read_due [$];
+  bit read_faulty [$];
+  int read_beat = 0;
+  bit beat_shown = 1'b0;
+  longint reads_since_reset = 0;
+  int reads_in_segment = 0;
+  int read_expect_index = 0;
+  int read_expect_end = 0;
+  logic arready_next = 1'b0;
+  logic rvalid_next = 1'b0;
+  logic [255:0] rdata_next = '0;
+  logic [1:0] rresp_next = '0;
+  logic rlast_next = 1'b0;
+  logic ar_stalled = 1'b0;
+  logic [39:0] ar_stalled_address = '0;
+
+  localparam int FLIGHT_LIMIT = 64;
+  logic [39:0] flight_address [FLIGHT_LIMIT];
+  longint flight_until [FLIGHT_LIMIT];
+
+  initial
+    for (int index = 0; index < FLIGHT_LIMIT; index++)
+      flight_until[index] = -1;
+
+  // A second read of a vertex is legal only once its fill has been written
+  // and a later fill has evicted it, which takes more than 8 cycles after
+  // its last beat, so an earlier read is a coalescing failure.
+  task automatic check_flight(logic [39:0] address);
+    int free_slot;
+    free_slot = -1;
+    for (int index = 0; index < FLIGHT_LIMIT; index++) begin
+      if (flight_until[index] >= core_cycle && flight_address[index] == address)
+        fail($sformatf("second AXI read of %h while its first read or fill is in flight", address));
+      if (flight_until[index] < core_cycle && free_slot < 0)
+        free_slot = index;
+    end
+    if (free_slot >= 0) begin
+      flight_address[free_slot] = address;
+      flight_until[free_slot] = 64'h7FFFFFFFFFFFFFFF;
+    end
+  endtask
+
+  task automatic close_flight(logic [39:0] address);
+    for (int index = 0; index < FLIGHT_LIMIT; index++)
+      if (flight_address[index] == address && flight_until[index] == 64'h7FFFFFFFFFFFFFFF)
+        flight_until[index] = core_cycle + 8;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_address.delete();
+      read_due.delete();
+      read_faulty.delete();
+      read_beat = 0;
+      beat_shown = 1'b0;
+      arready_next = 1'b0;
+      rvalid_next = 1'b0;
+      ar_stalled = 1'b0;
+      read_expect_index = read_expect_end;
+      for (int index = 0; index < FLIGHT_LIMIT; index++)
+        flight_until[index] = -1;
+    end else begin
+      // address channel
+      if (ar_stalled && core_reset_high > 2 && (!m_axi_arvalid || m_axi_araddr != ar_stalled_address))
+        fail("m_axi_arvalid or m_axi_araddr changed before m_axi_arready");
+      ar_stalled = m_axi_arvalid && !m_axi_arready;
+      ar_stalled_address = m_axi_araddr;
+      if (m_axi_arvalid && m_axi_arready) begin
+        reads_since_reset++;
+        reads_in_segment++;
+        if (m_axi_araddr[6:0] != 7'b0)
+          fail($sformatf("m_axi_araddr %h not aligned to a vertex", m_axi_araddr));
+        if (segment_flags[EXACT_READS]) begin
+          if (read_expect_index >= read_expect_end)
+            fail($sformatf("unexpected AXI read of %h in segment %0d", m_axi_araddr, current_segment));
+          else if (line_data(read_expect_index)[39:0] != m_axi_araddr)
+            fail($sformatf("AXI read of %h, expected %h", m_axi_araddr, line_data(read_expect_index)[39:0]));
+          read_expect_index = next_line(read_expect_index + 1, read_expect_end, KIND_READ);
+        end
+        check_flight(m_axi_araddr);
+        if (read_address.size() >= 32)
+          fail("more than 32 AXI reads without their last beat");
+        read_address.push_back(m_axi_araddr);
+        read_due.push_back(core_cycle + longint'(random_range(latency_min, latency_max)));
+        read_faulty.push_back(error_read != 0 && reads_in_segment == error_read);
+      end
+      arready_next = chance(arready_percent);
+
+      // data channel
+      if (m_axi_rvalid && m_axi_rready) begin
+        beat_shown = 1'b0;
+        read_beat++;
+        if (read_beat == 4) begin
+          close_flight(read_address[0]);
+          read_address.pop_front();
+          read_due.pop_front();
+          read_faulty.pop_front();
+          read_beat = 0;
+        end
+      end
+      if (!beat_shown) begin
+        rvalid_next = 1'b0;
+        if (read_address.size() > 0 && read_due[0] <= core_cycle && chance(rvalid_percent)) begin
+          rvalid_next = 1'b1;
+          rdata_next = memory_beat(read_address[0] + 40'(32 * read_beat));
+          rresp_next = (read_faulty[0] && read_beat == 1 && fault_kind == FAULT_RRESP) ? SLVERR : OKAY;
+          rlast_next = read_beat == 3;
+          if (read_faulty[0] && read_beat == 3 && fault_kind == FAULT_RLAST_MISSING)
+            rlast_next = 1'b0;
+          if (read_faulty[0] && read_beat == 1 && fault_kind == FAULT_RLAST_EARLY)
+            rlast_next = 1'b1;
+          beat_shown = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #(drive_ns);
+    m_axi_arready = arready_next && rst_n;
+    m_axi_rvalid = rvalid_next && rst_n;
+    m_axi_rdata = rdata_next;
+    m_axi_rresp = rresp_next;
+    m_axi_rlast = rlast_next;
+  end
+
+  // result sink
+  int result_index = 0;
+  int result_end = 0;
+  int result_beats = 0;
+  longint results_since_reset = 0;
+  bit latency_pending = 1'b0;
+  int burst_beats = 0;
+  int result_gaps = 0;
+  logic res_ready_next = 1'b0;
+  logic res_stalled = 1'b0;
+  logic [255:0] res_stalled_data = '0;
+  logic [25:0] res_stalled_dest = '0;
+  logic res_stalled_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      res_ready_next = 1'b0;
+      res_stalled = 1'b0;
+      result_index = result_end;
+      latency_pending = 1'b0;
+    end else begin
+      if (res_stalled && core_reset_high > 2
+          && (!res_valid || res_data != res_stalled_data || res_dest != res_stalled_dest
+              || res_last != res_stalled_last))
+        fail("result stream changed while res_ready was low");
+      res_stalled = res_valid && !res_ready;
+      res_stalled_data = res_data;
+      res_stalled_dest = res_dest;
+      res_stalled_last = res_last;
+
+      // A lone destination of hits offers its first beat 12 edges after its
+      // last edge was taken, and its 12 beats follow without a gap.
+      if (res_valid && latency_pending && latency_mark >= 0) begin
+        latency_pending = 1'b0;
+        burst_beats = 12;
+        if (core_cycle - latency_mark != HIT_LATENCY)
+          fail($sformatf("first result beat %0d cycles after the last edge, expected %0d",
+                         core_cycle - latency_mark, HIT_LATENCY));
+      end
+      if (burst_beats > 0) begin
+        if (!res_valid)
+          fail("gap in the result beats of a lone destination");
+        burst_beats--;
+      end
+
+      if (segment_flags[WORKLOAD] && result_beats > 0 && result_index < result_end && !res_valid)
+        result_gaps++;
+
+      if (res_valid && res_ready) begin
+        results_since_reset++;
+        if (result_index >= result_end)
+          fail($sformatf("unexpected result beat for destination %h", res_dest));
+        else begin
+          if (res_dest != line_aux(result_index)[25:0])
+            fail($sformatf("result beat %0d: res_dest %h, expected %h", result_beats % 12, res_dest,
+                           line_aux(result_index)[25:0]));
+          if (res_data != line_data(result_index))
+            fail($sformatf("result beat %0d of destination %h: res_data\n  seen     %h\n  expected %h",
+                           result_beats % 12, res_dest, res_data, line_data(result_index)));
+          if (res_last != (result_beats % 12 == 11))
+            fail($sformatf("result beat %0d of destination %h: res_last %b", result_beats % 12,
+                           res_dest, res_last));
+          result_beats++;
+          result_index = next_line(result_index + 1, result_end, KIND_RESULT);
+        end
+      end
+      res_ready_next = chance(result_percent);
+    end
+  end
+
+  always @(posedge clk) begin
+    #(drive_ns);
+    res_ready = res_ready_next && rst_n;
+  end
+
+  // pass-through bus, random words in every cycle, through every reset
+  logic [511:0] pt_history_data [2];
+  logic pt_history_valid [2];
+  int pt_samples = 0;
+  longint pt_words = 0;
+  logic [511:0] pt_next_data = '0;
+  logic pt_next_valid = 1'b0;
+
+  always @(posedge clk) begin
+    if (pt_samples >= 2) begin
+      if (pt_out_valid !== pt_history_valid[1])
+        fail($sformatf("pt_out_valid %b, expected %b", pt_out_valid, pt_history_valid[1]));
+      else if (pt_out_valid && pt_out_data !== pt_history_data[1])
+        fail("pt_out_data differs from pt_in_data two cycles earlier");
+      else if (pt_out_valid)
+        pt_words++;
+    end
+    pt_history_data[1] = pt_history_data[0];
+    pt_history_valid[1] = pt_history_valid[0];
+    pt_history_data[0] = pt_in_data;
+    pt_history_valid[0] = pt_in_valid;
+    if (pt_samples < 2)
+      pt_samples++;
+    for (int word = 0; word < 16; word++)
+      pt_next_data[32 * word +: 32] = random32();
+    pt_next_valid = chance(70);
+  end
+
+  always @(posedge clk) begin
+    #(drive_ns);
+    pt_in_data = pt_next_data;
+    pt_in_valid = pt_next_valid;
+  end
+
+  // AXI4-Lite master on the fabric clock
+  bit lite_request = 1'b0;
+  bit lite_do_write = 1'b0;
+  bit lite_do_read = 1'b0;
+  logic [11:0] lite_write_address = '0;
+  logic [31:0] lite_write_data = '0;
+  logic [3:0] lite_write_strobe = '0;
+  logic [11:0] lite_read_address = '0;
+  bit lite_busy = 1'b0;
+  bit lite_done = 1'b0;
+  bit lite_cancelled = 1'b0;
+  bit lite_got_b = 1'b0;
+  bit lite_got_r = 1'b0;
+  logic [1:0] lite_bresp = '0;
+  logic [1:0] lite_rresp = '0;
+  logic [31:0] lite_rdata = '0;
+  longint lite_b_cycle = 0;
+  longint lite_r_cycle = 0;
+  longint lite_aw_cycle = 0;
+  longint lite_ar_cycle = 0;
+  int lite_wait_b = -1;
+  int lite_wait_r = -1;
+  int lite_ready_percent = 100;
+  logic awvalid_next = 1'b0;
+  logic wvalid_next = 1'b0;
+  logic arvalid_next = 1'b0;
+  logic bready_next = 1'b0;
+  logic rready_next = 1'b0;
+  logic b_stalled = 1'b0;
+  logic [1:0] b_stalled_resp = '0;
+  logic r_stalled = 1'b0;
+  logic [33:0] r_stalled_payload = '0;
+
+  always @(posedge fabric_clk) begin
+    if (b_stalled && lite_rst_n && (!s_axil_bvalid || s_axil_bresp != b_stalled_resp))
+      fail("s_axil_bvalid or s_axil_bresp changed before s_axil_bready");
+    if (r_stalled && lite_rst_n && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_stalled_payload))
+      fail("s_axil_rvalid, s_axil_rdata or s_axil_rresp changed before s_axil_rready");
+    b_stalled = s_axil_bvalid && !s_axil_bready && lite_rst_n;
+    b_stalled_resp = s_axil_bresp;
+    r_stalled = s_axil_rvalid && !s_axil_rready && lite_rst_n;
+    r_stalled_payload = {s_axil_rresp, s_axil_rdata};
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready != s_axil_wready && lite_rst_n)
+      fail("s_axil_awready and s_axil_wready differ with both channels valid");
+    if (lite_reset_low >= 4 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                                || s_axil_rvalid))
+      fail("AXI4-Lite ready or valid high in lite reset");
+    if (core_reset_low >= 6 && ((s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready)))
+      fail("AXI4-Lite address accepted while the core is in reset");
+
+    if (!lite_rst_n) begin
+      if (lite_busy || lite_request) begin
+        lite_cancelled = 1'b1;
+        lite_done = 1'b1;
+      end
+      lite_busy = 1'b0;
+      lite_request = 1'b0;
+      awvalid_next = 1'b0;
+      wvalid_next = 1'b0;
+      arvalid_next = 1'b0;
+      bready_next = 1'b0;
+      rready_next = 1'b0;
+    end else begin
+      if (lite_busy) begin
+        if (s_axil_awvalid && s_axil_awready) begin
+          awvalid_next = 1'b0;
+          lite_aw_cycle = core_cycle;
+          lite_wait_b = 0;
+        end
+        if (s_axil_wvalid && s_axil_wready)
+          wvalid_next = 1'b0;
+        if (s_axil_arvalid && s_axil_arready) begin
+          arvalid_next = 1'b0;
+          lite_ar_cycle = core_cycle;
+          lite_wait_r = 0;
+        end
+        // the response comes within 8 lite_clk cycles of the address
+        if (!rst_n) begin
+          lite_wait_b = -1;
+          lite_wait_r = -1;
+        end
+        if (!awvalid_next && lite_do_write && !lite_got_b && !s_axil_bvalid && lite_wait_b >= 0) begin
+          lite_wait_b++;
+          if (lite_wait_b == 9)
+            fail($sformatf("no write response 8 lite_clk cycles after the address (%h)", lite_write_address));
+        end
+        if (!arvalid_next && lite_do_read && !lite_got_r && !s_axil_rvalid && lite_wait_r >= 0) begin
+          lite_wait_r++;
+          if (lite_wait_r == 9)
+            fail($sformatf("no read response 8 lite_clk cycles after the address (%h)", lite_read_address));
+        end
+        if (s_axil_bvalid && s_axil_bready) begin
+          lite_got_b = 1'b1;
+          lite_bresp = s_axil_bresp;
+          lite_b_cycle = core_cycle;
+        end
+        if (s_axil_rvalid && s_axil_rready) begin
+          lite_got_r = 1'b1;
+          lite_rresp = s_axil_rresp;
+          lite_rdata = s_axil_rdata;
+          lite_r_cycle = core_cycle;
+        end
+        if ((!lite_do_write || lite_got_b) && (!lite_do_read || lite_got_r)) begin
+          lite_busy = 1'b0;
+          lite_done = 1'b1;
+        end
+      end else if (lite_request) begin
+        lite_request = 1'b0;
+        lite_busy = 1'b1;
+        lite_got_b = 1'b0;
+        lite_got_r = 1'b0;
+        lite_wait_b = -1;
+        lite_wait_r = -1;
+        awvalid_next = lite_do_write;
+        wvalid_next = lite_do_write;
+        arvalid_next = lite_do_read;
+      end
+      bready_next = lite_busy && lite_do_write && !lite_got_b && chance(lite_ready_percent);
+      rready_next = lite_busy && lite_do_read && !lite_got_r && chance(lite_ready_percent);
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    #(drive_ns);
+    s_axil_awvalid = awvalid_next;
+    s_axil_awaddr = lite_write_address;
+    s_axil_wvalid = wvalid_next;
+    s_axil_wdata = lite_write_data;
+    s_axil_wstrb = lite_write_strobe;
+    s_axil_arvalid = arvalid_next;
+    s_axil_araddr = lite_read_address;
+    s_axil_bready = bready_next;
+    s_axil_rready = rready_next;
+  end
+
+  // AXI4-Lite responses must change only in the core cycle after a rising fabric edge
+  logic [40:0] lite_outputs_before = '0;
+  int lite_phase_checks = 0;
+
+  always @(posedge clk) begin
+    logic [40:0] outputs;
+    outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid,
+               s_axil_rresp, s_axil_rdata};
+    if (fabric_clk && lite_rst_n && rst_n && lite_reset_high > 8 && core_reset_high > 8) begin
+      lite_phase_checks++;
+      if (outputs != lite_outputs_before)
+        fail($sformatf("AXI4-Lite outputs changed in the middle of a fabric cycle (%h to %h)",
+                       lite_outputs_before, outputs));
+    end
+    lite_outputs_before = outputs;
+  end
+
+  // Request changes are made a drive delay after a fabric edge, so the master
+  // picks them up at the next one.
+  task automatic lite_start(bit do_write, bit do_read, logic [11:0] write_address, logic [31:0] data,
+                            logic [3:0] strobe, logic [11:0] read_address);
+    wait_fabric(1);
+    lite_do_write = do_write;
+    lite_do_read = do_read;
+    lite_write_address = write_address;
+    lite_write_data = data;
+    lite_write_strobe = strobe;
+    lite_read_address = read_address;
+    lite_done = 1'b0;
+    lite_cancelled = 1'b0;
+    lite_request = 1'b1;
+  endtask
+
+  task automatic lite_wait(output bit completed);
+    int waited;
+    waited = 0;
+    while (!lite_done && waited < 400) begin
+      wait_fabric(1);
+      waited++;
+    end
+    completed = lite_done && !lite_cancelled;
+    if (!lite_done) begin
+      fail($sformatf("AXI4-Lite access to %h/%h got no response", lite_write_address, lite_read_address));
+      lite_busy = 1'b0;
+      lite_request = 1'b0;
+      awvalid_next = 1'b0;
+      wvalid_next = 1'b0;
+      arvalid_next = 1'b0;
+    end
+  endtask
+
+  task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                            logic [1:0] expected = OKAY);
+    bit completed;
+    lite_start(1'b1, 1'b0, address, data, strobe, 12'h0);
+    lite_wait(completed);
+    if (completed && lite_bresp != expected)
+      fail($sformatf("write of %h to %h: bresp %0d, expected %0d", data, address, lite_bresp, expected));
+  endtask
+
+  task automatic lite_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    bit completed;
+    lite_start(1'b0, 1'b1, 12'h0, 32'h0, 4'h0, address);
+    lite_wait(completed);
+    data = lite_rdata;
+    if (completed && lite_rresp != expected)
+      fail($sformatf("read of %h: rresp %0d, expected %0d", address, lite_rresp, expected));
+    if (completed && expected == SLVERR && lite_rdata != 32'h0)
+      fail($sformatf("read of %h with SLVERR returned %h, not 0", address, lite_rdata));
+  endtask
+
+  task automatic lite_check(logic [11:0] address, logic [31:0] expected_data, logic [31:0] mask = '1);
+    logic [31:0] data;
+    lite_read(address, data);
+    if ((data & mask) != (expected_data & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected_data, mask));
+  endtask
+
+  longint reset_release_cycle = 0;
+
+  // resets at their minimum length, asserted and released inside a core cycle
+  task automatic pulse_reset(bit core, bit lite);
+    #(period_ns * 0.35);
+    if (core)
+      rst_n = 1'b0;
+    if (lite)
+      lite_rst_n = 1'b0;
+    #(period_ns * 8.0);
+    if (core)
+      rst_n = 1'b1;
+    if (lite)
+      lite_rst_n = 1'b1;
+    if (core) begin
+      edges_since_reset = 0;
+      reads_since_reset = 0;
+      reset_release_cycle = core_cycle;
+    end
+  endtask
+
+  task automatic wait_intake_open();
+    int waited;
+    waited = 0;
+    while (!edge_ready && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    if (!edge_ready)
+      fail("edge_ready never rose after reset");
+  endtask
+
+  // segments
+  task automatic segment_start(int number);
+    int first;
+    int last;
+    logic [255:0] header;
+    first = segment_first[number];
+    last = segment_last[number];
+    header = line_data(first);
+    current_segment = number;
+    edge_percent = int'(header[7:0]);
+    result_percent = int'(header[15:8]);
+    arready_percent = int'(header[23:16]);
+    rvalid_percent = int'(header[31:24]);
+    latency_min = int'(header[47:32]);
+    latency_max = int'(header[63:48]);
+    segment_flags = header[71:64];
+    error_read = int'(header[79:72]);
+    segment_base = header[119:80];
+    reset_kind = int'(header[127:120]);
+    reset_after = int'(header[143:128]);
+    fault_kind = int'(header[151:144]);
+
+    if (segment_flags[FLUSH_BEFORE])
+      flush_start(segment_base);
+
+    if (flush_owed)
+      flush_edges = 0;
+    reads_in_segment = 0;
+    read_expect_index = next_line(first, last, KIND_READ);
+    read_expect_end = last;
+    result_end = last;
+    result_beats = 0;
+    result_index = next_line(first, last, KIND_RESULT);
+    latency_armed = segment_flags[CHECK_LATENCY];
+    latency_pending = segment_flags[CHECK_LATENCY];
+    latency_mark = -1;
+    edges_in_segment = 0;
+    feed_end = last;
+    feed_index = next_line(first, last, KIND_EDGE);
+    if (feed_index < feed_end)
+      feed_gap = int'(line_aux(feed_index));
+
+    if (segment_flags[FLUSH_BEFORE] || flush_owed) begin
+      flush_owed = 1'b0;
+      flush_finish(flush_target);
+    end
+  endtask
+
+  function automatic bit segment_settled();
+    return feed_index >= feed_end && result_index >= result_end && read_address.size() == 0 && !m_axi_arvalid;
+  endfunction
+
+  task automatic segment_wait(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!segment_settled() && waited < limit) begin
+      wait_core(1);
+      waited++;
+    end
+    if (!segment_settled()) begin
+      fail($sformatf("segment %0d stuck: edge line %0d of %0d, result line %0d of %0d, %0d reads open",
+                     current_segment, feed_index, feed_end, result_index, result_end, read_address.size()));
+      if (edge_valid)
+        fail($sformatf("edge %h offered since cycle %0d, edge_ready %b", edge_data, feed_offer_cycle, edge_ready));
+    end
+    waited = 0;
+    while (segment_flags[EXACT_READS] && read_expect_index < read_expect_end && waited < 300) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(24);
+  endtask
+
+  task automatic segment_check();
+    logic [31:0] error_bits;
+    logic [31:0] expected_errors;
+    $display("segment %0d: %0d edges, %0d result beats, %0d reads, ends at cycle %0d", current_segment,
+             edges_in_segment, result_beats, reads_in_segment, core_cycle);
+    if (segment_flags[EXACT_READS] && read_expect_index < read_expect_end)
+      fail($sformatf("segment %0d: expected AXI read of %h never came", current_segment,
+                     line_data(read_expect_index)[39:0]));
+    if (!flush_owed)
+      lite_check(ADDRESS_STATUS, 32'h4, 32'h7);
+    expected_errors = {29'b0, segment_flags[READ_ERROR], 1'b0, segment_flags[PROTOCOL_ERROR]};
+    lite_read(ADDRESS_ERROR, error_bits);
+    if (error_bits[2:0] != expected_errors[2:0])
+      fail($sformatf("segment %0d: ERROR reads %h, expected %h", current_segment, error_bits, expected_errors));
+    if (error_bits[2:0] != 3'b0) begin
+      lite_write(ADDRESS_ERROR, {29'b0, error_bits[2:0]});
+      lite_check(ADDRESS_ERROR, 32'h0, 32'h7);
+    end
+    lite_check(ADDRESS_EDGE_COUNT, 32'(edges_since_reset));
+    lite_check(ADDRESS_READ_COUNT, 32'(reads_since_reset));
+  endtask
+
+  task automatic run_segment(int number);
+    logic [31:0] status;
+    segment_start(number);
+    if (segment_flags[FLUSH_DURING]) begin
+      while (edges_in_segment < reset_after)
+        wait_core(1);
+      flush_start(segment_base);
+      lite_read(ADDRESS_STATUS, status);
+      if (!status[1])
+        fail($sformatf("STATUS.FLUSH low with a flush waiting for an open destination (STATUS %h)", status));
+      flush_owed = 1'b1;
+    end
+    segment_wait();
+    segment_check();
+  endtask
+
+  // The segment's edges are offered during the flush. One edge of a new
+  // destination may be taken and held at the intake, and no more.
+  longint flush_edges = 0;
+  longint flush_second_edge_cycle = 0;
+
+  always @(posedge clk)
+    if (flush_active && edge_valid && edge_ready) begin
+      flush_edges++;
+      if (flush_edges == 2)
+        flush_second_edge_cycle = core_cycle;
+    end
+
+  logic [39:0] flush_target = '0;
+
+  task automatic flush_start(logic [39:0] base);
+    logic [31:0] status;
+    flush_target = base;
+    lite_write(ADDRESS_BASE_LOW, {base[31:7], 7'b0});
+    lite_write(ADDRESS_BASE_HIGH, {24'b0, base[39:32]});
+    lite_write(ADDRESS_CONTROL, 32'h1);
+    $display("flush to base %h written at cycle %0d", base, lite_b_cycle);
+    flush_active = 1'b1;
+    flush_edges = 0;
+  endtask
+
+  task automatic flush_finish(logic [39:0] base);
+    logic [31:0] status;
+    longint busy_read_cycle;
+    int polls;
+    lite_read(ADDRESS_STATUS, status);
+    if (!status[1])
+      fail($sformatf("STATUS.FLUSH low right after the flush write (STATUS %h)", status));
+    lite_write(ADDRESS_CONTROL, 32'h1);
+    busy_read_cycle = lite_ar_cycle;
+    polls = 0;
+    do begin
+      lite_read(ADDRESS_STATUS, status);
+      if (status[1])
+        busy_read_cycle = lite_ar_cycle;
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1])
+      fail("flush never finished");
+    flush_active = 1'b0;
+    if (flush_edges >= 2 && flush_second_edge_cycle < busy_read_cycle)
+      fail($sformatf("second edge taken in cycle %0d while STATUS.FLUSH still read 1 at cycle %0d",
+                     flush_second_edge_cycle, busy_read_cycle));
+    lite_check(ADDRESS_BASE_LOW, {base[31:7], 7'b0});
+    lite_check(ADDRESS_BASE_HIGH, {24'b0, base[39:32]});
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    #(period_ns * 8.0 + period_ns * 0.35);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+  endtask
+
+  // directed and random traffic
+  task automatic run_all_segments();
+    wait_intake_open();
+    for (int number = 0; number < segment_count; number++)
+      run_segment(number);
+  endtask
+
+  // peak workload
+  task automatic run_workload();
+    longint window;
+    longint hit_rate;
+    wait_intake_open();
+    run_segment(0);
+    first_edge_cycle = -1;
+    run_segment(1);
+    window = last_edge_cycle - first_edge_cycle + 1;
+    hit_rate = window > 0 ? (edges_in_segment * 1000) / window : 0;
+    $display("FIGURE hit_edges_per_kcycle %0d", hit_rate);
+    $display("FIGURE window_start_ns %0.3f", first_edge_ns);
+    $display("FIGURE window_end_ns %0.3f", last_edge_ns);
+    $display("workload: %0d hit edges in %0d cycles, %0d idle cycles between result beats",
+             edges_in_segment, window, result_gaps);
+    if (result_gaps != 0)
+      fail($sformatf("%0d idle cycles in the result stream of complete destinations", result_gaps));
+    if (hit_rate < 1000)
+      fail($sformatf("peak workload took %0d edges in %0d cycles, below one edge per cycle",
+                     edges_in_segment, window));
+  endtask
+
+  // registers
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] status;
+    logic [11:0] unmapped [5];
+    bit completed;
+
+    // STATUS during the tag initialization
+    lite_read(ADDRESS_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS.INIT low right after reset (STATUS %h)", status));
+    wait_intake_open();
+    lite_check(ADDRESS_STATUS, 32'h4);
+
+    // reset values
+    lite_check(ADDRESS_ID, ID_VALUE);
+    lite_check(ADDRESS_CONTROL, 32'h0);
+    lite_check(ADDRESS_ERROR, 32'h0);
+    lite_check(ADDRESS_BASE_LOW, 32'h0);
+    lite_check(ADDRESS_BASE_HIGH, 32'h0);
+    lite_check(ADDRESS_EDGE_COUNT, 32'h0);
+    lite_check(ADDRESS_READ_COUNT, 32'h0);
+
+    // implemented bits
+    lite_write(ADDRESS_BASE_LOW, 32'hFFFFFFFF);
+    lite_check(ADDRESS_BASE_LOW, 32'hFFFFFF80);
+    lite_write(ADDRESS_BASE_HIGH, 32'hFFFFFFFF);
+    lite_check(ADDRESS_BASE_HIGH, 32'h000000FF);
+    lite_write(ADDRESS_BASE_HIGH, 32'h0, 4'b1110);
+    lite_check(ADDRESS_BASE_HIGH, 32'h000000FF);
+    lite_write(ADDRESS_BASE_HIGH, 32'h0, 4'b0001);
+    lite_check(ADDRESS_BASE_HIGH, 32'h0);
+
+    // byte strobes
+    lite_write(ADDRESS_BASE_LOW, 32'h0);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] mask;
+      mask = 32'hFF << (8 * lane);
+      lite_write(ADDRESS_BASE_LOW, 32'hA5C3E1F7 ^ (32'h11111111 * lane), 4'(1 << lane));
+      old_value = (32'hA5C3E1F7 ^ (32'h11111111 * lane)) & mask & 32'hFFFFFF80;
+      lite_check(ADDRESS_BASE_LOW, old_value);
+      lite_write(ADDRESS_BASE_LOW, 32'h0);
+    end
+    lite_write(ADDRESS_BASE_LOW, 32'h13579B80, 4'b0101);
+    lite_check(ADDRESS_BASE_LOW, 32'h00570080);
+    lite_write(ADDRESS_BASE_LOW, 32'hFFFFFFFF, 4'b0000);
+    lite_check(ADDRESS_BASE_LOW, 32'h00570080);
+
+    // read-only registers ignore writes
+    lite_write(ADDRESS_ID, 32'h0);
+    lite_write(ADDRESS_STATUS, 32'hFFFFFFFF);
+    lite_write(ADDRESS_EDGE_COUNT, 32'h12345678);
+    lite_write(ADDRESS_READ_COUNT, 32'h12345678);
+    lite_check(ADDRESS_ID, ID_VALUE);
+    lite_check(ADDRESS_STATUS, 32'h4);
+    lite_check(ADDRESS_EDGE_COUNT, 32'h0);
+    lite_check(ADDRESS_READ_COUNT, 32'h0);
+    lite_write(ADDRESS_CONTROL, 32'h0);
+    lite_check(ADDRESS_STATUS, 32'h4);
+    lite_check(ADDRESS_CONTROL, 32'h0);
+
+    // unmapped offsets
+    unmapped = '{12'h020, 12'h024, 12'h410, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) begin
+      lite_read(unmapped[index], data, SLVERR);
+      lite_write(unmapped[index], 32'h2468AC00, 4'hF, SLVERR);
+    end
+    lite_check(ADDRESS_BASE_LOW, 32'h00570080);
+    lite_check(ADDRESS_ID, ID_VALUE);
+
+    // read and write in one cycle: the read goes first
+    lite_start(1'b1, 1'b1, ADDRESS_BASE_LOW, 32'hCAFE0F80, 4'hF, ADDRESS_BASE_LOW);
+    lite_wait(completed);
+    if (completed) begin
+      if (lite_rdata != 32'h00570080 || lite_rresp != OKAY)
+        fail($sformatf("read beside a write returned %h/%0d, expected the old value 00570080",
+                       lite_rdata, lite_rresp));
+      if (lite_bresp != OKAY)
+        fail("write beside a read not OKAY");
+      if (lite_aw_cycle <= lite_r_cycle)
+        fail("write accepted before the response of the read that came with it");
+    end
+    lite_check(ADDRESS_BASE_LOW, 32'hCAFE0F80);
+    lite_write(ADDRESS_BASE_LOW, 32'h0);
+
+    // FEATURE_BASE staged while traffic runs, then a flush to the second table
+    lite_ready_percent = 60;
+    segment_start(0);
+    wait_core(150);
+    lite_write(ADDRESS_BASE_LOW, {segment_base_of(1)[31:7], 7'b0});
+    lite_write(ADDRESS_BASE_HIGH, {24'b0, segment_base_of(1)[39:32]});
+    for (int poll = 0; poll < 6; poll++) begin
+      lite_read(ADDRESS_EDGE_COUNT, data);
+      if (data > 32'(edges_since_reset) || 32'(edges_since_reset) - data > 32'd64)
+        fail($sformatf("EDGE_COUNT %0d while %0d edges were taken", data, edges_since_reset));
+      lite_read(ADDRESS_STATUS, status);
+    end
+    segment_wait();
+    segment_check();
+    lite_ready_percent = 100;
+    run_segment(1);
+
+    // read faults, then a flush against an open destination
+    for (int number = 2; number < segment_count; number++)
+      run_segment(number);
+  endtask
+
+  function automatic logic [39:0] segment_base_of(int number);
+    return line_data(segment_first[number])[119:80];
+  endfunction
+
+  // resets in every core cycle of a register access
+  task automatic measure_access(bit do_write, output int cycles);
+    bit completed;
+    longint start;
+    lite_start(do_write, !do_write, ADDRESS_BASE_LOW, 32'h0, 4'hF, ADDRESS_ID);
+    start = core_cycle;
+    lite_wait(completed);
+    cycles = int'((do_write ? lite_b_cycle : lite_r_cycle) - start);
+  endtask
+
+  task automatic reset_during_access(bit core, bit lite, bit do_write, int offset, inout logic [31:0] base_value);
+    bit completed;
+    bit written_after_reset;
+    logic [31:0] value;
+    logic [31:0] data;
+    written_after_reset = 1'b0;
+    value = 32'h1000 * (offset + 1) + (do_write ? 32'h80 : 32'h0) + 32'h00A00000;
+    lite_start(do_write, !do_write, ADDRESS_BASE_LOW, value, 4'hF, do_write ? ADDRESS_ID : ADDRESS_BASE_LOW);
+    wait_core(offset);
+    fork
+      pulse_reset(core, lite);
+      lite_wait(completed);
+    join
+    if (!lite) begin
+      // an access answered after the release was accepted after the core reset
+      if (do_write && completed) begin
+        if (lite_bresp == OKAY && lite_b_cycle > reset_release_cycle)
+          written_after_reset = 1'b1;
+        else if (lite_bresp != OKAY && lite_bresp != SLVERR)
+          fail($sformatf("write cut by core reset at offset %0d: bresp %0d", offset, lite_bresp));
+      end
+      if (!do_write && completed && !((lite_rresp == SLVERR && lite_rdata == 32'h0)
+                                       || (lite_rresp == OKAY && lite_r_cycle > reset_release_cycle && lite_rdata == 32'h0)
+                                       || (lite_rresp == OKAY && lite_rdata == base_value)))
+        fail($sformatf("read cut by core reset at offset %0d: %h/%0d", offset, lite_rdata, lite_rresp));
+    end else if (!core && completed) begin
+      // a response that came before the lite reset is a normal one
+      if (!do_write && (lite_rresp != OKAY || lite_rdata != base_value))
+        fail($sformatf("read before lite reset returned %h/%0d, expected %h", lite_rdata, lite_rresp, base_value));
+      if (do_write && lite_bresp != OKAY)
+        fail($sformatf("write before lite reset: bresp %0d", lite_bresp));
+    end
+
+    // access in the first fabric cycle after the reset
+    lite_read(ADDRESS_BASE_LOW, data);
+    if (core) begin
+      if (data != (written_after_reset ? value : 32'h0))
+        fail($sformatf("FEATURE_BASE_LO %h after core reset at offset %0d, expected %h", data, offset,
+                       written_after_reset ? value : 32'h0));
+      base_value = data;
+    end else begin
+      if (do_write ? !(data == value || (!completed && data == base_value)) : data != base_value)
+        fail($sformatf("FEATURE_BASE_LO %h after lite reset at offset %0d, expected %h%s", data, offset,
+                       base_value, do_write ? $sformatf(" or %h", value) : ""));
+      base_value = data;
+    end
+    value = 32'h00B00000 + 32'h80 * (offset + 1);
+    lite_write(ADDRESS_BASE_LOW, value);
+    lite_check(ADDRESS_BASE_LOW, value);
+    lite_check(ADDRESS_ID, ID_VALUE);
+    base_value = value;
+  endtask
+
+  task automatic reset_sweep(bit core, bit lite);
+    int write_cycles;
+    int read_cycles;
+    logic [31:0] base_value;
+    lite_write(ADDRESS_BASE_LOW, 32'h0);
+    base_value = 32'h0;
+    measure_access(1'b1, write_cycles);
+    measure_access(1'b0, read_cycles);
+    $display("register access: write %0d, read %0d core cycles", write_cycles, read_cycles);
+    for (int offset = 0; offset <= write_cycles + 2; offset++)
+      reset_during_access(core, lite, 1'b1, offset, base_value);
+    for (int offset = 0; offset <= read_cycles + 2; offset++)
+      reset_during_access(core, lite, 1'b0, offset, base_value);
+  endtask
+
+  // reset in mid-traffic
+  task automatic run_reset_test(bit core, bit lite);
+    logic [31:0] data;
+    bit completed;
+    wait_intake_open();
+
+    segment_start(0);
+    while (edges_in_segment < reset_after)
+      wait_core(1);
+    if (lite) begin
+      lite_start(1'b0, 1'b1, 12'h0, 32'h0, 4'h0, ADDRESS_EDGE_COUNT);
+      wait_core(3);
+    end else if (core) begin
+      lite_start(1'b1, 1'b0, ADDRESS_BASE_LOW, 32'h00C00080, 4'hF, 12'h0);
+      wait_core(3);
+    end
+    fork
+      pulse_reset(core, lite);
+      if (core || lite)
+        lite_wait(completed);
+    join
+    if (core) begin
+      // the partners were reset with the core, and the rest of the segment is void
+      $display("core reset after %0d edges and %0d result beats of segment 0", edges_in_segment, result_beats);
+      segment_start(1);
+      lite_read(ADDRESS_ID, data);
+      if (data != ID_VALUE)
+        fail($sformatf("ID %h in the first access after core reset", data));
+      segment_wait();
+      if (intake_open_cycles > 0)
+        $display("intake opened %0d cycles after rst_n rose", intake_open_cycles);
+      segment_check();
+    end else begin
+      lite_check(ADDRESS_ID, ID_VALUE);
+      segment_wait();
+      segment_check();
+      run_segment(1);
+    end
+
+    reset_sweep(core, lite);
+    if (core)
+      wait_intake_open();
+    lite_check(ADDRESS_STATUS, 32'h4, 32'h7);
+  endtask
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (core_cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_bench();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
+    if (random_state == 0)
+      random_state = 1;
+    case (test_name)
+      "random": case_name = $sformatf("random_%0d", seed);
+      default: case_name = test_name;
+    endcase
+    load_case();
+    $display("test %s, case %s, %0d segments, period %0.3f ns", test_name, case_name, segment_count, period_ns);
+
+    power_on();
+    case (test_name)
+      "protocol", "random": run_all_segments();
+      "workload": run_workload();
+      "registers": run_registers();
+      "reset_core": run_reset_test(1'b1, 1'b0);
+      "reset_lite": run_reset_test(1'b0, 1'b1);
+      "reset_both": run_reset_test(1'b1, 1'b1);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("pass-through words checked: %0d, lite phase checks: %0d", pt_words, lite_phase_checks);
+    if (pt_words == 0)
+      fail("no pass-through word was checked");
+    finish_bench();
+  end
+
+endmodule
