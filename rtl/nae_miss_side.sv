@@ -45,7 +45,7 @@ module nae_miss_side #(
   output logic                 error_read,
   output logic                 read_issued,
 
-  input  logic                 scan_mode
+  input  logic                 scan_en
 );
 
   logic        init_valid;
@@ -195,7 +195,7 @@ module nae_miss_side #(
     .lock_fill        (lock_fill),
     .credit_ok        (credit_ok),
     .status_idle      (status_idle),
-    .test_enable      (scan_mode)
+    .test_enable      (scan_en)
   );
 
   nae_park_buffer u_park_buffer (
@@ -222,7 +222,7 @@ module nae_miss_side #(
     .replay_taken  (replay_taken),
     .lock_set      (fill_source[7:0]),
     .lock_replay   (lock_replay),
-    .test_enable   (scan_mode)
+    .test_enable   (scan_en)
   );
 
   nae_read_master #(.LANES(LANES)) u_read_master (
@@ -256,14 +256,14 @@ module nae_miss_side #(
     .fill_write_issued (fill_write_issued),
     .error_read        (error_read),
     .read_issued       (read_issued),
-    .test_enable       (scan_mode)
+    .test_enable       (scan_en)
   );
 
   // one part per slice, placed beside it
   for (genvar s = 0; s < 8; s++) begin : gen_fill
     nae_fill_buffer #(.LANES(LANES), .SLICE(s)) u_fill_buffer (
       .clk          (clk),
-      .test_enable  (scan_mode),
+      .test_enable  (scan_en),
       .write_valid  (beat_valid),
       .write_beat   (beat_index),
       .write_buffer (beat_buffer),

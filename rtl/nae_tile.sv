@@ -238,7 +238,7 @@ module nae_tile #(
     .error_mismatch  (error_mismatch),
     .error_read      (error_read),
     .read_issued     (read_issued),
-    .scan_mode       (scan_mode)
+    .scan_en         (scan_en)
   );
 
   // the read port is quiet from the moment the core reset is asserted

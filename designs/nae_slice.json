@@ -1,0 +1,80 @@
+{
+  "top": "nae_slice",
+  "files": [
+    "rtl/nae_clock_gate.sv",
+    "rtl/nae_slice.sv",
+    "rtl/nae_slice_lane.sv",
+    "rtl/nae_slice_tags.sv",
+    "rtl/nae_slice_way_mux.sv",
+    "rtl/nae_sram_256x128.sv",
+    "rtl/nae_sram_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nae_tile_tb",
+    "files": [
+      "rtl/nae_broadcast.sv",
+      "rtl/nae_clock_divider.sv",
+      "rtl/nae_clock_mux.sv",
+      "rtl/nae_edge_intake.sv",
+      "rtl/nae_fill_buffer.sv",
+      "rtl/nae_first_set.sv",
+      "rtl/nae_init_control.sv",
+      "rtl/nae_lite_slave.sv",
+      "rtl/nae_miss_side.sv",
+      "rtl/nae_miss_status.sv",
+      "rtl/nae_park_buffer.sv",
+      "rtl/nae_pass_through.sv",
+      "rtl/nae_read_master.sv",
+      "rtl/nae_registers.sv",
+      "rtl/nae_reset_sync.sv",
+      "rtl/nae_row_tracker.sv",
+      "rtl/nae_serializer.sv",
+      "rtl/nae_slot_arbiter.sv",
+      "rtl/nae_tile.sv",
+      "tb/nae_tb_memory.sv",
+      "tb/nae_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/nae_ref.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nae_slice/config.mk",
+    "sdc": [
+      "constraints/nae_slice.sdc",
+      "constraints/nae_slice_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
