@@ -42,8 +42,8 @@ First review
        and its row never closes.
      - high
      - Set lock. A fill pair waits while an earlier FILL_WRITE of the same
-       set has replays not yet issued. A replay keeps its park slot until it
-       hits.
+       set has replays not yet issued (kept per park slot, see M1). A replay
+       keeps its park slot until it hits.
      - ``test=protocol`` (two misses to one full set, low degree hints,
        back-to-back fills), ``nae_pipeline``
    * - R3
@@ -106,8 +106,9 @@ First review
        router's reduction, against about 1,320 west-east wires before supply
        and local nets.
      - high
-     - Spine 80 um, slices 132 x 148 um, tile 574 x 386 um. The M7 strap
-       pitch divides the slice pitch.
+     - Spine 80 um. The slice outline (now 130.848 x 145.26 um after
+       synthesis) and the tile of about 569 x 381 um follow from it. The
+       slice pitch is 12 M7 strap pitches.
      - ``nae_tile`` floorplan (track count), global-route overflow and
        congestion of the first top placement
    * - R10
@@ -186,3 +187,70 @@ Second review
      - Sticky ERROR.READ. The fill and its replays complete, so no edge or
        row is lost, and a flush removes the vertex.
      - ``test=registers`` (read error segment)
+
+Models and testbench
+--------------------
+
+The protocol models and the testbench found the following faults in the fixed
+plan or in the first RTL. Each fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Set lock kept per entry number. The entry of a FILL_WRITE is free
+       again once that FILL_WRITE reaches M. A new miss in the same set
+       allocates it and parks on it, and the lock then waits for that edge,
+       whose fill waits for the lock. The tile deadlocks.
+     - high
+     - The lock covers a FILL_WRITE of the set from issue to M and every
+       park slot of the set that is marked ready to replay. Ready to replay
+       is a state of each park slot.
+     - ``nae_messages`` (deadlock when the lock is kept per entry),
+       ``test=protocol`` (fill pairs back to back, some sharing a set),
+       ``test=random``
+   * - M2
+     - Fill buffer freed before its FILL_WRITE has left broadcast 2. The
+       next read's beats can take the buffer while the FILL_WRITE is still on
+       its way to the slice pins, which then see no valid fill data.
+     - high
+     - The buffer is held until the FILL_WRITE has left broadcast 2, which
+       drives the slice pins.
+     - ``nae_pipeline`` (fill write without fill data when the hold is
+       removed), ``test=protocol`` (fill pairs back to back),
+       ``test=random``
+   * - M3
+     - Close at the slice pins in the cycle in which the row's last hit
+       reaches M. The slice clears the row at the end of the next cycle, in
+       which that hit's product is added, so the product is lost.
+     - high
+     - The close is registered after M and reaches the slice pins no earlier
+       than one cycle after the last hit reaches M.
+     - ``nae_pipeline`` (product added while its row clears when the close
+       register is removed), ``test=protocol`` (lone destinations, latency
+       check), ``test=workload``
+   * - M4
+     - A FILL_READ that finds its own tag valid, which the cancel of its
+       FILL_WRITE was made for. Neither model reaches such a state, because
+       a vertex is never fetched while it is resident or already fetching.
+     - low
+     - None needed. Both models assert that it never happens, and the slice
+       keeps the cancel as a safeguard.
+     - ``nae_messages``, ``nae_pipeline`` (assertion). No bench run reaches
+       the cancel.
+   * - T1
+     - Flush written while a destination is open. The intake dropped
+       ``edge_ready`` for the whole flush, so the destination's last edge
+       could not be taken, the flush waited for it, and the tile hung.
+     - high
+     - While the intake is closed it keeps taking the edges of an open
+       destination and holds at most two other edges until it reopens. Held
+       edges do not keep the flush waiting.
+     - ``test=registers`` (flush written with a destination open, its last
+       edge 200 cycles late)

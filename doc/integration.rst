@@ -4,11 +4,12 @@ NAE tile integration notes
 The NAE tile is delivered as the hardened block ``nae_tile``, which contains
 eight instances of the hardened partition ``nae_slice`` (``u_slice0`` to
 ``u_slice7``). The chip places 16 tiles. Each tile is a rectangle of about
-574 x 386 um at the current estimate, powered from a bump array that covers
-the whole tile, and routed on M1 to M7 with M8 and M9 carrying power only. The
-hand-off views are the GDS, LEF, Liberty, netlist, SPEF and SDC of
-``nae_tile``. The ports, registers and their behaviour are specified in the
-NAE tile interface.
+569 x 381 um, powered from a bump array that covers the whole tile, and routed
+on M1 to M7 with M8 and M9 carrying power only. The outline is derived from the
+placed slice (NAE tile specification, Sizes and margins). The top is not yet
+placed, so it can still change by a few rows. The hand-off views are the GDS,
+LEF, Liberty, netlist, SPEF and SDC of ``nae_tile``. The ports, registers and
+their behaviour are specified in the NAE tile interface.
 
 Ports by edge
 -------------
@@ -114,7 +115,7 @@ timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
      - specification
 
 ``scan_mode`` is constant in each mode. ``rst_n`` and ``lite_rst_n`` are
-asynchronous, and the path from each pin to its synchronizer is held within
+asynchronous, and the path from each pin to its synchronizers is held within
 1.25 ns. The clocks are ``clk`` (1.25 ns) and ``lite_clk`` (2.5 ns, generated
 inside the tile) in the ``func`` mode, and ``scan_clk`` (10 ns, on the port
 ``clk``) in the ``shift`` mode, each with 38 ps of setup and 8 ps of hold
@@ -259,7 +260,7 @@ centred on its grid point, which lands on the M9 straps of its net.
    :header-rows: 1
    :widths: 50 50
 
-   * - outline 574 x 386 um (estimate)
+   * - outline 569.4 x 380.5 um (derived)
      - count
    * - columns (x = 25 to 525 um)
      - 11
@@ -270,6 +271,11 @@ centred on its grid point, which lands on the M9 straps of its net.
    * - VSS bumps
      - 44
 
-The count follows the final outline. The static IR drop of the tile is held to
-1.8% from the bumps to the slice pins and 0.6% inside a slice, at the
-workload's power. Drop in the package and bumps is outside this budget.
+The count follows the final outline. At 380.5 um the pads of the top row
+(y = 375 um) reach 2.5 um beyond the north edge, so the chip's bump map must
+either accept that overhang or leave the row off this tile. This is not yet
+settled.
+
+The static IR drop of the tile is held to 1.8% from the bumps to the slice
+pins and 0.6% inside a slice, at the workload's power. Drop in the package
+and bumps is outside this budget.

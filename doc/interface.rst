@@ -267,8 +267,8 @@ result of the edges it received.
 * while the miss resources are exhausted (see Ordering and shared resources)
 * while the edge held at the intake would open a destination and both
   accumulator rows are in use
-* during a flush, once an edge that would open a destination is held (see
-  Flush)
+* during a flush, apart from the edges of a destination that is already open
+  and at most two other edges (see Flush)
 
 After ``rst_n`` rises, ``edge_ready`` stays low for at least 256 cycles and
 rises no later than 272 cycles after the first rising edge of ``clk`` at which
@@ -466,21 +466,30 @@ order:
 #. STATUS.FLUSH becomes 1. A read accepted after the write response sees it
    at 1 until the intake reopens.
 #. The intake opens no new destination. Edges of a destination that is open
-   (its last edge not yet accepted) are still accepted. The first edge of a
-   later destination is held at the intake and ``edge_ready`` is low.
-#. The flush waits until every destination opened before it has closed and
-   sent its last result beat, and no miss-status entry, parked edge or read
-   is in use.
+   (its last edge not yet accepted) are still accepted. Any other edge, from
+   the first edge of a new destination on, is held in the intake, which holds
+   at most two edges. ``edge_ready`` is otherwise low.
+#. The flush waits until every open destination has received its last edge,
+   closed and sent its last result beat, and no miss-status entry, parked
+   edge or read is in use.
 #. The active base is loaded and the tag initialization runs for 256 cycles
    with STATUS.INIT at 1.
-#. The intake reopens and STATUS.FLUSH returns to 0 in the same cycle.
+#. The intake reopens and STATUS.FLUSH returns to 0 in the same cycle. The
+   held edges are then processed first.
 
-Every edge of a destination opened before the flush is computed with the old
-table, and every edge of a later destination with the new one. A flush waits
-as long as an open destination lacks its last edge. An edge whose destination
-differs from the open one closes it by the protocol rule (Edge stream), sets
-ERROR.PROTOCOL, and is itself held until the flush ends, so a flush always
-completes once the result sink takes the results.
+The flush divides the stream between two consecutive destinations. Every edge
+of a destination before the division is computed with the old table, and
+every edge of a destination after it with the new one. A destination whose
+first edge is accepted after the write response is after the division. A
+destination whose first edge was accepted before the write address, and did
+not wait at the intake for a free row or for miss resources, is before it.
+For the destinations in between, the side is free.
+
+A flush waits as long as an open destination lacks its last edge. An edge
+whose destination differs from the open one closes it by the protocol rule
+(Edge stream) and sets ERROR.PROTOCOL. That edge is not held. It opens a
+destination that is computed with the old table, and the flush waits for the
+last edge of that destination as well.
 
 A write of CONTROL.FLUSH while STATUS.FLUSH is 1 is ignored and answered OKAY.
 A write while only the tag initialization after a core reset is running
@@ -540,13 +549,16 @@ its clock after the pin rises.
      - effect at the ports
    * - ``rst_n`` alone
      - 8 cycles of ``clk`` (10 ns)
-     - From the second rising edge of ``clk`` after ``rst_n`` falls until the
-       tag initialization ends, ``edge_ready``, ``m_axi_arvalid``,
-       ``m_axi_rready`` and ``res_valid`` are low. Reads in flight, parked
-       edges, open destinations and a result cut short are dropped, and the
-       registers return to 0. The AXI4-Lite slave accepts no address while
-       the core domain is in reset. An access it accepted whose acknowledge
-       has not arrived is answered with SLVERR, with read data 0. The
+     - ``edge_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``res_valid``
+       fall with ``rst_n``, so they are low at every rising edge of ``clk``
+       from the first one after ``rst_n`` falls until the tag initialization
+       ends. Reads in flight, parked edges, open destinations and a result
+       cut short are dropped, and the registers return to 0.
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` also fall
+       with ``rst_n`` and stay low until the second rising edge of
+       ``lite_clk`` after ``rst_n`` rises. An access the slave accepted whose
+       acknowledge has not arrived is answered with SLVERR, with read data 0,
+       from the first rising edge of ``lite_clk`` after ``rst_n`` falls. The
        pass-through continues.
    * - ``lite_rst_n`` alone
      - 4 cycles of ``lite_clk`` (10 ns)
@@ -563,10 +575,11 @@ core reset domain and must be reset together with ``rst_n`` (NAE tile
 integration notes, Interface resets). The tile does not recover a read in
 flight or a partial result across a core reset on one side only.
 
-After ``rst_n`` rises, the AXI4-Lite slave accepts an address again once the
-core domain has left reset. An access presented in the first cycle after
-either reset ends waits with its ready low until the slave can take it, and
-then completes normally with OKAY.
+After ``rst_n`` rises, the AXI4-Lite slave can accept an address again once
+the second rising edge of ``lite_clk`` has passed, which is after the core
+domain has left reset. An access presented in the first cycle after either reset ends waits
+with its ready low until the slave can take it, and then completes normally
+with OKAY.
 
 Test mode
 ---------
@@ -574,8 +587,8 @@ Test mode
 In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the ``shift``
 mode ``scan_mode`` is 1, ``scan_en`` is 1, ``clk`` carries the scan clock
 (10 ns), ``rst_n`` and ``lite_rst_n`` are held high, and ``lite_phase`` is
-ignored. ``scan_mode`` routes ``clk`` to the AXI4-Lite domain, bypasses both
-reset synchronizers and disables the SRAMs. Chains ``2s`` and ``2s+1`` run
+ignored. ``scan_mode`` routes ``clk`` to the AXI4-Lite domain, bypasses the
+three reset synchronizers and disables the SRAMs. Chains ``2s`` and ``2s+1`` run
 through slice ``s`` (s = 0 to 7), and chains 16 to 19 through the top. The
 chain lengths are fixed by the scan insertion and reported by the flow.
 
@@ -600,8 +613,8 @@ it.
    * - misses to different sources in one set
      - Each allocates its own entry and read. Fills are written in the order
        of the reads. A fill to a set waits while the edges of an earlier fill
-       to that set have not all been replayed, so every edge that waited for
-       a fill hits on its replay.
+       to that set have not all been issued as replays, so every edge that
+       waited for a fill hits on its replay.
    * - a fill against lookups in flight
      - A lookup that reaches the cache before the fill writes it misses and
        waits on the fill's entry. A lookup behind the fill hits the new data.
@@ -612,9 +625,10 @@ it.
        added is free. A destination closes only after all its replays have
        been added.
    * - more misses than resources
-     - Each new edge reserves an entry and a park slot. ``edge_ready`` falls
-       when reservations, parked edges and allocated entries reach 32 in sum,
-       and the stalled edges are taken later. No edge is dropped.
+     - An edge is counted from the moment it leaves the intake until it is
+       added, in flight or parked. At 32 the intake passes no further edge
+       on, and ``edge_ready`` falls once its two places are full. The stalled
+       edges are taken later, and no edge is dropped.
    * - a third destination while two are in the rows
      - Its first edge waits at the intake (``edge_ready`` low) until the
        older destination's row has been handed to the drain.
@@ -631,7 +645,7 @@ it.
      - No effect on traffic until the next tag initialization (flush or core
        reset).
    * - write of CONTROL.FLUSH during traffic
-     - As in Flush. Destinations opened before the flush use the old table.
+     - As in Flush, which gives the destinations that use the old table.
    * - write of CONTROL.FLUSH during a flush
      - Ignored, OKAY. One flush runs.
    * - error event against a W1C clear of ERROR
@@ -750,8 +764,9 @@ register, which drives the macros) in ``P+1`` and in S1 (tag compare) in
        nothing.
    * - FILL_READ
      - Reads the set and registers the victim way and the merged tag words at
-       the end of ``P+2``. If the tag is already valid in the set, the next
-       FILL_WRITE writes nothing.
+       the end of ``P+2``. The victim choice uses the pseudo-LRU bits of a
+       pending update of the set, if there is one. If the tag is already
+       valid in the set, the next FILL_WRITE writes nothing.
    * - FILL_WRITE
      - Must follow its FILL_READ by exactly two cycles at the pins. Writes
        ``fill_data`` into the victim's data bank and both tag words (tag

@@ -160,14 +160,15 @@ Pseudo-LRU updates
 A hit does not write the tag macros in its own slot, because every slot reads
 them. A LOOKUP hit whose pseudo-LRU bits change leaves one pending update (the
 set and the new tag words), which is written in the next slot whose operation
-is NOP. A newer such hit replaces it. A lookup of the pending set uses the
-pending bits.
+is NOP. A newer such hit replaces it. A LOOKUP or FILL_READ of the pending set
+uses the pending bits, for its own update and for the victim choice.
 
-A FILL_READ, FILL_WRITE or INIT of the same set cancels the pending update. A
+A FILL_READ, FILL_WRITE or INIT in S0 cancels a pending update of its set. A
 FILL_WRITE or INIT in S0 also suppresses an update that a lookup of the same
 set creates in S1 in that cycle. Without this, the update would carry the tag
 words read before the fill and could later restore the evicted vertex's tag
-over the new data.
+over the new data. A FILL_READ does not suppress it, because a FILL_READ writes
+no tag word and the words of the update are still current.
 
 Under a sustained all-hit stream no slot is NOP, so the pseudo-LRU bits are
 not written, and replacement among equal degree priorities follows fill order.
@@ -234,7 +235,7 @@ Top
      - two register stages on the 512-bit bus and its valid
    * - clock and reset
      - ``nae_clock_divider``, ``nae_clock_mux``, ``nae_reset_sync``
-     - ``lite_clk``, test clock selection, reset synchronizers
+     - ``lite_clk``, test clock selection, three reset synchronizers
 
 ``nae_miss_side`` contains the slot arbiter, miss-status table, fill buffer,
 read master and initialization, and ``nae_tile`` instantiates it once beside
@@ -294,8 +295,10 @@ The arbiter issues one operation per cycle with this priority:
 #. new edges from the intake
 #. INIT, during a tag initialization only, with the intake closed
 
-A fill pair is FILL_READ, then one slot of any kind, then FILL_WRITE. The next
-fill pair may start in the slot after the FILL_WRITE.
+A fill pair is FILL_READ, then one slot for a replay or a new edge, then
+FILL_WRITE. The slot after the FILL_WRITE never starts another pair, because
+the set lock is registered and sees that FILL_WRITE one cycle late. A fill pair
+therefore starts at most every 4 cycles.
 
 Miss handling
 -------------
@@ -322,15 +325,19 @@ Reads and returns
 
 The address queue issues reads in allocation order. All reads use one ID, so
 the interconnect returns them in issue order without interleaving, and the
-return list is a FIFO of entry numbers pushed at each AR transfer. Beats are
-written into a free fill buffer, split so that each slice's 128-bit part sits
-beside that slice. ``m_axi_rready`` is low while both fill buffers are in use.
-A buffer is free again after its FILL_WRITE has been at the slice pins.
+return list holds the entry numbers in the same order. Beats are written into
+the two fill buffers in turn, split so that each slice's 128-bit part sits
+beside that slice. ``m_axi_rready`` is high only while a read is outstanding
+and the buffer that its beats go to is free. The buffer must hold its data
+until the FILL_WRITE has left broadcast 2, which drives the slice pins, so it
+is free again from the third cycle after the FILL_WRITE is issued.
 
 Fill pair timing
 ~~~~~~~~~~~~~~~~
 
-Cycles are counted from the issue of the FILL_READ in cycle ``t``.
+The last beat of a read is accepted in cycle ``c``. The beat register and the
+buffer's full flag take one cycle each, so the FILL_READ can be issued in
+``c+2``. Cycles below are counted from that issue in cycle ``t``.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +386,9 @@ at ``t+8``. Lookups issued from ``t+3`` on read the new tag and hit. A vertex
 is therefore never read twice while its fill is in flight, and never stands in
 two ways of a set.
 
+The slot at ``t+3``, after the FILL_WRITE, carries a replay or a new edge but
+no FILL_READ, so the next pair can start at ``t+4``.
+
 Release and replays
 ~~~~~~~~~~~~~~~~~~~
 
@@ -387,27 +397,46 @@ wrote nothing. Its parked edges then become ready, and the arbiter issues them
 as LOOKUPs with the weight and row stored in their park slots. The order of
 replays is free.
 
+Counted from the issue of the FILL_WRITE in cycle ``f``, the release is at
+``f+6`` (M) and the released park slots are marked ready in ``f+7``. A replay
+leaves the park buffer in two registered steps, the choice of a ready slot and
+then the read of its contents, so the first replay is issued in ``f+9``. The
+entry can be allocated again from ``f+7``.
+
 Set lock
 ~~~~~~~~
 
-A fill pair for set ``S`` waits while a FILL_WRITE of set ``S`` has been
-issued and not all the edges parked on its entry have been issued as replays.
+The lock for set ``S`` is active while a FILL_WRITE of set ``S`` is between
+its issue and M, or while any park slot of set ``S`` is marked ready to replay
+and has not yet moved to the replay stage. A fill pair for set ``S`` waits
+while the lock is active. Both terms are registered, so the first covers the
+FILL_WRITE from ``f+2`` to ``f+7`` and the second from ``f+8``, and the slot
+at ``f+1`` is closed to a new pair by the arbiter. A replay already in the
+replay stage needs no lock, because it is issued at the latest in the slot
+between the next FILL_READ and FILL_WRITE and passes S0 before that
+FILL_WRITE.
+
 Without the lock, two misses to one set whose fills return back to back let
 the second fill evict the first vertex (when it has the lower degree priority)
 before its replays read it, and the replays then miss with no entry or park
-slot left. A replay issued before the next FILL_WRITE of the set reaches S0
-reads the vertex, so every replay hits.
+slot left. With it, every replay reads its vertex and hits.
+
+Ready to replay is a state of each park slot. A lock kept per entry number
+instead (until every edge parked on the entry has been replayed) deadlocks,
+because the entry is free again at ``f+7``. A new miss in set ``S`` can
+allocate it at once and park on it, and the lock then waits for that edge,
+whose fill waits for the lock.
 
 Reservations
 ~~~~~~~~~~~~
 
-Every new edge's lookup holds a park slot and an entry in reserve from its
-issue until it hits, merges or allocates. A replay keeps its park slot until
-it hits. The intake stops offering new edges when reservations, parked edges
-and allocated entries reach 32 together, counting an edge issued in the same
-cycle. A miss therefore always finds a free entry and park slot at M. The sum
-is a conservative bound (each counted item needs either an entry or a slot),
-and it limits the misses in flight to about 16 with one parked edge each.
+A new edge is counted from its issue until its lookup, or later its replay,
+hits at M. In that time it is in flight or holds a park slot, and a replay
+keeps its slot until it hits. Every allocated entry has at least one parked
+edge until its release, so the count bounds the entries as well. The intake
+stops offering new edges when the count reaches 32, including an edge issued
+in the same cycle. A miss therefore always finds a free entry and a free park
+slot at M, and up to 32 misses to different sources can be in flight.
 
 Read response errors
 ~~~~~~~~~~~~~~~~~~~~
@@ -439,10 +468,12 @@ A row is closed when all of these hold:
 * its outstanding count is zero
 * the drain register is free
 
-``close_valid`` can be at the slice pins one cycle after the ``edge_done`` of
-the row's last edge (M+1), which is the cycle in which that edge's product is
-added. Rows close, and results leave, in the order in which destinations were
-opened.
+The row tracker decides the close at M, counting an ``edge_done`` of the same
+cycle, and registers it, so ``close_valid`` reaches the slice pins at M+1 at
+the earliest. That is the cycle in which the last product is added, and the
+slice clears the row only at the end of the next cycle. A close at the pins
+in the cycle of M itself would clear the row in the cycle of that addition.
+Rows close, and results leave, in the order in which destinations were opened.
 
 An edge whose destination differs from the open destination, while that
 destination has not seen its last flag, marks the open row as if its last edge
@@ -484,7 +515,9 @@ Drain timing
 ~~~~~~~~~~~~
 
 For a lone edge (last flag set, source resident, tile idle, ``res_ready``
-high) accepted in cycle 1:
+high) accepted in cycle 1, the drain runs as below. The result register
+offers beat 0 in the next cycle, which gives the latency stated in the NAE
+tile interface (Result stream).
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +536,6 @@ high) accepted in cycle 1:
      - slice select register, window read from the drain register
    * - 12
      - ``drain_data`` of beat 0 at the top, result register loaded
-   * - 13
-     - beat 0 on ``res_data`` with ``res_valid``
-   * - 24
-     - beat 11 with ``res_last``
 
 Beat ``k``'s select is at the slice pins in cycle ``10+k``. The drain register
 is free for the next row in the cycle in which the select of beat 11 of the
@@ -566,12 +595,30 @@ Flush and feature base
 ----------------------
 
 A flush lets software change the feature table without a reset. The register
-file sends a one-cycle ``flush_request`` to ``nae_init_control`` when CONTROL
-is written with FLUSH set and no flush is pending. The flush closes the
-intake to new destinations, waits until the rows are idle and the serializer
-is empty (``rows_idle``) and no entry, park slot or read is in use, then runs
-the tag initialization, which loads the active base, and reopens the intake.
-The order seen at the ports is given in the NAE tile interface (Flush).
+file sends a one-cycle ``flush_request`` to ``nae_init_control`` for every
+write of CONTROL with FLUSH set, and ``nae_init_control`` ignores it while a
+flush is pending. The flush drops ``intake_open``, waits until the rows are
+idle and the serializer is empty (``rows_idle``) and no entry, park slot or
+read is in use, then runs the tag initialization, which loads the active base,
+and reopens the intake. The order seen at the ports is given in the NAE tile
+interface (Flush).
+
+While ``intake_open`` is low the intake keeps taking the edges of a
+destination that is already open, because the flush waits for its last edge.
+An edge that would open a new destination is held in the edge input register
+and not offered to the slot arbiter, and so is an edge that was waiting there
+for a row or for miss resources when the intake closed. Because
+``edge_ready`` is registered, the skid buffer behind it can still take one
+edge, and ``edge_ready`` is low at the latest once the skid buffer is full. Up
+to two edges are therefore held. Held edges do not count against
+``rows_idle``, and they are offered when the intake reopens. An edge that
+changes the destination without a last flag is not held. It closes the open
+destination by the protocol rule and opens a new one, which the flush then
+waits for in the same way.
+
+An earlier form of the intake dropped ``edge_ready`` for the whole flush. A
+flush written while a destination was open then waited for a last edge that
+could not be taken, and the tile hung.
 
 FEATURE_BASE_LO and FEATURE_BASE_HI are staged. The read master uses the
 active base, which changes only at the start of a tag initialization, so a
@@ -588,8 +635,8 @@ cycle that ends at each rising edge of the fabric's 400 MHz clock (NAE tile
 interface, Clocks), so ``lite_clk`` rises with the fabric clock plus the
 register's clock-to-output time, and every tile's AXI4-Lite clock has the
 fabric's phase. Its rising edges fall on every second rising edge of ``clk``.
-The divider needs no reset and runs through both resets, so the lite domain's
-reset synchronizer always has a clock.
+The divider needs no reset and runs through both resets, so the two
+synchronizers on ``lite_clk`` always have a clock.
 
 ``nae_clock_mux`` (an ASAP7 AO22 and INV) selects ``clk`` for the lite domain
 when ``scan_mode`` is 1. In the ``shift`` mode the port ``clk`` carries
@@ -602,16 +649,53 @@ like any other (one ``clk`` period in each direction) and need no
 synchronizer.
 
 Clock gates (``nae_clock_gate``, ASAP7 ICG) are used on wide registers that
-load under an enable, with their test enable on ``scan_en``.
+load under an enable. The test enable of every gate, in the slices and in the
+top, is ``scan_en``.
 
 Resets
 ------
 
-Both resets pass ``nae_reset_sync``, two ASAP7 flops with asynchronous clear
-(DFFASRHQNx1, not scanned) in their own domain. The output asserts at once
-and releases two clock edges after the pin rises. All other registers reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. The
-synchronized core reset is registered once more in every slice.
+Each reset synchronizer (``nae_reset_sync``) is two ASAP7 flops with
+asynchronous clear (DFFASRHQNx1, not scanned). Its output asserts at once and
+releases two clock edges after its input rises. There are three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - instance
+     - input
+     - clock
+     - drives
+   * - ``u_core_reset_sync``
+     - ``rst_n``
+     - ``clk``
+     - the core domain, slices included
+   * - ``u_core_lite_reset_sync``
+     - ``rst_n``
+     - ``lite_clk``
+     - the AXI4-Lite slave's view of the core reset
+   * - ``u_lite_reset_sync``
+     - ``lite_rst_n``
+     - ``lite_clk``
+     - the AXI4-Lite slave
+
+All other registers reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronized core reset is registered once more in
+every slice.
+
+A synchronous reset acts only at the next clock edge, so the four handshake
+outputs of the core domain (``edge_ready``, ``res_valid``, ``m_axi_arvalid``
+and ``m_axi_rready``) are also gated directly by the output of
+``u_core_reset_sync``. They are low from the first clock edge after ``rst_n``
+falls. In the same way the slave's ready outputs are gated by both of its
+synchronizers.
+
+The slave takes its view of the core reset from a synchronizer of its own
+rather than from ``u_core_reset_sync``. Released on a ``lite_clk`` edge, the
+gate on its ready outputs stays inside the ``lite_clk`` output budget, and the
+release comes after that of the core domain, so the register file is out of
+reset before the slave can accept an address.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -619,11 +703,12 @@ Core reset alone
 The whole core domain is reset, the register file included. The edge, AXI4
 read and result ports go quiet as given in the NAE tile interface (Resets),
 and their partners are reset with ``rst_n`` because a read in flight or a
-result cut short cannot be recovered from one side. The lite side samples
-the synchronized core reset on ``lite_clk``. It accepts no address while the
-reset is asserted, and answers an access that is still waiting for its
-acknowledge with SLVERR and drops its request. The pass-through stages have no reset and keep their two-cycle
-latency. After the release, the tag initialization runs.
+result cut short cannot be recovered from one side. The slave sees the core
+reset through ``u_core_lite_reset_sync``. It accepts no address while that
+reset is asserted, and at its next ``lite_clk`` edge it drops its request and
+answers an access that is still waiting for its acknowledge with SLVERR. The
+pass-through stages have no reset and keep their two-cycle latency. After the
+release, the tag initialization runs.
 
 Lite reset alone
 ~~~~~~~~~~~~~~~~
@@ -646,12 +731,18 @@ rising edges of ``clk`` after ``rst_n`` falls, the worst case is:
 
    * - must be cleared
      - edge
-   * - top registers, through the synchronizer that asserts at once
+   * - edge, AXI4 read and result handshake outputs, gated by the output of
+       ``u_core_reset_sync``, which asserts at once
+     - 1
+   * - AXI4-Lite ready outputs, gated by the output of
+       ``u_core_lite_reset_sync``, which asserts at once
+     - 1
+   * - top registers
      - 1
    * - slice registers, one register further
      - 2
-   * - lite side samples the reset at its next ``lite_clk`` edge, drops its
-       request and answers SLVERR
+   * - lite side at its first ``lite_clk`` edge, drops its request and
+       answers SLVERR
      - 2
    * - core side, its acknowledge held low, samples the dropped request
      - 3
@@ -659,7 +750,12 @@ rising edges of ``clk`` after ``rst_n`` falls, the worst case is:
 With 8 cycles at the pin and two more edges of synchronizer release, the core
 domain is in reset for at least 9 edges, three times the longest of these. No
 pipeline needs more, because every register resets at once rather than being
-flushed through. The length is the same 10 ns that the lite reset needs.
+flushed through. ``u_core_lite_reset_sync`` holds the slave's view of the core
+reset for at least the 4 ``lite_clk`` edges within the pulse and 2 of release,
+and the slave needs one. It releases at the second ``lite_clk`` edge after
+``rst_n`` rises, which is the third or fourth edge of ``clk`` and so after the
+core domain's release at the second. The length is the same 10 ns that the
+lite reset needs.
 
 ``lite_rst_n`` must be low for at least 4 cycles of ``lite_clk`` (10 ns). In
 rising edges of ``lite_clk``, the request drops at edge 1, the core side drops
@@ -704,8 +800,8 @@ with ``scan_out`` tied to 0, and the flow stitches the chains.
      - on, through the test enable
 
 Each slice has two chains that reach tile ports ``2s`` and ``2s+1``, and the
-top has chains 16 to 19. The reset synchronizer flops are not scanned, so no
-chain ends on the first stage of a synchronizer.
+top has chains 16 to 19. The flops of the three reset synchronizers are not
+scanned, so no chain ends on the first stage of any of them.
 
 Floorplan and clocking
 ----------------------
@@ -727,11 +823,13 @@ beside that slice. North ports reach the spine over the central channel and
 over slices 1 and 2 on M7, and south ports over slices 5 and 6.
 
 Inside a slice the six macros stand upright along the edge away from the
-spine. Data banks 0 and 1 face each other across a pin channel of about 12 um,
-as do banks 2 and 3, and the two tag macros stand one above the other against
-the side edge. The tag compare and way multiplexer sit at the mouths of the
-channels, the multipliers and accumulators between them and the pin edge, and
-the drain multiplexer at the pins.
+spine. The two tag macros stand one above the other against the west edge,
+both MY so that their pins face a 12 um channel. The data banks stand against
+the east edge in two pairs, banks 0 and 1 facing each other across a 12 um pin
+channel, as do banks 2 and 3. The tag compare is placed between the tag
+channel and bank 0, the way multiplexers at the mouths of the data channels,
+the multipliers and accumulators between the macros and the pin edge, and the
+drain multiplexer at the pins.
 
 ``clk`` enters on the south edge at the centre. The top's tree drives the
 spine registers and one ``clk`` pin per slice, and each slice has its own
@@ -759,15 +857,19 @@ power groups removed and its timing kept. The top has no SRAM of its own.
 Sizes and margins
 -----------------
 
-The cell area below is an estimate made before synthesis. The figures that
-follow from it are replaced by those of the trial synthesis and the first
-placement.
+The slice figures below come from runs 1 to 4 of the slice flow at commit
+183bba0 (its run table and the run records First placement of the slice and
+Slice outline and tag column). The top is not yet placed, and its figures are
+derived from those of the slice.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 A slice holds four ``fakeram_256x128`` of 16.72 x 84.0 um and two
-``fakeram_256x64`` of 16.72 x 42.0 um.
+``fakeram_256x64`` of 16.72 x 42.0 um. At 16 lanes the slice synthesizes to
+21,367 cells, 2,598 of them flops. A synthesis at 12 lanes, made for the count
+only, gave 16,381 cells. The 16-lane slice fits the outline below at the
+starting utilization, so 16 lanes are built.
 
 .. list-table::
    :header-rows: 1
@@ -777,23 +879,36 @@ A slice holds four ``fakeram_256x128`` of 16.72 x 84.0 um and two
      - area
    * - macros, 4 x 1,404.5 + 2 x 702.2 um2
      - 7,022 um2
-   * - standard cells, estimate
-     - about 3,100 um2
-   * - total at 52% utilization, 10,122 / 0.52
-     - 19,465 um2
-   * - outline 132 x 148 um
-     - 19,536 um2 (51.8%)
+   * - standard cells at 16 lanes, after synthesis
+     - 2,765 um2
+   * - core needed at 52% utilization, 9,787 / 0.52
+     - 18,821 um2
+   * - core 130.518 x 144.18 um
+     - 18,818 um2 (52.0%)
+   * - outline 130.848 x 145.26 um
+     - 19,007 um2
 
 The aspect is chosen so that the tile comes out at 3:2. With the channels,
-ring and spine below, ``(4w + 46) / (2h + 90) = 1.5`` and ``w h = 19,500``
-give ``h`` = 147 um and ``w`` = 133 um, which are rounded to 148 and 132 um.
-The macro columns need 2 x (16.72 + 12 + 16.72) + 12 + 16.72 = 119.6 um of the
-132 um width and 84 um of the 148 um height, which leaves 64 um between the
-macros and the pin edge for the lanes and the drain.
+ring and spine below, ``(4w + 46) / (2h + 90) = 1.5`` and the core area give a
+slice of about 130 x 144 um. The exact figures follow from the grids. The
+macros' top edges must sit on the 0.048 um M4 pitch as well as on the 0.27 um
+rows, so the height is 0.54 + 2.16n um, and n = 67 gives 145.26 um. The width
+plus the 12 um channel must be a whole number of top-level M7 strap pitches,
+each a whole number of 0.064 um M7 tracks. A strap pitch of 11.904 um (186
+tracks) taken 12 times gives a slice pitch of 142.848 um and a width of
+130.848 um. The core stops two rows (0.54 um) short of the north and south
+edges, so that the vias of the edge rails fall inside the die, and three sites
+short of the side edges, so that the rails end inside it.
 
-The slice has 440 signal pins, all on the 132 um edge that faces the spine.
-On M5 (48 nm pitch) that edge has 2,750 tracks, so the pins use about 16% of
-them.
+The macros need 16.72 + 12 + 2 x (16.72 + 12 + 16.72) = 119.6 um of the
+130.518 um core width, which leaves 10.9 um between the tag channel and bank 0
+for the tag compare. They take 84 um of the 144.18 um core height, which
+leaves 60.2 um between the macros and the pin edge for the lanes and the
+drain.
+
+The slice has 440 signal pins, all on the 130.848 um edge that faces the
+spine. On M5 (48 nm pitch) that edge has 2,726 tracks, so the pins use about
+16% of them.
 
 Spine height
 ~~~~~~~~~~~~
@@ -840,14 +955,14 @@ Tile outline
      - sum
      - um
    * - width, 4 slices, 3 channels, 2 ring
-     - 4 x 132 + 3 x 12 + 2 x 5
-     - 574
+     - 4 x 130.848 + 3 x 12 + 2 x 5
+     - 569.4
    * - height, 2 slices, spine, 2 ring
-     - 2 x 148 + 80 + 2 x 5
-     - 386
+     - 2 x 145.26 + 80 + 2 x 5
+     - 380.5
 
-The ratio is 1.49. The slice pitch is 132 + 12 = 144 um, and the M7 strap
-pitch is chosen as a divisor of it.
+The ratio is 1.50. The slice pitch of 142.848 um is 12 M7 strap pitches of
+11.904 um.
 
 IR drop
 ~~~~~~~
@@ -880,14 +995,27 @@ Verification
 A Python reference model implements the edge-level behaviour and the cache
 (hits, misses, merges, replacement, results). The rules of the miss, fill and
 replay protocol are model-checked in Murphi at the smallest size at which
-requests collide (2 entries, 2 ways of 1 set, 3 vertices, 2 rows).
-``nae_messages`` models the messages between intake, miss-status table, read
-master and slices, and treats a message that a state does not expect as an
-error. ``nae_pipeline`` models the slot, slice and miss-status pipeline cycle
-by cycle with all its tables, and allows back-to-back fill pairs, a lookup
-between FILL_READ and FILL_WRITE, and a core reset together with the partners
-of its ports. Both check ownership (one entry and one way per vertex), data
-(a lookup reads its own vertex), order and deadlock.
+requests collide: one set of 2 ways, 3 vertices, 2 miss-status entries and a
+park buffer of 2 or 3 edges. ``nae_messages`` models the messages between the
+slot arbiter, miss-status table, read master, fill buffers and slice tags, and
+treats a message that a state does not expect as an error. ``nae_pipeline``
+models the slot, slice and miss-status pipeline cycle by cycle with all its
+tables, including a lookup between FILL_READ and FILL_WRITE and one core reset
+together with the partners of its ports. Both check ownership (one entry and
+one way per vertex), data (a lookup reads its own vertex), order and deadlock.
+Their sizes, results and omissions are given in Protocol models.
+
+The slice differs from ``nae_pipeline`` in one point. A FILL_READ of a set
+with a pending pseudo-LRU update chooses its victim with the pending bits in
+the slice, and with the bits read from the macro in the model. This changes
+only the replacement hint, never a result.
+
+The models led to three rules that this specification now states: the set lock
+per park slot (Set lock), the fill buffer held until its FILL_WRITE has left
+broadcast 2 (Reads and returns), and the close at the slice pins no earlier
+than one cycle after the last hit of the row reaches M (Rows). They also show
+that a FILL_READ never finds its own tag valid. Both models assert this, and
+the slice keeps the cancel of the FILL_WRITE as a safeguard.
 
 The tile testbench is written from this specification and the NAE tile
 interface. Its runs are ``test=protocol`` (directed cases), ``test=random``
