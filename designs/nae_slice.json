@@ -48,10 +48,22 @@
       "tb/nae_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
+      "+test=protocol",
+      "+test=deep",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+31",
+      "+test=reset_lite +verilator+rand+reset+2 +verilator+seed+32",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+33",
+      "+test=registers",
+      "+test=test_mode",
       "+test=workload"
     ]
   },

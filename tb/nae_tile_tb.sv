@@ -225,8 +225,17 @@ module nae_tile_tb;
     #(drive_ns);
   endtask
 
+  // In test mode the lite domain runs on clk, and so does the bench's AXI4-Lite master.
+  function automatic bit lite_edge();
+    return fabric_clk || scan_mode;
+  endfunction
+
   task automatic wait_fabric(int count);
-    repeat (count) @(posedge fabric_clk);
+    repeat (count) begin
+      @(posedge clk);
+      while (!lite_edge())
+        @(posedge clk);
+    end
     #(drive_ns);
   endtask
 
@@ -389,6 +398,8 @@ module nae_tile_tb;
   bit flush_active = 1'b0;
   bit intake_seen_open = 1'b0;
   longint intake_open_cycles = -1;
+  int intake_earliest = INIT_CYCLES;
+  int intake_latest = INTAKE_LATEST;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -397,9 +408,9 @@ module nae_tile_tb;
     end else if (edge_ready && !intake_seen_open) begin
       intake_seen_open = 1'b1;
       intake_open_cycles = core_cycle - release_cycle - 1;
-      if (intake_open_cycles < INIT_CYCLES || intake_open_cycles > INTAKE_LATEST)
+      if (intake_open_cycles < intake_earliest || intake_open_cycles > intake_latest)
         fail($sformatf("edge_ready rose %0d cycles after rst_n, outside %0d to %0d",
-                       intake_open_cycles, INIT_CYCLES, INTAKE_LATEST));
+                       intake_open_cycles, intake_earliest, intake_latest));
     end
     if ((core_reset_low >= 2 && !rst_n) || (rst_n && !intake_seen_open && release_cycle > 0 && !flush_active)) begin
       if (edge_ready)
@@ -434,6 +445,7 @@ module nae_tile_tb;
   bit beat_shown = 1'b0;
   longint reads_since_reset = 0;
   int reads_in_segment = 0;
+  int reads_open_peak = 0;
   int read_expect_index = 0;
   int read_expect_end = 0;
   logic arready_next = 1'b0;
@@ -511,6 +523,8 @@ module nae_tile_tb;
         if (read_address.size() >= 32)
           fail("more than 32 AXI reads without their last beat");
         read_address.push_back(m_axi_araddr);
+        if (read_address.size() > reads_open_peak)
+          reads_open_peak = read_address.size();
         read_due.push_back(core_cycle + longint'(random_range(latency_min, latency_max)));
         read_faulty.push_back(error_read != 0 && reads_in_segment == error_read);
       end
@@ -696,7 +710,18 @@ module nae_tile_tb;
   logic r_stalled = 1'b0;
   logic [33:0] r_stalled_payload = '0;
 
-  always @(posedge fabric_clk) begin
+  // lite edges since lite_rst_n rose
+  int lite_edges_released = 0;
+
+  always @(posedge clk) if (lite_edge()) begin
+    lite_edges_released = lite_rst_n ? lite_edges_released + 1 : 0;
+
+    // The synchronizer holds the lite logic in reset at the first two edges,
+    // so no registered ready or valid can be seen before the fourth.
+    if (!scan_mode && lite_edges_released >= 1 && lite_edges_released <= 3
+        && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail($sformatf("AXI4-Lite ready or valid high at lite edge %0d after lite_rst_n rose", lite_edges_released));
+
     if (b_stalled && lite_rst_n && (!s_axil_bvalid || s_axil_bresp != b_stalled_resp))
       fail("s_axil_bvalid or s_axil_bresp changed before s_axil_bready");
     if (r_stalled && lite_rst_n && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_stalled_payload))
@@ -785,7 +810,7 @@ module nae_tile_tb;
     end
   end
 
-  always @(posedge fabric_clk) begin
+  always @(posedge clk) if (lite_edge()) begin
     #(drive_ns);
     s_axil_awvalid = awvalid_next;
     s_axil_awaddr = lite_write_address;
@@ -806,7 +831,7 @@ module nae_tile_tb;
     logic [40:0] outputs;
     outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid,
                s_axil_rresp, s_axil_rdata};
-    if (fabric_clk && lite_rst_n && rst_n && lite_reset_high > 8 && core_reset_high > 8) begin
+    if (fabric_clk && !scan_mode && lite_rst_n && rst_n && lite_reset_high > 8 && core_reset_high > 8) begin
       lite_phase_checks++;
       if (outputs != lite_outputs_before)
         fail($sformatf("AXI4-Lite outputs changed in the middle of a fabric cycle (%h to %h)",
@@ -936,6 +961,7 @@ module nae_tile_tb;
     if (flush_owed)
       flush_edges = 0;
     reads_in_segment = 0;
+    reads_open_peak = 0;
     read_expect_index = next_line(first, last, KIND_READ);
     read_expect_end = last;
     result_end = last;
@@ -984,8 +1010,8 @@ module nae_tile_tb;
   task automatic segment_check();
     logic [31:0] error_bits;
     logic [31:0] expected_errors;
-    $display("segment %0d: %0d edges, %0d result beats, %0d reads, ends at cycle %0d", current_segment,
-             edges_in_segment, result_beats, reads_in_segment, core_cycle);
+    $display("segment %0d: %0d edges, %0d result beats, %0d reads (%0d open at most), ends at cycle %0d",
+             current_segment, edges_in_segment, result_beats, reads_in_segment, reads_open_peak, core_cycle);
     if (segment_flags[EXACT_READS] && read_expect_index < read_expect_end)
       fail($sformatf("segment %0d: expected AXI read of %h never came", current_segment,
                      line_data(read_expect_index)[39:0]));
@@ -1213,6 +1239,39 @@ module nae_tile_tb;
     // read faults, then a flush against an open destination
     for (int number = 2; number < segment_count; number++)
       run_segment(number);
+
+    flush_in_reset_init();
+  endtask
+
+  // A flush written while the initialization after a core reset runs starts
+  // a second initialization, so the intake opens one initialization later.
+  task automatic flush_in_reset_init();
+    logic [31:0] status;
+    int polls;
+    wait_core(3);
+    intake_earliest = 2 * INIT_CYCLES;
+    intake_latest = 2 * INTAKE_LATEST;
+    pulse_reset(1'b1, 1'b0);
+    lite_write(ADDRESS_BASE_LOW, 32'h00000F80);
+    lite_write(ADDRESS_CONTROL, 32'h1);
+    lite_read(ADDRESS_STATUS, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS %h after a flush written in the reset initialization, expected INIT and FLUSH", status));
+    polls = 0;
+    while (!edge_ready && polls < 400) begin
+      lite_read(ADDRESS_STATUS, status);
+      if (!edge_ready && !status[1])
+        fail($sformatf("STATUS.FLUSH low at cycle %0d with the intake still closed", lite_r_cycle));
+      polls++;
+    end
+    wait_intake_open();
+    $display("intake opened %0d cycles after the core reset with a flush in its initialization",
+             intake_open_cycles);
+    lite_check(ADDRESS_STATUS, 32'h4);
+    lite_check(ADDRESS_BASE_LOW, 32'h00000F80);
+    lite_check(ADDRESS_EDGE_COUNT, 32'h0);
+    intake_earliest = INIT_CYCLES;
+    intake_latest = INTAKE_LATEST;
   endtask
 
   function automatic logic [39:0] segment_base_of(int number);
@@ -1297,6 +1356,36 @@ module nae_tile_tb;
       reset_during_access(core, lite, 1'b0, offset, base_value);
   endtask
 
+  // The request is placed while the reset is still low, so the master offers
+  // it from the first lite edge after the release.
+  task automatic access_at_release(bit core, bit lite, int delay);
+    bit completed;
+    wait_core(delay);
+    #(period_ns * 0.35 - drive_ns);
+    if (core)
+      rst_n = 1'b0;
+    if (lite)
+      lite_rst_n = 1'b0;
+    #(period_ns * 8.0);
+    lite_do_write = 1'b0;
+    lite_do_read = 1'b1;
+    lite_read_address = ADDRESS_ID;
+    lite_done = 1'b0;
+    lite_cancelled = 1'b0;
+    lite_request = 1'b1;
+    if (core) begin
+      rst_n = 1'b1;
+      edges_since_reset = 0;
+      reads_since_reset = 0;
+      reset_release_cycle = core_cycle;
+    end
+    if (lite)
+      lite_rst_n = 1'b1;
+    lite_wait(completed);
+    if (!completed || lite_rresp != OKAY || lite_rdata != ID_VALUE)
+      fail($sformatf("read of ID offered at the release of a reset: %h/%0d", lite_rdata, lite_rresp));
+  endtask
+
   // reset in mid-traffic
   task automatic run_reset_test(bit core, bit lite);
     logic [31:0] data;
@@ -1337,9 +1426,58 @@ module nae_tile_tb;
     end
 
     reset_sweep(core, lite);
+    for (int delay = 1; delay <= 4; delay++)
+      access_at_release(core, lite, delay);
     if (core)
       wait_intake_open();
     lite_check(ADDRESS_STATUS, 32'h4, 32'h7);
+  endtask
+
+  // Test mode with scan_en low. The registers answer at the rate of clk and
+  // the resets bypass their synchronizers. The SRAMs are off, so no edge is sent.
+  task automatic run_test_mode();
+    logic [31:0] status;
+    logic [31:0] pattern;
+    logic [31:0] data;
+
+    lite_read(ADDRESS_STATUS, status);
+    if (status[1:0] != 2'b01)
+      fail($sformatf("STATUS %h during the initialization in test mode", status));
+    wait_intake_open();
+
+    // every writable bit at 0 and at 1, each written value read back between other registers
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      pattern = 32'h1 << bit_index;
+      lite_write(ADDRESS_BASE_LOW, pattern);
+      lite_write(ADDRESS_BASE_HIGH, ~pattern);
+      lite_check(ADDRESS_ID, ID_VALUE);
+      lite_check(ADDRESS_BASE_LOW, pattern & 32'hFFFFFF80);
+      lite_check(ADDRESS_BASE_HIGH, ~pattern & 32'hFF);
+      lite_write(ADDRESS_BASE_LOW, ~pattern);
+      lite_write(ADDRESS_BASE_HIGH, pattern);
+      lite_check(ADDRESS_BASE_HIGH, pattern & 32'hFF);
+      lite_check(ADDRESS_BASE_LOW, ~pattern & 32'hFFFFFF80);
+      lite_check(ADDRESS_STATUS, 32'h4);
+    end
+
+    // slow responses, unmapped offsets and the ERROR register
+    lite_ready_percent = 30;
+    for (int index = 0; index < 16; index++) begin
+      lite_write(ADDRESS_BASE_LOW, 32'h5A5A5A00 ^ (32'h01010180 * index));
+      lite_read(12'h020 + 12'(4 * index), data, SLVERR);
+      lite_check(ADDRESS_BASE_LOW, (32'h5A5A5A00 ^ (32'h01010180 * index)) & 32'hFFFFFF80);
+      lite_write(ADDRESS_ERROR, 32'h7);
+      lite_check(ADDRESS_ERROR, 32'h0);
+      lite_write(12'hFFC - 12'(4 * index), 32'hFFFFFFFF, 4'hF, SLVERR);
+    end
+    lite_ready_percent = 100;
+
+    reset_sweep(1'b0, 1'b1);
+    reset_sweep(1'b1, 1'b0);
+    wait_intake_open();
+    lite_check(ADDRESS_STATUS, 32'h4);
+    lite_check(ADDRESS_EDGE_COUNT, 32'h0);
+    lite_check(ADDRESS_READ_COUNT, 32'h0);
   endtask
 
   // watchdog
@@ -1358,14 +1496,17 @@ module nae_tile_tb;
       random_state = 1;
     case (test_name)
       "random": case_name = $sformatf("random_%0d", seed);
+      "test_mode": case_name = "registers";
       default: case_name = test_name;
     endcase
+    scan_mode = test_name == "test_mode";
     load_case();
     $display("test %s, case %s, %0d segments, period %0.3f ns", test_name, case_name, segment_count, period_ns);
 
     power_on();
     case (test_name)
-      "protocol", "random": run_all_segments();
+      "protocol", "random", "deep": run_all_segments();
+      "test_mode": run_test_mode();
       "workload": run_workload();
       "registers": run_registers();
       "reset_core": run_reset_test(1'b1, 1'b0);

@@ -10,6 +10,7 @@ BENCH_FLAGS ?=
 # and memory from Verilator's random initial values (rand+reset 2 with a seed).
 BENCH_RUNS ?= \
 	+test=protocol \
+	+test=deep \
 	+test=random,+seed=1 \
 	+test=random,+seed=2 \
 	+test=random,+seed=3 \
@@ -17,6 +18,7 @@ BENCH_RUNS ?= \
 	+test=reset_lite,+verilator+rand+reset+2,+verilator+seed+32 \
 	+test=reset_both,+verilator+rand+reset+2,+verilator+seed+33 \
 	+test=registers \
+	+test=test_mode \
 	+test=workload
 
 .PHONY: sim sim-build cases

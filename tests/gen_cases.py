@@ -238,6 +238,105 @@ def protocol_case():
     return segments
 
 
+def complement_pair(index):
+    """Source whose set and tag are mostly ones, and its bitwise complement."""
+    tag = (0x3FFFF ^ (0x2D5 << (index % 9)) ^ (index << 11)) & 0x3FFFF
+    ones = (tag << 8) | 0xE0 | index
+    return ones, ones ^ 0x3FFFFFF
+
+
+def deep_case():
+    rng = random.Random(41)
+    segments = []
+
+    # resident sources for the hits among the misses, one per set
+    hot = [vertex(0x40 + index, 0xC00 + 7 * index) for index in range(16)]
+    segments.append(Segment(destination_edges(0xF000, hot, rng, degree=6), latency=(4, 4), flags=EXACT_READS))
+
+    # Every entry and park slot in use, sources of mostly ones and then their
+    # complements. The merges come in reverse order, so that the late entries
+    # take them while the early ones fill.
+    pairs = [complement_pair(index) for index in range(32)]
+    for round_number, sources in enumerate(([ones for ones, _ in pairs], [zeros for _, zeros in pairs])):
+        edges = destination_edges(0xF100 + round_number, sources, rng, degree=rng.randrange(8))
+        edges += destination_edges(0xF110 + round_number, sources[::-1], rng, degree=1)
+        segments.append(Segment(edges, latency=(300, 300), flags=EXACT_READS))
+
+    # Reads that trickle back free one park slot at a time, and each freed
+    # slot is taken again by a merge. In the first round the merge goes to the
+    # entry three places on, which still waits for its read, and in the second
+    # to one of the last eight entries, so that the park buffer stays full.
+    ones = [source ^ 0x1500 for source, _ in pairs]
+    zeros = [source ^ 0x1500 for _, source in pairs]
+    for round_number, (sources, merges) in enumerate(((ones, ones[3:]),
+                                                      (zeros, [zeros[24 + index % 8] for index in range(24)]))):
+        edges = destination_edges(0xF120 + round_number, sources, rng, degree=rng.randrange(8))
+        edges += destination_edges(0xF130 + round_number, merges, rng, degree=2)
+        segments.append(Segment(edges, rvalid_percent=12, latency=(300, 300), flags=EXACT_READS))
+
+    # misses, merges and hits at random over 96 sets of three sources each
+    pool = [vertex(set_index, rng.randrange(1 << 18)) for set_index in range(0x50, 0xB0) for _ in range(3)]
+    for number in range(2):
+        fresh = rng.sample(pool, 60)
+        edges = []
+        used = []
+        destination = 0xF200 + 0x100 * number
+        while fresh or len(edges) < 200:
+            length = rng.randint(20, 40)
+            for index in range(length):
+                draw = rng.random()
+                if draw < 0.35 and fresh:
+                    source = fresh.pop()
+                    used.append(source)
+                elif draw < 0.7 and used:
+                    source = rng.choice(used[-24:])
+                else:
+                    source = rng.choice(hot)
+                edges.append((0, Edge(destination, source, rng.randrange(256), rng.randrange(8),
+                                      index == length - 1)))
+            destination += 1
+        segments.append(Segment(edges, result_percent=50, arready_percent=40, rvalid_percent=60,
+                                latency=(60, 240), flags=EXACT_READS))
+
+    # Replacement in full sets. Each edge comes alone, after its predecessor
+    # has filled and replayed and a pseudo-LRU update has been written, so the
+    # reads follow from the replacement rule. Degrees 2 and 3 make ties, and
+    # tag 0 meets the cleared tags of the empty ways.
+    edges = []
+    for scenario, set_index in enumerate(range(0xB0, 0xC8)):
+        tags = rng.sample(range(1, 1 << 18), 5)
+        if scenario % 4 == 0:
+            tags[0] = 0
+        sources = [vertex(set_index, tag) for tag in tags]
+        degrees = [rng.choice((2, 3)) for _ in sources]
+        order = sources[:4] + [rng.choice(sources[:4]) for _ in range(rng.randint(1, 5))]
+        order += [sources[4]] + rng.sample(sources[:4], 4) + [sources[4]]
+        for source in order:
+            degree = degrees[sources.index(source)]
+            edges.append((60, Edge(0xF400 + scenario, source, rng.randrange(256), degree, True)))
+    segments.append(Segment(edges, latency=(4, 4), flags=EXACT_READS, fill_delay=0))
+
+    # a fill into ways 2 and 3 keeps b01, which picks the next victim
+    edges = []
+    for scenario, set_index in enumerate(range(0xC8, 0xCC)):
+        sources = [vertex(set_index, 0x100 + tag) for tag in range(7)]
+        order = sources[:4] + [sources[scenario % 2], sources[4], sources[5], sources[6]] + sources[:4]
+        edges += [(60, Edge(0xF500 + scenario, source, rng.randrange(256), 3, True)) for source in order]
+
+    # A hit that leaves a pseudo-LRU update in one set, and in the next slot a
+    # hit in another set, which must use its own bits. The first set takes no
+    # fill afterwards, because the second hit replaces its update.
+    for scenario, set_index in enumerate(range(0xCC, 0xDC, 2)):
+        first = [vertex(set_index, 0x200 + tag) for tag in range(4)]
+        second = [vertex(set_index + 1, 0x200 + tag) for tag in range(6)]
+        order = [(60, source) for source in first + second[:4]]
+        order += [(60, second[scenario % 4]), (60, first[(scenario + 1) % 4]), (0, second[(scenario // 4) + 1])]
+        order += [(60, source) for source in second[4:] + second[:4]]
+        edges += [(gap, Edge(0xF600 + scenario, source, rng.randrange(256), 3, True)) for gap, source in order]
+    segments.append(Segment(edges, latency=(4, 4), flags=EXACT_READS, fill_delay=0))
+    return segments
+
+
 def random_case(seed, count, sets=48, stress=False):
     rng = random.Random(seed)
     pool, hot, degrees = random_pool(rng, sets=sets)
@@ -366,6 +465,7 @@ def workload_case(destinations=120):
 
 def main():
     write_case("protocol", protocol_case())
+    write_case("deep", deep_case())
     write_case("random_1", random_case(1, 2000))
     write_case("random_2", random_case(2, 2000, sets=16))
     write_case("random_3", random_case(3, 1000, sets=24, stress=True))

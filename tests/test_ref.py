@@ -123,3 +123,24 @@ def test_antirandom_pairs_complement():
     for even, odd in zip(weights[0::2], weights[1::2]):
         assert even ^ odd == 0xFF
     assert gen_cases.tree_traversal_seed([0b0000, 0b1111], 4) == 0b1100
+
+
+def test_deep_case_sets_never_overflow():
+    # At most four sources per set, so no fill evicts and the reads follow from the edges alone.
+    # The last two segments evict on purpose, one edge at a time.
+    sources = {edge.source for segment in gen_cases.deep_case()[:-2] for _, edge in segment.edges}
+    per_set = {}
+    for source in sources:
+        per_set.setdefault(source & 0xFF, set()).add(source)
+    assert max(len(members) for members in per_set.values()) <= 4
+
+
+def test_deep_rounds_hold_every_entry():
+    segments = gen_cases.deep_case()
+    for segment in segments[1:5]:
+        first = [edge.source for _, edge in segment.edges[:32]]
+        assert len(set(first)) == 32
+    for index in range(32):
+        ones, zeros = gen_cases.complement_pair(index)
+        assert ones ^ zeros == 0x3FFFFFF
+        assert ones & 0xE0 == 0xE0
