@@ -95,3 +95,73 @@ slice-early: $(SLICE)/5_place.odb slice-views
 slice-picture: $(SLICE)/6_placed.odb
 	echo "read_db $<; write_def $(SLICE)/6_placed.def" | $(OPENROAD) -exit -no_init -threads 1 > /dev/null
 	klayout -zz -rd source=$(SLICE)/6_placed.def -rd target=runs/nae_slice/placed.png -r flow/nae_slice/picture.py
+
+# the clock tree and the stages after it pick cells under the dont-use list of synthesis
+SLICE_BACK = $(SLICE)/7_cts.odb $(SLICE)/8_post_cts.odb $(SLICE)/9_grt.odb
+$(SLICE_BACK): export DONT_USE := $(DONT_USE)
+
+.PHONY: slice-cts slice-post-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-handoff-cts
+slice-cts: $(SLICE)/7_cts.odb
+$(SLICE)/7_cts.odb: $(SLICE)/6_placed.odb FORCE
+	$(call hashed,$@,$< flow/nae_slice/cts.tcl $(SLICE_SETUP) $(SLICE_SDC),\
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/cts.tcl,7_cts))
+
+slice-post-cts: $(SLICE)/8_post_cts.odb
+$(SLICE)/8_post_cts.odb: $(SLICE)/7_cts.odb FORCE
+	$(call hashed,$@,$< flow/nae_slice/post_cts.tcl $(SLICE_SETUP) $(SLICE_SDC),\
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/post_cts.tcl,8_post_cts))
+
+slice-grt: $(SLICE)/9_grt.odb
+$(SLICE)/9_grt.odb: $(SLICE)/8_post_cts.odb FORCE
+	$(call hashed,$@,$< flow/nae_slice/grt.tcl $(SLICE_SETUP) $(SLICE_SDC),\
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/grt.tcl,9_grt))
+
+slice-route: $(SLICE)/10_route.odb
+$(SLICE)/10_route.odb: $(SLICE)/9_grt.odb FORCE
+	$(call hashed,$@,$< flow/nae_slice/drt.tcl $(SLICE_SETUP),\
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/drt.tcl,10_route))
+
+# fill, final database, DEF and SPEF
+slice-final: $(SLICE)/final.odb
+$(SLICE)/final.odb: $(SLICE)/10_route.odb FORCE
+	$(call hashed,$@,$< flow/nae_slice/finish.tcl $(SLICE_SETUP) $(SLICE_SDC),\
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/finish.tcl,11_final))
+
+# GDS from the final DEF and the kit's cell layouts
+# the fakeram macros have no layout and stay empty cells. The run-time technology file names
+# the LEF files by absolute path, because relative ones count from the DEF's folder and a wrong
+# one drops the vias with only a warning.
+SLICE_GDS_CELLS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+slice-gds: $(SLICE)/final.gds
+$(SLICE)/final.gds: $(SLICE)/final.odb FORCE
+	$(call hashed,$@,$< $(SLICE)/final.def,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	      $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(SLICE)/logs/12_gds.log && \
+	  GDS_ALLOW_EMPTY="fakeram_.*" klayout -zz -rd design_name=nae_slice -rd in_def=$(SLICE)/final.def \
+	    -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE)/logs/12_gds.log 2>&1 || { tail -n 20 $(SLICE)/logs/12_gds.log; false; })
+
+# hand-off views for the top: abstract, netlist, SPEF and one Liberty file per corner, each
+# written in a session with that corner alone
+SLICE_HANDOFF = $(SLICE)/handoff
+$(SLICE)/handoff/nae_slice_%.lib $(SLICE)/handoff_cts/nae_slice_%.lib: NUM_CORES = 1
+slice-handoff: $(foreach corner,SS TT FF,$(SLICE_HANDOFF)/nae_slice_$(corner).lib) $(SLICE_HANDOFF)/nae_slice.spef
+$(SLICE_HANDOFF)/nae_slice_%.lib: $(SLICE)/final.odb FORCE
+	$(call hashed,$@,$< $(SLICE)/final.spef flow/nae_slice/views.tcl flow/scripts/checks.tcl constraints/nae_slice.sdc,\
+	  export VIEWS=$(SLICE_HANDOFF) VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(SLICE)/final.spef && \
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/views.tcl,views_$*))
+$(SLICE_HANDOFF)/nae_slice.spef: $(SLICE)/final.odb
+	mkdir -p $(SLICE_HANDOFF) && cp $(SLICE)/final.spef $@
+
+# the same views from the repaired tree, for the top to start with
+# they rest on placement parasitics and are estimates
+SLICE_HANDOFF_CTS = $(SLICE)/handoff_cts
+slice-handoff-cts: $(foreach corner,SS TT FF,$(SLICE_HANDOFF_CTS)/nae_slice_$(corner).lib)
+$(SLICE_HANDOFF_CTS)/nae_slice_%.lib: $(SLICE)/8_post_cts.odb FORCE
+	$(call hashed,$@,$< flow/nae_slice/views.tcl flow/scripts/checks.tcl constraints/nae_slice.sdc,\
+	  export VIEWS=$(SLICE_HANDOFF_CTS) VIEW_CORNER=$* VIEW_DB=$< && \
+	  $(call openroad_stage,$(SLICE),flow/nae_slice/views.tcl,views_cts_$*))

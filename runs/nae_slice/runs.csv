@@ -3,3 +3,8 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2,"scan enable tree and port buffers built, SLVT cells start as LVT, SI on own output",placed,134.3,0.0,0.1,0 (global route),not routed,10076
 3,"tag macros stacked in one column, 130.848 x 145.26 um, core inset from the side edges",placed,140.0,0.0,-7.6,0 (global route),not routed,10060
 4,"scan chains climb and return in each half, so both ends lie at the pin edge",placed,180.0,0.0,-7.6,not run (placement as run 3),not routed,10060
+5,"clock tree, SRAM clock pins hung on the nearest ungated leaf (798 ps at the macros), rejected",cts,not repaired,not repaired,not repaired,not run,not routed,not measured
+6,"SRAM pins on three channel buffers fed above the leaf buffers, hold repair at both corners",post-cts,16.0,0.0,-9.2,not run,not routed,10316
+7,"SRAM channel buffers fed from the first buffer of the register tree",post-cts,-14.7,-14.7,8.4,not run,not routed,10331
+8,"hold repair with 30 ps setup margin, then global route with the constraints read first",global route,29.7,0.0,0.2,0 (global route),not routed,10338
+9,"detailed route, fill and extraction of run 8; one M4 spacing marker at the abutting tag macros",routed,56.9,0.0,7.1,0 (global route),1,10338
