@@ -55,7 +55,8 @@ First review
      - Compare at M against the registered table, which holds every earlier
        allocation, the previous cycle's included.
      - ``test=protocol`` (repeated misses to one source at gaps of 1 to 10
-       cycles, exact read count), ``nae_pipeline``
+       cycles, exact read count), ``test=deep`` (all 32 entries allocated,
+       merges into each), ``nae_pipeline``
    * - R4
      - FILL_WRITE in the slot after FILL_READ has no victim, because the
        victim is known only in S1. A bypass would add an unbudgeted path from

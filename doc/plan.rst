@@ -1018,11 +1018,14 @@ that a FILL_READ never finds its own tag valid. Both models assert this, and
 the slice keeps the cancel of the FILL_WRITE as a safeguard.
 
 The tile testbench is written from this specification and the NAE tile
-interface. Its runs are ``test=protocol`` (directed cases), ``test=random``
-(random traffic against the model), ``test=reset_core``, ``test=reset_lite``
-and ``test=reset_both`` (each reset alone and together in mid-traffic, at the
-minimum length and in every cycle of a register access), ``test=registers``,
-and ``test=workload``. The workload is a sustained all-hit gather of
+interface. Its runs are ``test=protocol`` (directed cases), ``test=deep``
+(every miss-status entry and park slot in use, merges into every entry, and
+replacement in full sets, each with the exact list of reads), ``test=random``
+(random traffic against the model, three seeds), ``test=reset_core``,
+``test=reset_lite`` and ``test=reset_both`` (each reset alone and together in
+mid-traffic, at the minimum length and in every cycle of a register access),
+``test=registers``, ``test=test_mode`` (register accesses with ``scan_mode``
+high, where the lite domain runs on ``clk``) and ``test=workload``. The workload is a sustained all-hit gather of
 destinations with exactly 12 edges, whose feature and weight values are
 maximum-distance complement pairs from multiple controlled antirandom
 testing, so that they invert from one cycle to the next. It prints
