@@ -122,8 +122,10 @@ lassign [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox]
 if {[llength $tags] == 2} {
   set upper_box [$upper getBBox]
   set lower_box [$lower getBBox]
-  if {[$upper_box yMax] != [$core yMax] || [$lower_box yMax] != [$upper_box yMin] || [$lower_box xMin] != [$upper_box xMin]} {
-    fail "the tag macros are not one column below the north core edge"
+  # the lower tag macro stands one 2.16 um step below the upper one, clear of its M4 pins
+  set tag_gap [microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+  if {[$upper_box yMax] != [$core yMax] || abs($tag_gap - 2.16) > 0.001 || [$lower_box xMin] != [$upper_box xMin]} {
+    fail "the tag macros are not one column below the north core edge with a 2.16 um gap"
   } elseif {[$upper getOrient] ne [$lower getOrient]} {
     fail "the tag macros face different ways"
   } elseif {[$upper_box xMin] == [$core xMin] && [$upper getOrient] eq "MY"} {

@@ -32,6 +32,96 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
+# lone flops on trunk nets
+# the builder can leave a flop on a trunk net whose buffer stands far off (s1_set[4] was 72 um
+# from its driver), and that clock pin then breaks the slew limit. Each flop on a net that also
+# drives tree buffers is moved to the nearest leaf below the same clock gate, or below none.
+proc clock_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc pin_distance {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set heads [dict create [$clock_net getName] [$clock_net getName]]
+set leaves [dict create]
+set lone {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set head [dict get $heads [$net getName]]
+  set flops {}
+  set buffers 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        dict set heads [$output getName] $head
+        lappend pending $output
+        incr buffers
+      }
+    } elseif {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        dict set heads [$output getName] [$output getName]
+        lappend pending $output
+      }
+    } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+      lappend flops $pin
+    }
+  }
+  if {$buffers == 0 && [llength $flops]} {
+    dict lappend leaves $head $net
+  } elseif {$buffers > 0} {
+    foreach pin $flops {
+      lappend lone [list $pin $net $head]
+    }
+  }
+}
+
+set moved 0
+foreach entry $lone {
+  lassign $entry pin net head
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![dict exists $leaves $head]} {
+    continue
+  }
+  set distance [pin_distance $pin $driver]
+  set nearest ""
+  foreach leaf [dict get $leaves $head] {
+    set leaf_driver [clock_driver $leaf]
+    if {$leaf_driver ne "" && [pin_distance $pin $leaf_driver] < $distance} {
+      set distance [pin_distance $pin $leaf_driver]
+      set nearest $leaf
+    }
+  }
+  set name [[$pin getInst] getName]
+  if {$nearest eq ""} {
+    puts "$name stays on [$net getName], no leaf of its branch is nearer"
+    continue
+  }
+  puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" $name [$net getName] \
+    [expr {[pin_distance $pin $driver] / double($dbu)}] [$nearest getName] [expr {$distance / double($dbu)}]]
+  $pin disconnect
+  $pin connect $nearest
+  incr moved
+}
+puts "lone flops on trunk nets: [llength $lone], moved to a leaf: $moved"
+
 # top of the register tree
 # a leaf is a buffered net below clk that reaches flops without passing a clock gate
 set feeds {}

@@ -63,8 +63,13 @@ set pair_width [expr {2 * $macro_width + $pin_channel}]
 set bank_bottom [expr {$core_top - 84.0}]
 
 # tag column against the west edge, tag macro 0 on top
+# rd_out[0] lies 0.048 um above the lower edge of a tag macro, too close to the M4 obstruction of
+# a macro abutting below for any legal access. Tag macro 1 therefore stands one 2.16 um step
+# lower, which is 8 rows and 45 M4 tracks, so both keep their place on the row and track grid.
+set tag_gap 2.16
+set tag_bottom [expr {$bank_bottom - $tag_gap}]
 place_macro -macro_name [lindex $tags 0] -location [list $core_west [expr {$core_top - 42.0}]] -orientation MY
-place_macro -macro_name [lindex $tags 1] -location [list $core_west $bank_bottom] -orientation MY
+place_macro -macro_name [lindex $tags 1] -location [list $core_west $tag_bottom] -orientation MY
 
 # data pairs against the east edge of the core, which ends on the last whole site
 set core_east [expr {[$core xMax] / double($dbu)}]
@@ -79,7 +84,7 @@ foreach {first second} $banks {
 # each carries up to 270 macro pins a side; keep logic out during placement but let repair
 # put the hold buffers of the SRAM inputs there
 set tag_channel [expr {$core_west + $macro_width}]
-create_blockage -region [list $tag_channel $bank_bottom [expr {$tag_channel + $pin_channel}] $core_top] -soft
+create_blockage -region [list $tag_channel $tag_bottom [expr {$tag_channel + $pin_channel}] $core_top] -soft
 foreach pair {0 1} {
   set left [expr {$core_east - (2 - $pair) * $pair_width + $macro_width}]
   create_blockage -region [list $left $bank_bottom [expr {$left + $pin_channel}] $core_top] -soft

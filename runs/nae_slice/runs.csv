@@ -8,3 +8,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 7,"SRAM channel buffers fed from the first buffer of the register tree",post-cts,-14.7,-14.7,8.4,not run,not routed,10331
 8,"hold repair with 30 ps setup margin, then global route with the constraints read first",global route,29.7,0.0,0.2,0 (global route),not routed,10338
 9,"detailed route, fill and extraction of run 8; one M4 spacing marker at the abutting tag macros",routed,56.9,0.0,7.1,0 (global route),1,10338
+10,"tag macro 1 lowered by 2.16 um to clear the M4 access of rd_out[0], lone flops on trunk nets moved to the nearest leaf",routed,62.7,0.0,8.2,0 (global route),0,10325
