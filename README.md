@@ -23,28 +23,28 @@ placed (unrouted) slice, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, slice | 1.25 ns, slack >= 0 | +56.9 ps, TNS 0, routed and extracted (sign-off `--only timing,layout`) | slice run 9, 10a4387 |
-| hold at SS and FF, slice | slack >= 0 | +7.1 ps (SS), +7.9 ps (FF) | slice run 9, 10a4387 |
+| clock, setup at SS with 5% OCV, slice | 1.25 ns, slack >= 0 | +62.8 ps, TNS 0, routed and extracted (sign-off `--only timing,layout`, all 14 groups run pass) | slice run 10, f54e724 |
+| hold at SS and FF, slice | slack >= 0 | +8.2 ps | slice run 10, f54e724 |
 | clock, setup at SS, top | 1.25 ns | +1.9 ps, TNS 0, placed with ideal clocks, before the tree and routing | top run 3, 57fe105 |
 | hold, top | slack >= 0 | -0.7 ps with ideal clocks, not repaired | top run 3, 57fe105 |
 | port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained` and `exceptions` pass in `signoff --early` on both levels | CI, 91be77e |
 | starting utilization of a partition | 52% | 52.0% (2,765 um2 of cells, 7,022 um2 of macros, 130.848 x 145.26 um) | slice run 3, 183bba0 |
-| SLVT share | at most 32% of cells | slice 0.4% (routed), top 21.7% (placed) | slice run 9, top run 3 |
-| static IR drop, slice | 0.6% at workload power (3% at 1.25 x peak, shared) | 0.569% (3.98 mV), VDD and VSS | slice run 9, 10a4387 |
+| SLVT share | at most 32% of cells | slice 0.4% (routed), top 21.7% (placed) | slice run 10, top run 3 |
+| static IR drop, slice | 0.6% at workload power (3% at 1.25 x peak, shared) | 0.535% (3.75 mV) | slice run 10, f54e724 |
 | static IR drop, top and per instance | 1.8% for the top, summed with the slice's per instance | not run | open |
-| clock-pin slew, slice | at most 60 ps at TT | 73.9 ps on one of 2,598 pins | slice run 9, open |
-| router DRC, slice | none | 1 M4 spacing marker at the abutting tag macros | slice run 9, open |
-| DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass (DRC on 42 of 210 windows) | slice run 9, 10a4387 |
+| clock-pin slew, slice | at most 60 ps at TT | 22.7 ps (73.9 ps on one pin in run 9) | slice run 10, f54e724 |
+| router DRC, slice | none | 0 (1 M4 spacing marker at the abutting tag macros in run 9) | slice run 10, f54e724 |
+| DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass (DRC on 42 of 210 windows, 11,856 markers in rules that stock blocks also break not judged, SRAMs as black boxes) | slice run 10, f54e724 |
 | hit throughput (peak workload) | 1000 hit edges per 1000 cycles | 1000 | bench `test=workload`, de9ee53 |
 | hit path to accumulation | at most 11 cycles | 9 cycles by construction. First result beat of a lone hit edge 12 clock edges after it is taken (asserted) | bench, de9ee53 |
 | miss-status merge-or-allocate | one cycle, covering the previous cycle's allocation | one cycle at M. Exactly one read per source asserted over gaps of 1 to 10 cycles and with all 32 entries in use | bench `test=protocol`, `test=deep` |
-| cells, slice | about 24,000 | 21,367 at 16 lanes (16,381 at 12), 24,454 placed after routing | slice runs 1 and 9 |
+| cells, slice | about 24,000 | 21,367 at 16 lanes (16,381 at 12), 24,294 placed after routing | slice runs 1 and 10 |
 | cells, top's own | about 17,000 | 32,186 synthesized | top run 1, 57fe105 |
 | instances, whole tile | about 209,000 | 250,510 placed, of which about 38,000 are taps and end caps | top run 3, 57fe105 |
 | mutants (tile, all and control) | 85% and 70% | 27 of 30 (1 proved equivalent), 19 of 20 | CI, de9ee53 |
 | mutants (slice) | 85% and 70% | 26 of 30, 17 of 20 | CI, de9ee53 |
 | line and branch coverage | 90% | 100% and 100% at both levels | de9ee53 |
-| slice power at the workload | | 13.54 mW, of which 6.59 mW in the SRAMs | slice run 9 |
+| slice power at the workload | | 13.49 mW, of which 6.57 mW in the SRAMs | slice run 10 |
 
 
 ## Status
@@ -57,9 +57,9 @@ hand-off views, and the top through detailed placement.
 
 Open, with the figures above:
 
-- The slice fails sign-off on one M4 spacing marker (the two tag macros abut)
-  and one clock pin at 73.9 ps of slew. Both causes are in
-  `runs/nae_slice/routing.rst`.
+- The slice passes every group of `signoff run --only timing,layout` (run
+  10, `runs/nae_slice/tag_gap.rst`), but no whole sign-off run of it has been
+  made (bench on the final netlist, equivalence, crossings and the rest).
 - The top has no clock tree, scan stitching, routing or GDS yet. Its global
   route was not finished, so its congestion is known only from the placer's
   estimate. The trees of `scan_en` and `scan_mode` are not built (about 8,740
@@ -85,7 +85,7 @@ Open, with the figures above:
 - With `scan_mode` high the lite domain is clocked through the clock mux from
   `clk`, and in simulation its flops can see the core's acknowledge in the
   same edge. The hold timing of that crossing in `shift` has not been read.
-- The SRAM power of the slice at the workload reads 6.59 mW against the
+- The SRAM power of the slice at the workload reads 6.57 mW against the
   specification's 6.2 mW (4 x 1.2 + 2 x 0.7), and the difference is not explained yet.
 
 ## Using the repository
