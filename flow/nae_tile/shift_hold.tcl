@@ -17,8 +17,8 @@ unconstrained_endpoints
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
-# hold repair at both corners
-repair_timing -hold -hold_margin 10
+# hold repair at both corners, with 20 ps to spare
+repair_timing -hold -hold_margin 20
 
 # legalize
 detailed_placement
