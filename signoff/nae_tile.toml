@@ -50,6 +50,17 @@ sdc = ["constraints/nae_tile.sdc"]
 name = "shift"
 sdc = ["constraints/nae_tile_shift.sdc"]
 
+# registers clocked apart from the tree's mean on purpose; their port paths are timed at their own
+# clock pins in every mode and corner
+# - the lite clock divider takes its clock from a buffer at the root, ahead of the mean, so that the
+#   AXI4-Lite registers behind it, the clock mux and the lite tree land at the core's mean; lite_phase
+#   is timed against that early pin, and the Liberty views carry its arcs
+# - the second stage of the core reset synchronizer hangs on an earlier tree net, so that the reset
+#   tree behind it meets its budget; rst_n reaches it only as an asynchronous assertion
+[[timing.offset]]
+name = ["u_clock_divider/u_divider", "u_core_reset_sync/u_second"]
+reason = "clocked ahead of the mean by design: the divider so that the lite domain behind the clock mux lands at the core's mean, and the reset synchronizer's output stage so that the reset tree behind it meets its budget; both port paths are timed at their own clock pins"
+
 # the slice is timed by the views written from its own layout
 [[macro]]
 name = "nae_slice"
