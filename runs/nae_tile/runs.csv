@@ -7,3 +7,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 6,"run 5 with the reset synchronizer kept on its leaf (no tree net within 40 um) and 20 congestion iterations",global route (stopped: overflow),-141.2,-602.0,6.7,184 (all in the south ring under slices 5 and 6),not routed,not measured
 7,"south pins at the mouths of the three south channels (M5 and M7), core reset synchronizer at the spine centre and moved to a tree net 131 ps earlier, scan ports 250 ps outside in func, 4 ns outside in shift",global route (stopped: overflow),13.5,0.0,8.5,"7,302 (south-west corner: the AXI4-Lite slave and register file in the ring under slice 4)",not routed,159755
 8,"lite modules in a spine region above the lite channel, detailed route, fill, GDS and hand-off views; instances named as their own net renamed in the final stage",routed (whole sign-off run),-66.4,-72.1,-71.3 (shift SS; functional -4.2 at FF),0 (global route),0 (router); DRC passes,160011
+9,"run 8 restarted at the clock tree: one tie cell per constant load, slew and capacitance repair with 40% and 20% margins and 150 um wires, setup margin 30 ps and hold margin 25 ps at global route, shift hold margin 20 ps; clock mux placed beside the divider before the tree (moved back by the tree builder)",routed (whole sign-off run),12.5,0.0,"-14.5 (shift SS, 7 endpoints; functional -3.8 at FF, 2)",0 (global route),0 (router); DRC passes,160844

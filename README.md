@@ -13,9 +13,11 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 The design is **not signed off**. The slice passes its whole sign-off run
 (`SIGNOFF PASS`, `runs/nae_slice/signoff.rst`). The top is routed to GDS on
-the routed slice's hand-off views (the layout above, top run 8), and its
-whole sign-off run fails on timing and slew (`runs/nae_tile/routing.rst`);
-its open items are listed below and in `signoff/pending`.
+the routed slice's hand-off views (the layout above, top run 9), and its
+whole sign-off run passes setup, clocks, DRC, LVS, power and IR but misses
+hold by up to 14.5 ps on a few endpoints and the slew limit on six pins
+(`runs/nae_tile/run9.rst`); its open items are listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -26,35 +28,35 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass; rebuilt from the checkout on a new machine, 28 pass with the same figures | slice run 11, 50f5928 and 6cff8c1 (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
-| whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF FAIL`, 25 checks pass (DRC, LVS, equivalence, gate simulation, power, IR among them); `slack`, `electrical`, `clocks` (port skew of the lite clock divider), `structure` (nine constant outputs, allowed since) and `record` fail | top run 8, 0f3d879 (`runs/nae_tile/routing.rst`) |
+| whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF FAIL`, 27 checks pass (DRC, LVS, routing, equivalence, gate simulation, clocks, power, IR among them); `slack` fails on hold (functional -3.8 ps at FF, shift -14.5 ps at SS), `electrical` is open (6 slew pins), and `slack` and `record` also failed on two pending rows of top run 8 that nothing failed under (removed since) | top run 9, 4b11f87 (`runs/nae_tile/run9.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
-| setup at SS, top, functional | slack >= 0 | -66.4 ps on `res_data[248]`, 3 of 892 endpoints, -72.1 ps in all (sign-off, extracted; `runs/nae_tile/signoff_paths.txt`); +14.0 ps at global route | top run 8, 0f3d879 |
-| setup, top, shift | slack >= 0 | passes in sign-off; flat +1,204 ps (`rst_n` to `s_axil_awready`) | top run 8, 0f3d879 |
-| hold, top | slack >= 0 | functional -0.2 ps (SS), -4.2 ps (FF, 39 endpoints); shift -71.3 ps (SS, 50 endpoints: lite flops to core registers in the chains), -44.2 ps (FF) (sign-off) | top run 8, 0f3d879 |
-| global route, top | no overflow | 0 overflows, 20.8% of M2 to M7 in use; detailed route 0 violations in six passes (`runs/nae_tile/congestion.png`) | top run 8, 41b9a50 |
-| slew, top | at most 320 ps | 246 pins over at SS, worst 1.18 ns on one tie net of the serializer (sign-off `electrical`) | top run 8, 0f3d879 |
-| DRC and LVS, top | no class beyond a stock block's | `drc` (445 windows) and `lvs` pass | top run 8, 0f3d879 |
-| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained` and `exceptions` pass in the top's whole run; port skew fails for the lite clock divider's flop, 0.377 ns before the port registers' mean (limit 0.0625 ns) | top run 8 |
+| setup at SS, top, functional | slack >= 0 | +12.5 ps (sign-off, extracted), result outputs +27.5 ps (`runs/nae_tile/signoff_paths.txt`); +32.5 ps at global route | top run 9, 4b11f87 |
+| setup, top, shift | slack >= 0 | passes in sign-off; flat +1,207 ps (`rst_n` to `res_valid`) | top run 9, 4b11f87 |
+| hold, top | slack >= 0 | functional +14.7 ps (SS), +1.8 ps (TT), -3.8 ps (FF, 2 endpoints); shift -14.5 ps (SS, 7 endpoints: lite flops to core registers in the chains), -1.6 ps (TT, 2), -3.8 ps (FF, 3) (sign-off) | top run 9, 4b11f87 |
+| global route, top | no overflow | 0 overflows, 20.94% of M2 to M7 in use; detailed route 0 violations in five passes (`runs/nae_tile/congestion.png`) | top run 9, 4b11f87 |
+| slew, top | at most 320 ps | 6 pins over at SS (1 at TT and FF): the clock mux's test input (539 ps) and five buffers of the constant outputs `m_axi_araddr` (up to 398 ps) (sign-off `electrical`) | top run 9, 4b11f87 |
+| DRC and LVS, top | no class beyond a stock block's | `drc` (258 rules) and `lvs` pass | top run 9, 4b11f87 |
+| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's whole run; port skew 57.9 ps at most (limit 62.5 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 9, 4b11f87 |
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
-| SLVT share | at most 32% of cells | slice 0.45%, top 21.43% (final layouts, `make check-targets`) | slice run 11, top run 8 |
+| SLVT share | at most 32% of cells | slice 0.45%, top 17.83% (final layouts, `make check-targets`) | slice run 11, top run 9 |
 | static IR drop, slice | 0.6% at workload power | VDD 0.47%, VSS 0.535% (sign-off `ir`) | slice run 11 |
 | static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.415% (top part 1.747% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes (`runs/nae_tile/ir_instances.txt`) | `make check-ir`, top run 8, slice run 11 |
-| static IR drop, top, and power at the workload | | 1.33% (9.3 mV) with the bumps as sources; 126.08 mW, of which 107.93 mW in the eight slices (sign-off `ir`, `power`) | top run 8 |
-| flat timing across the hierarchy | slack >= 0 | func SS setup -83.9 ps (8 result outputs), func FF hold -13.3 ps (127 paths into slice 1's bank write data), shift SS hold -71.3 ps (`make check-flat`) | top run 8 |
+| static IR drop, top, and power at the workload | | 1.33% (9.31 mV) with the bumps as sources; 126.66 mW, of which 107.93 mW in the eight slices (sign-off `ir`, `power`) | top run 9 |
+| flat timing across the hierarchy | slack >= 0 | func SS setup +11.8 ps, hold +14.7 ps; func FF hold -3.8 ps (2 endpoints); shift SS hold -14.5 ps (7), shift FF hold -3.8 ps (3) (`make check-flat`) | top run 9 |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
-| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 46 ps of the top's at SS (limit 62.5 ps): slices 0.561 to 0.608 ns, top 0.607 ns mean; lite flops 0.660 ns (flat timing, `make check-targets`) | top run 8 |
+| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 42 ps of the top's at SS and 24 ps at FF (limit 62.5 ps); lite flops 0.652 ns against the core's mean of 0.590 ns at SS (`make check-targets`, sign-off figures) | top run 9 |
 | hit throughput (peak workload) | 1000 hit edges per 1000 cycles | 1000 | bench `test=workload` |
 | hit path to accumulation | at most 11 cycles | 9 cycles by construction, first result beat 12 edges after a lone hit (asserted) | bench |
 | merge-or-allocate | one cycle, covering the previous cycle's allocation | one cycle at M, exactly one read per source asserted | bench `test=protocol`, `test=deep` |
 | cells, slice | about 24,000 | 21,361 synthesized | slice run 11 |
 | cells, top's own | about 17,000 | 32,398 synthesized, 30,111 logic cells in the final netlist (ceiling 34,000) | top run 8 (sign-off `size`) |
-| instances, whole tile | about 209,000 | 190,271 cells over both levels (sign-off `all_levels_cells`); the top 49,940 placed cells without fillers, each slice 24,291 | top run 8, slice run 11 |
+| instances, whole tile | about 209,000 | 190,271 cells over both levels (sign-off `all_levels_cells`, from synthesis); the top 59,897 placed cells without fillers, each slice 24,291 | top run 9, slice run 11 |
 | mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 | CI, 086350b |
 | mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 (tile bench and the slice bench) | CI, eb67af2 |
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
-| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist (`make check-scan-tile`) | slice run 11, top run 8 |
+| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist (`make check-scan-tile`) | slice run 11, top run 9 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
 | slice power at the workload | | 13.49 mW, of which 6.57 mW in the SRAMs | slice run 11 |
 
@@ -76,28 +78,31 @@ clock balance across the levels), each seen to fail on its fault case.
 Open, with the figures above (each also in `signoff/pending` or
 `runs/nae_tile/`):
 
-- The top (run 8) is routed, filled and streamed to GDS, and its whole
-  sign-off run fails on setup, hold and slew (`runs/nae_tile/routing.rst`):
-  three result outputs of the high half miss setup by up to 66 ps, since no
-  repair has run on the extracted wires; shift-mode hold misses by up to 71
-  ps on the 50 chain links from lite flops to core registers, which take
-  `scan_clk` through the clock mux 190 ps earlier; functional hold misses by
-  up to 4.2 ps at FF; and 246 pins break the 320 ps slew limit, the worst a
-  tie cell that drives 16 buffers across the serializer (1.18 ns). The ECO
-  stage (`flow/scripts/eco.tcl`: repair on the extracted wires, new cells
-  placed with the rest locked, full reroute) was tried on a copy of the slice
-  and on the routed top in the functional mode: in its own report setup went
-  from -68.4 to -8.4 ps, but the full reroute's new wires broke the slew
-  limit elsewhere, and the tie net stayed. It is not in the make chain; the
-  tie net needs one tie cell a load before global route, and a shift-mode
-  hold pass is still to be added.
-- Flat timing across the hierarchy (top run 8) misses where sign-off does and
-  also inside the slices: hold -13.3 ps at FF on 127 fill-buffer paths into
-  slice 1's bank write data, 4 to 6 ps worse than each level alone.
+- The top (run 9) is routed, filled and streamed to GDS, and its whole
+  sign-off run fails on hold and slew (`runs/nae_tile/run9.rst`): shift-mode
+  hold misses by up to 14.5 ps at SS on seven lite-to-core chain links, and
+  functional and shift hold by 3.8 ps at FF on two paths; six pins break the
+  320 ps slew limit at SS, the clock mux's test input (539 ps) and five
+  buffers that drive the constant outputs `m_axi_araddr[6:0]` (up to 398
+  ps). Setup passes (+12.5 ps). The test input is one wire of about 300 um
+  from the lite clock divider's clock net to the clock mux, which the tree
+  builder places by the lite flops; its estimated delay is what the shift
+  misses come from. The clock-tree stage since 138a5ac drives that input
+  through repeaters (run of the stage alone: nine repeaters, its arrival
+  within 23 ps of the divider's output); it has not been routed or signed
+  off. The constant outputs' buffers need placing beside their ports before
+  global route (tried on a copy of the top through global route only).
+  No repair has run on the extracted wires: the ECO stage
+  (`flow/scripts/eco.tcl`) is not in the make chain, since its full reroute
+  broke slew elsewhere on run 8 (`runs/nae_tile/routing.rst`).
+- Flat timing across the hierarchy (top run 9) misses where sign-off does:
+  hold -3.8 ps at FF (2 endpoints) and -14.5 ps in shift at SS (7). The 127
+  paths into slice 1 that missed by up to 13.3 ps in run 8 pass.
 - The IR drop per slice instance at 1.25 times the workload's power passes
   on every instance and rail (worst `u_slice3` VSS, 2.415% of 3%), with the
   top's drop read at each instance's pins; the fault case (one bump a rail)
-  fails as it should (top run 8). This item is closed.
+  fails as it should (top run 8). This item is closed; its rerun on top run 9
+  is recorded in `runs/nae_tile/run9.rst`.
 - Synthesis leaves the top at 32,398 cells of its own against the estimate
   of 17,000 (within the locked ceiling of 34,000).
 - Mutants that survive, none of which changes what the ports show: the
