@@ -106,3 +106,11 @@ Project checks on the final layout
 - ``make check-scan-tile``: all 20 chains (16 of 1,299 flops and four of
   2,192) shift and capture; 384 captured bits depend on the random start,
   all of them tag victim registers, which are allowed. It passes.
+- ``make check-targets``: starting utilization 52.01%, SLVT share 0.45% in
+  the slice and 17.83% in the top (10,680 of 59,897 cells), and each slice's
+  mean flop arrival within 42 ps of the top's at SS and 24 ps at FF (limit
+  62.5 ps). It passes.
+- ``make check-ir`` (1.25 times the workload's power, from this sign-off
+  run): every slice instance passes; the worst is ``u_slice3`` on VSS,
+  1.747% in the top at its pins plus 0.669% in the slice, 2.416% against 3%
+  (``ir_instances.txt``). The top's own cells drop at most 1.400% (VSS).

@@ -41,7 +41,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
 | SLVT share | at most 32% of cells | slice 0.45%, top 17.83% (final layouts, `make check-targets`) | slice run 11, top run 9 |
 | static IR drop, slice | 0.6% at workload power | VDD 0.47%, VSS 0.535% (sign-off `ir`) | slice run 11 |
-| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.415% (top part 1.747% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes (`runs/nae_tile/ir_instances.txt`) | `make check-ir`, top run 8, slice run 11 |
+| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.416% (top part 1.747% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes (`runs/nae_tile/ir_instances.txt`) | `make check-ir`, top run 9, slice run 11 |
 | static IR drop, top, and power at the workload | | 1.33% (9.31 mV) with the bumps as sources; 126.66 mW, of which 107.93 mW in the eight slices (sign-off `ir`, `power`) | top run 9 |
 | flat timing across the hierarchy | slack >= 0 | func SS setup +11.8 ps, hold +14.7 ps; func FF hold -3.8 ps (2 endpoints); shift SS hold -14.5 ps (7), shift FF hold -3.8 ps (3) (`make check-flat`) | top run 9 |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
@@ -101,8 +101,8 @@ Open, with the figures above (each also in `signoff/pending` or
 - The IR drop per slice instance at 1.25 times the workload's power passes
   on every instance and rail (worst `u_slice3` VSS, 2.415% of 3%), with the
   top's drop read at each instance's pins; the fault case (one bump a rail)
-  fails as it should (top run 8). This item is closed; its rerun on top run 9
-  is recorded in `runs/nae_tile/run9.rst`.
+  fails as it should (top run 8); on top run 9 the worst is again `u_slice3`
+  VSS, 2.416%. This item is closed.
 - Synthesis leaves the top at 32,398 cells of its own against the estimate
   of 17,000 (within the locked ceiling of 34,000).
 - Mutants that survive, none of which changes what the ports show: the
