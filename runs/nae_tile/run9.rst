@@ -114,3 +114,15 @@ Project checks on the final layout
   run): every slice instance passes; the worst is ``u_slice3`` on VSS,
   1.747% in the top at its pins plus 0.669% in the slice, 2.416% against 3%
   (``ir_instances.txt``). The top's own cells drop at most 1.400% (VSS).
+  ``make check-ir-fault`` (one bump a rail) fails as it should, on 34 items
+  (up to 136.8% on the top's VSS).
+
+Sign-off with this run's pending rows
+-------------------------------------
+
+With ``signoff/pending`` listing only this run's misses,
+``signoff run signoff/nae_tile.toml --only slack,electrical,record -j 6 --out
+build/signoff_open`` (new extraction and timing of the same layout) gives
+``slack`` and ``electrical`` open and ``record`` passing. The whole run was
+not repeated; its other checks passed above, so the whole verdict would read
+``SIGNOFF OPEN``, which is not signed off.
