@@ -6,9 +6,10 @@ eight instances of the hardened partition ``nae_slice`` (``u_slice0`` to
 ``u_slice7``). The chip places 16 tiles. Each tile is a rectangle of about
 569 x 381 um, powered from a bump array that covers the whole tile, and routed
 on M1 to M7 with M8 and M9 carrying power only. The outline is derived from the
-placed slice (NAE tile specification, Sizes and margins). Top run 8 placed and
-routed the top in this outline (569.7 x 382.32 um) to GDS; its sign-off run
-does not pass yet, so the views are not released. The hand-off views are the GDS,
+placed slice (NAE tile specification, Sizes and margins). Top runs 8 and 9
+placed and routed the top in this outline (569.7 x 382.32 um) to GDS; the
+sign-off run of run 9 still misses hold by up to 14.5 ps and the slew limit on
+six pins, so the views are not released. The hand-off views are the GDS,
 LEF, Liberty, netlist, SPEF and SDC of ``nae_tile``. The ports, registers and
 their behaviour are specified in the NAE tile interface.
 
@@ -215,6 +216,15 @@ is the waveform required. If ``lite_phase`` is distributed through pipeline
 registers on ``clk``, each register delays it by one cycle and so inverts its
 phase. The number of stages from the source to the tile pin must therefore be
 even, or the source must be taken from the other phase.
+
+The register that samples ``lite_phase`` (the clock divider's flop) is clocked
+ahead of the tile's mean clock arrival on purpose, so that the AXI4-Lite
+registers behind the clock mux and the lite clock tree are clocked at the
+core's mean. Its input is therefore timed against that register's own clock
+pin, not the mean: the Liberty views of ``nae_tile`` carry its setup and hold
+arcs, and in top run 9 the divider's clock pin arrived about 0.37 ns before
+the mean at SS. The core reset synchronizer's output stage is clocked early
+too; ``rst_n`` reaches it only as an asynchronous assertion.
 
 Pass-through
 ------------

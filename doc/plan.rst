@@ -893,7 +893,7 @@ Sizes and margins
 The slice figures below come from runs 1 to 4 of the slice flow at commit
 183bba0 (its run table and the run records First placement of the slice and
 Slice outline and tag column). The top's figures were derived from those of
-the slice before the top was placed; top run 8 later routed it in the outline
+the slice before the top was placed; top runs 8 and 9 later routed it in the outline
 given here (the run record Routing of the top).
 
 Slice outline
