@@ -30,6 +30,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock mux beside the divider
+# In top run 8 the placer put the clock mux by the lite flops, 300 um from the divider, so both of
+# its clock inputs (the divider's output, and in shift the divider's own clock net) were long wires
+# without repeaters. Placement and global-route estimates read the lite flops' shift clock 90 to 150
+# ps later than sign-off's extraction did, and shift-mode hold repair missed the lite-to-core chain
+# links by 71 ps. The mux now sits beside the divider, and the builder buffers the lite clock from
+# there; the detailed placement below makes the spot legal.
+set clock_mux [$block findInst u_clock_mux/u_mux]
+lassign [[$block findInst u_clock_divider/u_divider] getLocation] divider_x divider_y
+$clock_mux setLocation $divider_x [expr {$divider_y + round(0.27 * $dbu)}]
+$clock_mux setPlacementStatus PLACED
+detailed_placement
+
 # register tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
@@ -203,75 +216,15 @@ while {1} {
 
 # shift clock of the lite domain
 # the builder hung the clock mux's test input on the register tree behind 24 delay buffers, so in
-# shift the lite flops were clocked about 575 ps after the core's. The test input now takes the
-# divider's clock net, and the chain left behind is removed. The builder puts the mux, the root of
-# the lite tree, by the lite flops, about 300 um from the divider (it moved a mux placed beside the
-# divider back there, top run 9), so that net was one wire without repeaters: 754 ps of slew at the
-# mux, and the estimates read the shift clock of the lite flops 90 to 150 ps later than sign-off's
-# extraction, so that shift hold missed by 71 ps on the lite-to-core chain links (top run 8).
-# Repeaters along the line now drive the test input, as many as bring it to the arrival of the
-# divider's output at the other input, so that the lite flops take scan_clk about when they take
-# lite_clk.
-set clock_mux [$block findInst u_clock_mux/u_mux]
-set mux_pin [$clock_mux findITerm B1]
+# shift the lite flops were clocked about 575 ps after the core's. The test input now shares the
+# divider's clock net, which in shift puts the lite flops one clock-to-output of the divider ahead
+# of their functional arrival, and the chain left behind is removed.
+set mux_pin [[$block findInst u_clock_mux/u_mux] findITerm B1]
 set old_net [$mux_pin getNet]
 $mux_pin disconnect
+$mux_pin connect [$divider_pin getNet]
 remove_dead_drivers [list $old_net]
-lassign [[$block findInst lite_clock_root] getLocation] root_x root_y
-lassign [$clock_mux getLocation] mux_x mux_y
-proc lite_test_chain {count} {
-  global root_x root_y mux_x mux_y dbu divider_pin mux_pin block
-  foreach inst [$block getInsts] {
-    if {[string match lite_test_clock_* [$inst getName]]} {
-      set net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-    }
-  }
-  $mux_pin disconnect
-  set net [$divider_pin getNet]
-  for {set index 0} {$index < $count} {incr index} {
-    set share [expr {($index + 1.0) / ($count + 1.0)}]
-    set net [clock_buffer lite_test_clock_$index \
-      [expr {($root_x + ($mux_x - $root_x) * $share) / double($dbu)}] \
-      [expr {($root_y + ($mux_y - $root_y) * $share) / double($dbu)}] $net]
-  }
-  $mux_pin connect $net
-  detailed_placement
-  estimate_parasitics -placement
-  set test [get_property [get_pins u_clock_mux/u_mux/B1] arrival_max_rise]
-  set functional [get_property [get_pins u_clock_mux/u_mux/A1] arrival_max_rise]
-  puts [format "lite test clock at the mux %.1f ps after %d repeaters, divider output %.1f ps" $test $count $functional]
-  return [expr {$functional - $test}]
-}
-set count 3
-set late [lite_test_chain $count]
-set best_count $count
-set best_late $late
-set per_repeater 25.0
-set step 0
-while {abs($late) > 15.0 && $step < 4} {
-  set added [expr {round($late / $per_repeater)}]
-  if {$added == 0} {
-    set added [expr {$late > 0 ? 1 : -1}]
-  }
-  set added [expr {max($added, 1 - $count)}]
-  set before $late
-  incr count $added
-  set late [lite_test_chain $count]
-  set per_repeater [expr {max(5.0, ($before - $late) / $added)}]
-  puts [format "one repeater moves the lite test clock by %.1f ps" $per_repeater]
-  if {abs($late) < abs($best_late)} {
-    set best_count $count
-    set best_late $late
-  }
-  incr step
-}
-# the spacing changes with the count, and the delay with it: keep the best count seen
-if {$count != $best_count} {
-  set count $best_count
-  set late [lite_test_chain $count]
-}
+estimate_parasitics -placement
 
 # core reset synchronizer
 # its output stage sat on a late leaf (130 ps after the mean), and the gate of four outputs behind
