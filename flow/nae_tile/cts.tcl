@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 # clock mux beside the divider
 # In top run 8 the placer put the clock mux by the lite flops, 300 um from the divider, so both of
 # its clock inputs (the divider's output, and in shift the divider's own clock net) were long wires
-# without repeaters. Placement and global-route estimates read the lite flops' shift clock 90 to 150
-# ps later than sign-off's extraction did, and shift-mode hold repair missed the lite-to-core chain
-# links by 71 ps. The mux now sits beside the divider, and the builder buffers the lite clock from
-# there; the detailed placement below makes the spot legal.
+# without repeaters, whose delay the estimates read 90 to 150 ps late. The mux is moved beside the
+# divider here, but clock_tree_synthesis, which builds the lite tree from the mux's output, puts it
+# back beside the lite flops (a probe of this stage in top run 9), so the mux ends where it was; the
+# move stays only so that the stage repeats top run 9. Repeaters on the test input are the fix still
+# to be made; a straight chain over slice 5 was tried and reverted.
 set clock_mux [$block findInst u_clock_mux/u_mux]
 lassign [[$block findInst u_clock_divider/u_divider] getLocation] divider_x divider_y
 $clock_mux setLocation $divider_x [expr {$divider_y + round(0.27 * $dbu)}]
