@@ -11,6 +11,23 @@ sign-off configuration 4b11f87). Stage databases were written at these times
 
     7_cts 20:16   8_post_cts 20:23   8_shift 20:29   8_lite 20:29   9_grt 21:36   10_route 23:00   final 23:01
 
+Why run 8 missed
+----------------
+
+Run 8's layouts were timed again, in one session each with the slow corner
+alone and the shift constraints, on its worst shift hold path
+(``u_lite_slave/request_wdata[23]`` to ``u_registers/response_error``):
+the lite flop's clock arrived at 555.9 ps with placement estimates
+(``8_lite.odb``), 617.5 ps with global-route estimates (``9_grt.odb``) and
+467.4 ps with sign-off's extracted SPEF (``final.odb``), against 657 to 669
+ps at the core register, so repair saw +17 and +72 ps where sign-off found
+-71.3 ps. The difference lies on the clock mux's test input, about 300 um of
+wire without repeaters (754 ps of slew there at global route). The same
+timing on the result output ``res_data[248]`` gave +70.5 ps with global-route
+estimates against -68.4 ps extracted: its two wire buffers and an INVx1 drove
+30% more capacitance than estimated. Long input nets read up to twice the
+estimated slew.
+
 What changed against run 8
 --------------------------
 
@@ -29,8 +46,12 @@ What changed against run 8
   step: beside the divider after the move, at 144.8, 170.6 um after
   ``clock_tree_synthesis``). So this run has run 8's clock structure, with
   the clock mux's test input on one wire of about 300 um from the divider's
-  clock net. Commit 138a5ac replaces the move by repeaters on that input;
-  it is not part of this run.
+  clock net. A chain of repeaters on that input (commit 138a5ac) was run
+  on a copy of the top from the clock tree through global route and
+  reverted (9b2349a): the straight line crossed slice 5, legalization
+  pulled one repeater far off (360 ps of slew at its input), and the
+  lite flops' shift clock came out late (shift hold estimated at -110 ps on
+  AXI4-Lite inputs, -93 ps on the lite reset synchronizers' removal).
 - Sign-off configuration (4b11f87): the lite clock divider and the core
   reset synchronizer's output stage are listed as registers clocked apart
   (``[[timing.offset]]``), since the clock-tree stage clocks both ahead of

@@ -86,12 +86,16 @@ Open, with the figures above (each also in `signoff/pending` or
   buffers that drive the constant outputs `m_axi_araddr[6:0]` (up to 398
   ps). Setup passes (+12.5 ps). The test input is one wire of about 300 um
   from the lite clock divider's clock net to the clock mux, which the tree
-  builder places by the lite flops; its estimated delay is what the shift
-  misses come from. The clock-tree stage since 138a5ac drives that input
-  through repeaters (run of the stage alone: nine repeaters, its arrival
-  within 23 ps of the divider's output); it has not been routed or signed
-  off. The constant outputs' buffers need placing beside their ports before
-  global route (tried on a copy of the top through global route only).
+  builder places by the lite flops; the estimates read its delay wrongly,
+  which is where the shift misses come from (`runs/nae_tile/run9.rst`). Repeaters on that input, in a straight chain, were tried
+  on a copy of the top through global route and reverted: legalization
+  pulled one off the line over slice 5 (360 ps of slew at its input), and
+  the lite flops' shift clock came out late, with shift hold estimated at
+  -110 ps on AXI4-Lite inputs and -93 ps on the lite reset synchronizers'
+  removal; the chain needs a path along the channels. Moving the buffers of
+  the constant outputs beside their ports before global route, tried on the
+  same copy, put their estimated slew at 68 ps; it has not been routed and
+  is not committed.
   No repair has run on the extracted wires: the ECO stage
   (`flow/scripts/eco.tcl`) is not in the make chain, since its full reroute
   broke slew elsewhere on run 8 (`runs/nae_tile/routing.rst`).
