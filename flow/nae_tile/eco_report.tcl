@@ -1,7 +1,8 @@
-# Timing of the patched top (10_eco.odb) in one mode at one corner, with that corner's libraries
+# Timing of the patched top (REPORT_DB, the last ECO round's database) in one mode at one corner, with that corner's libraries
 # alone and the ECO's own extraction, as a quick look before the sign-off run. It is no sign-off:
 # `signoff run` judges the final layout.
 #
+#   REPORT_DB      database to read
 #   REPORT_MODE    func or shift
 #   REPORT_CORNER  SS, TT or FF
 source flow/scripts/checks.tcl
@@ -19,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $::env(TILE_SLICE_VIEWS)/nae_slice_${corner}.lib
-read_db $build/10_eco.odb
+read_db $::env(REPORT_DB)
 # parasitics before constraints, since the port budgets read the clock arrivals
 read_spef $build/eco_after.spef
 set ::clock_tree_built 1

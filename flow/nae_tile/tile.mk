@@ -86,10 +86,10 @@ tile-image: $(TILE_CHECKED)
 
 # the clock tree and the stages after it pick cells under the dont-use list of synthesis
 TILE_BACK = $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb $(TILE)/9_grt.odb \
-  $(TILE)/10_eco.odb
+  $(TILE)/10_eco.odb $(TILE)/11_eco.odb
 $(TILE_BACK): export DONT_USE := $(DONT_USE)
 
-.PHONY: tile-congestion tile-cts tile-post-cts tile-shift-hold tile-lite-hold tile-grt tile-route tile-eco tile-eco-report \
+.PHONY: tile-congestion tile-cts tile-post-cts tile-shift-hold tile-lite-hold tile-grt tile-route tile-eco tile-eco2 tile-eco-report \
   tile-final tile-gds tile-handoff
 tile-cts: $(TILE)/7_cts.odb
 $(TILE)/7_cts.odb: $(TILE)/6_placed.odb FORCE
@@ -138,20 +138,40 @@ $(TILE)/10_eco.odb: $(TILE)/10_route.odb FORCE
 	  export ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/eco.tcl,10_eco))
 
+# second ECO round on the routed database (flow/nae_tile/eco2_slow.tcl at SS, then
+# flow/nae_tile/eco2.tcl at FF): slew and setup edits found at the slow corner, hold buffers at the
+# fast corner, and a new detailed route on the first round's guides for every unchanged net
+TILE_ECO2_SLEW_TARGET = 270
+TILE_ECO2_SETUP_TARGET = 25
+TILE_ECO2_HOLD_MARGIN = 12
+tile-eco2: $(TILE)/11_eco.odb
+$(TILE)/11_eco.odb: $(TILE)/10_eco.odb FORCE
+	$(call hashed,$@,$< flow/scripts/rename_instances.tcl flow/scripts/extract.tcl flow/scripts/cuts.tcl \
+	    flow/nae_tile/eco2_slow.tcl flow/nae_tile/eco2_edits.tcl flow/nae_tile/eco2.tcl flow/scripts/checks.tcl \
+	    $(TILE_SDC) $(TILE_SLICE_FILES),\
+	  export RENAME_DB_IN=$(TILE)/10_eco.odb RENAME_DB_OUT=$(TILE)/11_named.odb && \
+	  $(call openroad_stage,$(TILE),flow/scripts/rename_instances.tcl,11_named) && \
+	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$(TILE)/11_named.odb EXTRACT_SPEF=$(TILE)/eco2_before.spef && \
+	  $(call openroad_stage,$(TILE),flow/scripts/extract.tcl,11_extract) && \
+	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) ECO2_SLEW_TARGET=$(TILE_ECO2_SLEW_TARGET) \
+	    ECO2_SETUP_TARGET=$(TILE_ECO2_SETUP_TARGET) ECO2_HOLD_MARGIN=$(TILE_ECO2_HOLD_MARGIN) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/eco2_slow.tcl,11_eco_slow) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/eco2.tcl,11_eco))
+
 # a quick look at the patched layout, one mode and corner a session, each with that corner alone
 # (logs/eco_report_MODE_CORNER.log); sign-off judges the final layout
-tile-eco-report: $(TILE)/10_eco.odb
+tile-eco-report: $(TILE)/11_eco.odb
 	export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$< EXTRACT_SPEF=$(TILE)/eco_after.spef && \
 	  $(call openroad_stage,$(TILE),flow/scripts/extract.tcl,eco_extract_after)
 	for run in func:FF func:SS shift:SS shift:TT shift:FF; do \
-	  export REPORT_MODE=$${run%:*} REPORT_CORNER=$${run#*:} TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) && \
+	  export REPORT_DB=$< REPORT_MODE=$${run%:*} REPORT_CORNER=$${run#*:} TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/eco_report.tcl,eco_report_$${run%:*}_$${run#*:}) || exit 1; \
 	  grep -A4 "^ECO report" $(TILE)/logs/eco_report_$${run%:*}_$${run#*:}.log; \
 	done
 
 # fill, final database, DEF and SPEF
 tile-final: $(TILE)/final.odb
-$(TILE)/final.odb: $(TILE)/10_eco.odb FORCE
+$(TILE)/final.odb: $(TILE)/11_eco.odb FORCE
 	$(call hashed,$@,$< flow/nae_tile/finish.tcl flow/scripts/cuts.tcl $(TILE_SETUP) $(TILE_SDC) $(TILE_SLICE_FILES),\
 	  $(call openroad_stage,$(TILE),flow/nae_tile/finish.tcl,11_final))
 

@@ -1,0 +1,257 @@
+# Second ECO round on the routed top, second session: the fast corner alone.
+#
+# It applies the edits that flow/nae_tile/eco2_slow.tcl found at SS ($BUILD/eco2_edits.tcl), mends
+# hold at FF, and routes the block again on the global route of top run 10.
+#
+# Hold: every register input under ECO2_HOLD_MARGIN ps of hold slack at FF gets a BUFx2 of its own
+# ahead of the pin, placed at its register, and another in each further round while it stays under
+# the margin (at most four). A buffer costs about 30 ps of setup at SS: an input whose setup slack
+# at SS ($BUILD/eco2_setup.txt, inputs under 100 ps) would fall under 15 ps is left, and named in
+# the log. repair_timing -hold was not used here: it reads only this session's corner, and so
+# cannot keep the slow corner's setup.
+#
+# Route: the first round routed the block from a new global route, which changed wires that no
+# edit touched (a serializer net's wire grew from 27.3 to 35.4 fF, and setup at SS fell 9 ps).
+# Here every net that no edit touched keeps its global-route guides from top run 10: the guides are
+# saved, the block is routed globally for the changed nets' guides, and the saved guides are put
+# back. Every signal wire is then taken off and the block routed in detail on those guides. (An
+# incremental detailed route, other wires kept, stopped with DRT-1231 after 65 minutes in a trial
+# of the first round.)
+#
+# Cells that stood before are LOCKED around detailed_placement, so that only new and resized cells
+# move.
+source flow/scripts/checks.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
+set build $::env(BUILD)
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty $nldm/asap7sc7p5t_${group}_${vt}_FF_nldm_${stamp}.lib.gz
+  }
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+read_liberty $::env(TILE_SLICE_VIEWS)/nae_slice_FF.lib
+# routing layers as in setup.tcl
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+set hold_margin $::env(ECO2_HOLD_MARGIN)
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_rounds 4
+# setup that a hold buffer costs at SS, and the setup slack that must stay
+set setup_cost 30
+set setup_floor 15
+
+read_db $build/11_named.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+file mkdir $build/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# parasitics before constraints, since the port budgets read the clock arrivals
+read_spef $build/eco2_before.spef
+set ::clock_tree_built 1
+read_constraints constraints/nae_tile.sdc
+unconstrained_endpoints
+
+proc report_state {title} {
+  puts "ECO2 $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+report_state "fast corner, before the edits"
+
+# pins of every net, place of every cell and guides of every net before the edits
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set guides_before [dict create]
+set guide_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    incr guide_count
+  }
+  dict set guides_before [$net getName] $saved
+}
+puts "ECO2: $guide_count guides of [dict size $guides_before] nets saved"
+if {$guide_count == 0} {
+  error "ECO2: the routed database holds no guides"
+}
+
+# 1 and 2. the slow corner's edits
+source flow/nae_tile/eco2_edits.tcl
+source $build/eco2_edits.tcl
+report_state "fast corner, after the slow corner's edits"
+
+# 3. hold
+set setup_slack [dict create]
+set file [open $build/eco2_setup.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {[llength $line] != 3} {
+    error "ECO2: unparsed line of eco2_setup.txt: $line"
+  }
+  lassign $line inst pin slack
+  dict set setup_slack $inst/$pin $slack
+}
+close $file
+
+set hold_buffers 0
+set held_back {}
+set spent [dict create]
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  set mended 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    set slack [sta::format_time [$path_end slack] 2]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts "ECO2: hold at [get_full_name [$path_end pin]] ($slack ps) is not a cell pin; left"
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      puts "ECO2: hold at [get_full_name [$path_end pin]] ($slack ps) is not a register input; left"
+      continue
+    }
+    set key "[$inst getName]/[[$iterm getMTerm] getName]"
+    set used [expr {[dict exists $spent $key] ? [dict get $spent $key] : 0}]
+    if {[dict exists $setup_slack $key]} {
+      set left [expr {[dict get $setup_slack $key] - ($used + 1) * $setup_cost}]
+      if {$left < $setup_floor} {
+        if {[lsearch -exact $held_back $key] < 0} {
+          lappend held_back $key
+          puts "ECO2: hold at $key ($slack ps) left, setup at SS [dict get $setup_slack $key] ps"
+        }
+        continue
+      }
+    }
+    set net [$iterm getNet]
+    set name eco2_hold_$hold_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $iterm connect $new_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set spent $key [expr {$used + 1}]
+    incr hold_buffers
+    incr mended
+  }
+  puts "ECO2: hold round $round, $mended buffers"
+  if {$mended == 0} {
+    break
+  }
+}
+puts "ECO2: $hold_buffers hold buffers on [dict size $spent] register inputs; [llength $held_back] left for setup"
+global_connect
+report_state "fast corner, after the hold buffers (new nets without parasitics)"
+
+# new and resized cells are placed; the rest is LOCKED where it was
+set moved_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    continue
+  }
+  lassign [dict get $places_before $name] location master
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend moved_cells $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# nets whose pins changed or moved
+set changed [dict create]
+set pins_after [net_pins $block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set is_changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$is_changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {![dict exists $places_before $cell] || [lindex [dict get $places_before $cell] 0] ne [$inst getLocation]} {
+        set is_changed 1
+        break
+      }
+    }
+  }
+  if {$is_changed} {
+    dict set changed $name 1
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $places_before]}]
+puts "ECO2: $added cells added, [llength $moved_cells] resized or swapped, [dict size $changed] nets changed"
+
+# every signal wire off; a global route for the changed nets; the saved guides back on the others
+set stripped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "ECO2: wires of $stripped nets taken off"
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 20 -congestion_report_file $build/reports/eco2_congestion.rpt -verbose
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed $name] || ![dict exists $guides_before $name]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach saved [dict get $guides_before $name] {
+    lassign $saved layer via_layer x0 y0 x1 y1 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+  incr restored
+}
+puts "ECO2: guides of $restored unchanged nets put back"
+detailed_route -output_drc $build/reports/eco2_drt_violations.rpt -verbose 1
+write_db $build/11_eco.odb
+
+# the patched layout's timing is read by flow/nae_tile/eco_report.tcl on its own extraction
