@@ -152,7 +152,7 @@ $(SLICE)/final.gds: $(SLICE)/final.odb FORCE
 # hand-off views for the top: abstract, netlist, SPEF and one Liberty file per corner, each
 # written in a session with that corner alone
 SLICE_HANDOFF = $(SLICE)/handoff
-$(SLICE)/handoff/nae_slice_%.lib $(SLICE)/handoff_cts/nae_slice_%.lib: NUM_CORES = 1
+$(SLICE)/handoff/nae_slice_%.lib $(SLICE)/handoff_cts/nae_slice_%.lib: override private NUM_CORES = 1
 slice-handoff: $(foreach corner,SS TT FF,$(SLICE_HANDOFF)/nae_slice_$(corner).lib) $(SLICE_HANDOFF)/nae_slice.spef
 $(SLICE_HANDOFF)/nae_slice_%.lib: $(SLICE)/final.odb FORCE
 	$(call hashed,$@,$< $(SLICE)/final.spef flow/nae_slice/views.tcl flow/scripts/checks.tcl constraints/nae_slice.sdc,\

@@ -21,6 +21,17 @@ $(TILE)/slice/nae_slice.lef: build/nae_slice/6_placed.odb FORCE
 	      -log $(TILE)/slice/$$corner.log flow/nae_tile/slice_abstract.tcl > /dev/null || exit 1; \
 	  done)
 
+# thread counts of the recorded runs, so that a rebuild repeats them (the placer, the tree builder,
+# repair and the routers give the same result at the same count): synthesis to placement as in top
+# run 8, the clock tree to detailed route as in run 9, the two ECO rounds as in runs 10 and 11, the
+# final stage and GDS as in run 11; the Liberty views take one thread each (below)
+$(TILE)/1_synth.v $(TILE)/2_floorplan.odb $(TILE)/3_pdn.odb $(TILE)/4_scan.odb $(TILE)/5_place.odb \
+  $(TILE)/6_placed.odb: override private NUM_CORES = 8
+$(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb $(TILE)/9_grt.odb \
+  $(TILE)/10_route.odb: override private NUM_CORES = 7
+$(TILE)/10_eco.odb $(TILE)/11_eco.odb: override private NUM_CORES = 14
+$(TILE)/final.odb $(TILE)/final.gds: override private NUM_CORES = 10
+
 tile-synth: $(TILE)/1_synth.v
 $(TILE)/1_synth.v: $(TILE_SLICE_VIEWS)/nae_slice.lef FORCE
 	$(call hashed,$@,$(TILE_RTL) flow/nae_tile/config.mk flow/common.mk $(TILE_SDC) $(TILE_SLICE_FILES),\
@@ -193,7 +204,7 @@ $(TILE)/final.gds: $(TILE)/final.odb $(SLICE)/final.gds FORCE
 # hand-off views of the top: abstract, netlist, SPEF, constraints and one Liberty file per corner,
 # each written in a session with that corner alone
 TILE_HANDOFF = $(TILE)/handoff
-$(TILE_HANDOFF)/nae_tile_%.lib: NUM_CORES = 1
+$(TILE_HANDOFF)/nae_tile_%.lib: override private NUM_CORES = 1
 tile-handoff: $(foreach corner,SS TT FF,$(TILE_HANDOFF)/nae_tile_$(corner).lib) $(TILE_HANDOFF)/nae_tile.spef \
   $(TILE_HANDOFF)/nae_tile.sdc $(TILE_HANDOFF)/nae_tile_shift.sdc $(TILE)/final.gds
 $(TILE_HANDOFF)/nae_tile_%.lib: $(TILE)/final.odb FORCE

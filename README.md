@@ -144,7 +144,11 @@ the Debian and PyPI packages.
 | `make check-all` | flat timing across the hierarchy, IR drop per slice instance at 1.25 times the workload's power against the bump map, and the targets that the command does not measure (from the whole sign-off runs in `build/signoff/`) |
 | `make check-scan`, `make check-reset-x` | scan shift simulation through every chain of the final netlists, and the four-state reset simulation of the RTL in Icarus |
 
-`build/` is made by the flow; nothing under it is committed.
+`build/` is made by the flow; nothing under it is committed. The top's
+stages run at the thread counts of the runs on record (set in
+`flow/nae_tile/tile.mk`, whatever `NUM_CORES` says), since the tools give the
+same result only at the same count; the top has not yet been rebuilt from a
+clean checkout with them.
 
 ## Where things are
 
