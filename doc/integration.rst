@@ -6,10 +6,11 @@ eight instances of the hardened partition ``nae_slice`` (``u_slice0`` to
 ``u_slice7``). The chip places 16 tiles. Each tile is a rectangle of about
 569 x 381 um, powered from a bump array that covers the whole tile, and routed
 on M1 to M7 with M8 and M9 carrying power only. The outline is derived from the
-placed slice (NAE tile specification, Sizes and margins). Top runs 8 to 10
-placed and routed the top in this outline (569.7 x 382.32 um) to GDS; the
-sign-off run of run 10 still misses hold by 0.7 ps on one endpoint and the
-slew limit on seven pins, so the views are not released. The hand-off views are the GDS,
+placed slice (NAE tile specification, Sizes and margins). Top runs 8 to 11
+placed and routed the top in this outline (569.7 x 382.32 um) to GDS, and the
+whole sign-off run of run 11 passes. The views are not yet released: the
+layout of record was built stage by stage, and the top is to be rebuilt from
+a clean checkout and signed off again before release. The hand-off views are the GDS,
 LEF, Liberty, netlist, SPEF and SDC of ``nae_tile``. The ports, registers and
 their behaviour are specified in the NAE tile interface.
 

@@ -11,13 +11,15 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 ![top layout](runs/nae_tile/routed.png)
 
-The design is **not signed off**. The slice passes its whole sign-off run
-(`SIGNOFF PASS`, `runs/nae_slice/signoff.rst`). The top is routed to GDS on
-the routed slice's hand-off views and patched by an ECO on its extracted
-wires (the layout above, top run 10). Its whole sign-off run reads
-`SIGNOFF OPEN`: setup, clocks, DRC, LVS, power and IR pass, and hold misses
-by 0.7 ps on one endpoint at FF and the slew limit on seven pins at SS
-(`runs/nae_tile/run10.rst`); these stand in `signoff/pending` and below.
+Both levels pass their whole sign-off runs: the slice (`SIGNOFF PASS`,
+`runs/nae_slice/signoff.rst`) and the top with its eight slice instances
+(`SIGNOFF PASS`, 29 checks, top run 11, `runs/nae_tile/run11.rst`): the top
+is routed to GDS on the routed slice's hand-off views and patched by two ECO
+rounds on its extracted wires (the layout above). The project's own checks
+pass on the same layout, and `signoff/pending` is empty. The design is
+**not yet declared signed off**: that takes one `make signoff` from a clean
+checkout, and the top's layout of record was built stage by stage over top
+runs 8 to 11; a rebuild from the checkout has not been completed (see Open).
 
 ## Targets and measured results
 
@@ -28,31 +30,31 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass; rebuilt from the checkout on a new machine, 28 pass with the same figures | slice run 11, 50f5928 and 6cff8c1 (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
-| whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF OPEN` (not signed off), 27 checks pass (DRC, LVS, routing, equivalence, gate simulation, clocks, power, IR among them); `slack` open on hold (-0.7 ps at FF on one endpoint, functional and shift), `electrical` open (7 slew pins at SS); run 9 read `SIGNOFF FAIL` with hold -14.5 ps and 6 slew pins | top run 10, c7dd328 (`runs/nae_tile/run10.rst`) |
+| whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks pass (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR among them); run 10 read `SIGNOFF OPEN` (hold -0.7 ps, 7 slew pins) | top run 11, 8957ac7 (`runs/nae_tile/run11.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
-| setup at SS, top, functional | slack >= 0 | +3.5 ps (sign-off, extracted; +12.5 ps in run 9 before the ECO's reroute) (`runs/nae_tile/signoff_paths.txt`); +32.5 ps at global route of run 9 | top run 10, c7dd328 |
-| setup, top, shift | slack >= 0 | +1,205 ps (sign-off, SS) | top run 10, c7dd328 |
-| hold, top | slack >= 0 | functional +9.1 ps (SS), +4.0 ps (TT), -0.7 ps (FF, 1 endpoint: a scan input in the park buffer); shift the same figures (the lite-to-core chain links of run 9 pass) (sign-off) | top run 10, c7dd328 |
-| global route, top | no overflow | 0 overflows, 20.94% of M2 to M7 in use (`runs/nae_tile/congestion.png`, run 9); the ECO's new global route 0 overflows, 21.12%; detailed route 0 violations in eight passes | top runs 9 and 10 |
-| slew, top | at most 320 ps | 7 pins over at SS (2 at TT and FF), all in the serializer, up to 438 ps, after the ECO's reroute; the clock mux's test input and the constant outputs of run 9 pass (sign-off `electrical`) | top run 10, c7dd328 |
-| DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 10, c7dd328 |
-| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's whole run; port skew 37.8 ps at most at SS (limit 62.5 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 10, c7dd328 |
+| setup at SS, top, functional | slack >= 0 | +29.0 ps at the output `res_data[191]`, +41.7 ps between registers (sign-off, extracted; +3.5 ps in run 10) (`runs/nae_tile/signoff_paths.txt`) | top run 11, 8957ac7 |
+| setup, top, shift | slack >= 0 | +1,222.5 ps (sign-off, SS) | top run 11, 8957ac7 |
+| hold, top | slack >= 0 | functional +20.6 ps (SS), +17.2 ps (TT), +10.2 ps (FF); shift +22.0 ps (SS), +17.2 ps (TT), +10.2 ps (FF), and removal at the core reset synchronizer's first stage +8.0 ps at FF (sign-off) | top run 11, 8957ac7 |
+| global route, top | no overflow | 0 overflows, 20.94% of M2 to M7 in use (`runs/nae_tile/congestion.png`, run 9); the ECO rounds' global routes 0 overflows, 21.12% and 21.11%; detailed route 0 violations in eight passes each time | top runs 9 to 11 |
+| slew, top | at most 320 ps | no pin over at any corner; worst 266.7 ps at SS (`u_serializer/_6286_/D`); capacitance at most 7.1 fF of 23.04 (sign-off `electrical`) | top run 11, 8957ac7 |
+| DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 11, 8957ac7 |
+| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's whole run; port skew 38.5 ps at most at SS (limit 62.5 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 11, 8957ac7 |
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
-| SLVT share | at most 32% of cells | slice 0.45%, top 17.82% (10,680 of 59,946 cells; final layouts, `make check-targets`) | slice run 11, top run 10 |
+| SLVT share | at most 32% of cells | slice 0.45%, top 17.78% (10,680 of 60,054 cells; final layouts, `make check-targets`) | slice run 11, top run 11 |
 | static IR drop, slice | 0.6% at workload power | VDD 0.47%, VSS 0.535% (sign-off `ir`) | slice run 11 |
-| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.416% (top part 1.747% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes (`runs/nae_tile/ir_instances.txt`) | `make check-ir`, top run 10, slice run 11 |
-| static IR drop, top, and power at the workload | | 1.33% (9.30 mV, VSS at `u_slice3`) with the bumps as sources; 126.60 mW (sign-off `ir`, `power`) | top run 10 |
-| flat timing across the hierarchy | slack >= 0 | func SS setup +3.5 ps, hold +9.1 ps; func FF hold -0.7 ps (1 endpoint); shift SS setup +1,205 ps, hold +9.1 ps; shift FF hold -0.7 ps (1) (`make check-flat`) | top run 10 |
+| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.416% (top part 1.747% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes (`runs/nae_tile/ir_instances.txt`) | `make check-ir`, top run 11, slice run 11 |
+| static IR drop, top, and power at the workload | | 1.33% (9.30 mV, VSS at `u_slice3`) with the bumps as sources; 126.61 mW (sign-off `ir`, `power`) | top run 11 |
+| flat timing across the hierarchy | slack >= 0 | func SS setup +18.5 ps, hold +12.0 ps; func FF hold +8.2 ps; shift SS setup +1,222.5 ps, hold +8.8 ps; shift FF hold +6.9 ps (`make check-flat`) | top run 11 |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
-| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 26.4 ps of the top's at SS and 12.6 ps at FF (limit 62.5 ps); lite flops 0.628 ns against the core's mean of 0.567 ns at SS (`make check-targets`) | top run 10 |
+| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 26.5 ps of the top's at SS and 12.7 ps at FF (limit 62.5 ps); lite flops 0.630 ns against the core's mean of 0.568 ns at SS (`make check-targets`) | top run 11 |
 | hit throughput (peak workload) | 1000 hit edges per 1000 cycles | 1000 | bench `test=workload` |
 | hit path to accumulation | at most 11 cycles | 9 cycles by construction, first result beat 12 edges after a lone hit (asserted) | bench |
 | merge-or-allocate | one cycle, covering the previous cycle's allocation | one cycle at M, exactly one read per source asserted | bench `test=protocol`, `test=deep` |
 | cells, slice | about 24,000 | 21,361 synthesized | slice run 11 |
 | cells, top's own | about 17,000 | 32,398 synthesized, 30,111 logic cells in the final netlist (ceiling 34,000) | top run 8 (sign-off `size`) |
-| instances, whole tile | about 209,000 | 190,271 cells over both levels (sign-off `all_levels_cells`, from synthesis); the top 59,946 placed cells without fillers, each slice 24,291 | top run 10, slice run 11 |
+| instances, whole tile | about 209,000 | 190,271 cells over both levels (sign-off `all_levels_cells`, from synthesis); the top 60,054 placed cells without fillers, each slice 24,291 | top run 11, slice run 11 |
 | mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 | CI, 086350b |
 | mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 (tile bench and the slice bench) | CI, eb67af2 |
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
@@ -71,37 +73,38 @@ at full size (frozen), the testbench with its eleven runs, mutants and
 coverage at both levels (in CI), the four-state reset simulation (in CI), the
 slice from RTL to GDS with its hand-off views and a passing whole sign-off
 run (rebuilt from the checkout with the same figures), the top from RTL to
-GDS with its hand-off views and a whole sign-off run, and the project's own
-checks (flat timing, scan shift, IR per instance, utilization, SLVT share,
-clock balance across the levels), each seen to fail on its fault case.
+GDS with its hand-off views and a passing whole sign-off run (top run 11),
+and the project's own checks (flat timing, scan shift, IR per instance,
+utilization, SLVT share, clock balance across the levels), each seen to fail
+on its fault case.
 
-Open, with the figures above (each also in `signoff/pending` or
-`runs/nae_tile/`):
+Open, with the figures above (records in `runs/nae_tile/`; `signoff/pending`
+has no row):
 
-- The top (run 10) is routed, patched by the ECO stage on its extracted
-  wires (`flow/nae_tile/eco.tcl`), filled and streamed to GDS, and its whole
-  sign-off run reads `SIGNOFF OPEN` (`runs/nae_tile/run10.rst`): hold misses
-  by 0.7 ps at FF on one scan input in the park buffer (functional and shift
-  mode), and seven pins in the serializer break the 320 ps slew limit at SS
-  (up to 438 ps; two at TT and FF). Setup passes (+3.5 ps at SS). The ECO
-  mended what run 9 missed (the clock mux's test input, now taken from the
-  register tree near the mux; the lite-to-core chain links; the constant
-  outputs' buffers; the two hold paths at FF), but it routes the whole block
-  again, clock wires included, and the new route cost run 9's margins: setup
-  fell from +12.5 to +3.5 ps, a scan input repaired to +6.2 ps came out at
-  -0.7 ps, and a serializer net's wire rose from 27.3 to 35.4 fF. An
-  incremental route (the other wires kept) stopped with DRT-1231 in a trial.
-  Next: a second ECO round that keeps the clock wires, buffers the
-  serializer nets found by a slow-corner session, and repairs hold with a
-  margin that covers the reroute.
+- Sign-off from a clean checkout: the top's layout of record (run 11) was
+  built stage by stage over top runs 8 to 11, each stage by `make` from the
+  committed scripts of its run (`runs/nae_tile/run11.rst` names them), and
+  one `make signoff` from a clean checkout has not been completed. A rebuild
+  begun from the checkout gave the slice's hand-off views bit for bit and the
+  top's databases up to scan stitching, but the top's placement stage then
+  differed: it removed the dead scan-out drivers in an order taken from
+  object handles, which are memory addresses. The stage now sorts them by
+  name, so the top must be rebuilt from placement and signed off again; the
+  slice's placement script still sorts two nets by handle (its rebuilds gave
+  the same views twice).
+- The second ECO round's log gives the wrong reason for one of its upsized
+  drivers (`u_serializer/wire5070`: its buffer's midpoint lay over slice 7,
+  and the log names the load spread).
+- The constant outputs `m_axi_araddr[6:0]`, `s_axil_bresp[0]` and
+  `s_axil_rresp[0]` read up to 411 ps of slew at the port at SS (a tie cell
+  through a BUFx6f over about 160 um of wire into the SDC's 10 fF); sign-off
+  does not judge ports, and the values never change.
 - The ECO stage names its scan-link buffers as their nets; the final stage
   renames them (and would rename any other such instance).
-- Flat timing across the hierarchy (top run 10) misses where sign-off does:
-  hold -0.7 ps at FF on one endpoint in both modes.
 - The IR drop per slice instance at 1.25 times the workload's power passes
   on every instance and rail (worst `u_slice3` VSS, 2.415% of 3%), with the
   top's drop read at each instance's pins; the fault case (one bump a rail)
-  fails as it should (top runs 8 and 9); on top runs 9 and 10 the worst is
+  fails as it should (top runs 8 and 9); on top runs 9 to 11 the worst is
   again `u_slice3` VSS, 2.416%. This item is closed.
 - Synthesis leaves the top at 32,398 cells of its own against the estimate
   of 17,000 (within the locked ceiling of 34,000).
