@@ -115,7 +115,9 @@ proc drain_gates {slice} {
       }
     }
   }
-  return [lsort -unique $gates]
+  # sorted by name: a list of object handles sorts by memory address
+  set names [lsort -unique [lmap inst $gates {$inst getName}]]
+  return [lmap name $names {$block findInst $name}]
 }
 # synthesis pairs some terms of different slices in one gate, and such a gate is left free
 proc drained_slices {inst} {
@@ -218,7 +220,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts "scan chain $port: [llength $ordered] flops"
 }
 
-remove_dead_drivers [lsort -unique $loose]
+# in the order of their names: sorted as object handles, the nets came in the order of their memory
+# addresses, which differs from one run to the next, and the removal order then changed the
+# database that the placer wrote
+remove_dead_drivers [lmap name [lsort -unique [lmap net $loose {$net getName}]] {$block findNet $name}]
 
 # spine cut
 # west-east nets inside the spine that cross the channels between slice columns, against its M4 and M6
