@@ -893,8 +893,8 @@ Sizes and margins
 The slice figures below come from runs 1 to 4 of the slice flow at commit
 183bba0 (its run table and the run records First placement of the slice and
 Slice outline and tag column). The top's figures were derived from those of
-the slice before the top was placed; top runs 8 and 9 later routed it in the outline
-given here (the run record Routing of the top).
+the slice before the top was placed; top runs 8 to 11 later routed it in the outline
+given here (the run records Routing of the top and Top run 11).
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -1086,7 +1086,8 @@ pass on both levels, the mutants reach 26 of 30 and 19 of 20 at the tile and
 26 of 30 and 18 of 20 at the slice, and line and branch coverage is 100% at
 both levels. The surviving tile mutant in a broadcast column's tag register is
 caught since by a segment of ``test=deep`` with source pairs whose tags differ
-in one bit. The slice's whole sign-off run read this RTL and passed. The
+in one bit. The slice's whole sign-off run read this RTL and passed, and so
+did the top's (the run record Top run 11). The
 outlines that the 52% starting utilization of the slice gives are:
 
 .. list-table::

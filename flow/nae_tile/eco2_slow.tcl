@@ -189,16 +189,24 @@ foreach entry $slew_pins {
     incr buffered
     continue
   }
+  # why no buffer: the loads spread, the driver is near, or the midpoint lies over a slice
+  if {$spread > $load_spread} {
+    set reason [format "%d loads spread %.0f um" $n $spread]
+  } elseif {$span < $min_span} {
+    set reason [format "loads %.0f um from the driver" $span]
+  } else {
+    set reason "midpoint over a macro"
+  }
   set stronger [stronger_master $driver_master]
   if {$stronger ne ""} {
     puts $edits [list eco2_swap [$driver_inst getName] $stronger]
-    puts [format "ECO2: %s (%s, %.0f ps): %s loads spread %.0f um; driver %s to %s" \
-      $net_name $pin_name $slew $n $spread $driver_master $stronger]
+    puts [format "ECO2: %s (%s, %.0f ps): %s; driver %s to %s" \
+      $net_name $pin_name $slew $reason $driver_master $stronger]
     incr upsized
     continue
   }
-  puts [format "ECO2: %s (%s, %.0f ps): no stronger %s and no place for a buffer; left" \
-    $net_name $pin_name $slew $driver_master]
+  puts [format "ECO2: %s (%s, %.0f ps): %s; no stronger %s; left" \
+    $net_name $pin_name $slew $reason $driver_master]
   lappend left $pin_name
 }
 puts "ECO2: $buffered nets buffered, $upsized drivers upsized, [llength $left] pins left: $left"

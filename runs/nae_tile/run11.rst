@@ -63,8 +63,10 @@ The second ECO round
    (left, see below); 14 nets get a BUFx4f_ASAP7_75t_L at the midpoint
    between driver and loads; 7 drivers take the next drive strength (five
    broadcast INVx1 to INVx2, the scan-mode driver BUFx16f to BUFx24, and one
-   BUFx6f to BUFx8 whose midpoint lay over slice 7; the log gives that net's
-   reason as its load spread, which is wrong); the 8 RVT cells on the
+   BUFx6f to BUFx8 whose midpoint lay over slice 7; the log of this run gives
+   that net's reason as its load spread, which is wrong: the message was
+   corrected after the run, and the corrected session, run again on
+   ``11_named.odb``, wrote the same edits); the 8 RVT cells on the
    ``entry[3]`` path take their LVT twins. With the edits applied in this
    session (new nets without parasitics), setup at SS read +27.8 ps, and
    only the output ports and ``u_slice7/scan_mode`` (280 ps) stayed over

@@ -92,9 +92,6 @@ has no row):
   name, so the top must be rebuilt from placement and signed off again; the
   slice's placement script still sorts two nets by handle (its rebuilds gave
   the same views twice).
-- The second ECO round's log gives the wrong reason for one of its upsized
-  drivers (`u_serializer/wire5070`: its buffer's midpoint lay over slice 7,
-  and the log names the load spread).
 - The constant outputs `m_axi_araddr[6:0]`, `s_axil_bresp[0]` and
   `s_axil_rresp[0]` read up to 411 ps of slew at the port at SS (a tie cell
   through a BUFx6f over about 160 um of wire into the SDC's 10 fF); sign-off
