@@ -58,7 +58,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 | CI, 086350b |
 | mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 (tile bench and the slice bench) | CI, eb67af2 |
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
-| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist (`make check-scan-tile`) | slice run 11, top run 10 |
+| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist (`make check-scan-tile`) | slice run 11, top run 11 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
 | slice power at the workload | | 13.49 mW, of which 6.57 mW in the SRAMs | slice run 11 |
 
@@ -137,8 +137,8 @@ the Debian and PyPI packages.
 | `make sim` | every bench run in Verilator, outside the sign-off command |
 | `make model` | both Murphi models (about three minutes, outside CI) |
 | `make slice-placed`, `make tile-placed` | a level through detailed placement; each stage's database is saved in `build/LEVEL/` and is redone only when the content of its inputs changes |
-| `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, with the ECO stage on the routed database), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make tile-eco-report` | the ECO's patched top timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
+| `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, with two ECO rounds on the routed database, `make tile-eco` and `make tile-eco2`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make tile-eco-report` | the top after the second ECO round timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
 | `make slice-congestion`, `make tile-congestion`, `make layout-images` | the routing demand map of each level's global route and the pictures of both routed layouts, under `runs/` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice and then on the top, and the project's own checks; hours, outside CI |
 | `make check-all` | flat timing across the hierarchy, IR drop per slice instance at 1.25 times the workload's power against the bump map, and the targets that the command does not measure (from the whole sign-off runs in `build/signoff/`) |
