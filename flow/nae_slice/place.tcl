@@ -59,7 +59,9 @@ foreach chain $chains index {0 1} {
 }
 
 # remove the tie cells that held scan_out low before stitching
-foreach net [lsort -unique $loose] {
+# in the order of their names: sorted as object handles, the nets would come in the order of their
+# memory addresses
+foreach net [lmap name [lsort -unique [lmap net $loose {$net getName}]] {$block findNet $name}] {
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0} {
     set tie [[lindex $iterms 0] getInst]

@@ -89,9 +89,10 @@ has no row):
   top's databases up to scan stitching, but the top's placement stage then
   differed: it removed the dead scan-out drivers in an order taken from
   object handles, which are memory addresses. The stage now sorts them by
-  name, so the top must be rebuilt from placement and signed off again; the
-  slice's placement script still sorts two nets by handle (its rebuilds gave
-  the same views twice).
+  name, so the top must be rebuilt from placement and signed off again. The
+  slice's placement script sorted two nets the same way; sorted by name, it
+  writes the same placement database bit for bit, so the slice of record
+  stands.
 - The constant outputs `m_axi_araddr[6:0]`, `s_axil_bresp[0]` and
   `s_axil_rresp[0]` read up to 411 ps of slew at the port at SS (a tie cell
   through a BUFx6f over about 160 um of wire into the SDC's 10 fF); sign-off
