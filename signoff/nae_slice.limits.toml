@@ -29,3 +29,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# outline fixed at RTL freeze: 130.848 x 145.26 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18990
+max = 19010

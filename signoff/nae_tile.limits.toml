@@ -72,3 +72,9 @@ output_ns = [0.0, 1.250]
 [[goal]]
 figure = "bench_hit_edges_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 569.7 x 382.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 217700
+max = 217900
