@@ -6,6 +6,7 @@ all: test
 -include flow/common.mk
 -include flow/nae_slice/slice.mk
 -include flow/nae_tile/tile.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/checks.mk
@@ -27,16 +28,23 @@ test-flow:
 	$(MAKE) slice-place slice-check slice-check-fault slice-constraints-fault slice-early
 	$(MAKE) slice-placed tile-early TILE_SLICE_VIEWS=build/nae_tile/slice
 
-# every level from RTL to GDS and its hand-off views, the sign-off command on each level, slice
-# first, and the project's own checks. It takes hours and runs outside CI. A failure of one part
-# does not stop the others, and the target fails at the end if any part failed.
+# every level from RTL to GDS and its hand-off views, the sign-off command on each level and the
+# project's own checks. It takes hours and runs outside CI. The slice's sign-off run goes beside
+# the top's build, which needs only the slice's hand-off views. A failure of one part does not stop
+# the others, and the target fails at the end if any part failed. Elapsed time and peak memory of
+# each part go to build/signoff_times.txt, and those of each flow stage to build/LEVEL/logs/stage_times.txt.
+SLICE_SIGNOFF_JOBS ?= 6
+TIMED = /usr/bin/time -a -o build/signoff_times.txt -f "%C: start $$(date -u +%FT%TZ) elapsed %e s peak %M kB exit %x"
 signoff:
-	status=0; \
-	$(MAKE) slice-gds slice-handoff slice-views || status=1; \
-	signoff run signoff/nae_slice.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) tile-gds tile-handoff || status=1; \
-	signoff run signoff/nae_tile.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k check-all check-scan check-reset-x SLICE_SIGNOFF=build/signoff/nae_slice \
+	mkdir -p build; status=0; \
+	$(TIMED) $(MAKE) slice-gds slice-handoff slice-views || status=1; \
+	{ $(TIMED) signoff run signoff/nae_slice.toml -j $(SLICE_SIGNOFF_JOBS) > build/signoff_nae_slice.log 2>&1; } & \
+	slice_run=$$!; \
+	$(TIMED) $(MAKE) tile-gds tile-handoff || status=1; \
+	wait $$slice_run || status=1; \
+	tail -n 40 build/signoff_nae_slice.log; \
+	$(TIMED) signoff run signoff/nae_tile.toml -j $(NUM_CORES) || status=1; \
+	$(TIMED) $(MAKE) -k check-all check-scan check-reset-x SLICE_SIGNOFF=build/signoff/nae_slice \
 	  TILE_SIGNOFF=build/signoff/nae_tile || status=1; \
 	exit $$status
 

@@ -27,14 +27,19 @@ endef
 
 # $(call orfs_synth,LEVEL,CONFIG,WORK,RTL,EXTRA): ORFS synthesis alone, all output under WORK
 define orfs_synth
-	rm -rf $(3)/results/asap7/$(1)/base/1_* && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) WORK_HOME=$(3) \
+	rm -rf $(3)/results/asap7/$(1)/base/1_* && mkdir -p $(3)/../logs && \
+	  /usr/bin/time -a -o $(3)/../logs/stage_times.txt -f "1_synth $$(date -u +%FT%TZ) threads $(NUM_CORES) elapsed %e s peak %M kB exit %x" \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) WORK_HOME=$(3) \
 	  RTL_FILES="$(4)" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(5) \
 	  $(3)/results/asap7/$(1)/base/1_2_yosys.v
 endef
 
-# $(call openroad_stage,BUILD,SCRIPT,LOG): one stage script, reading and writing under BUILD
+# $(call openroad_stage,BUILD,SCRIPT,LOG): one stage script, reading and writing under BUILD; its
+# elapsed time and peak memory are added to BUILD/logs/stage_times.txt
 define openroad_stage
-	mkdir -p $(1)/logs && BUILD=$(1) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	mkdir -p $(1)/logs && BUILD=$(1) /usr/bin/time -a -o $(1)/logs/stage_times.txt \
+	  -f "$(3) $$(date -u +%FT%TZ) threads $(NUM_CORES) elapsed %e s peak %M kB exit %x" \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  -log $(1)/logs/$(3).log $(2) > /dev/null || { tail -n 40 $(1)/logs/$(3).log; false; }
 endef
 

@@ -5,6 +5,11 @@ SLICE_SETUP = flow/nae_slice/setup.tcl flow/scripts/kit.tcl flow/scripts/checks.
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-placed slice-views slice-lanes12 slice-count slice-check slice-check-fault slice-constraints-fault slice-signoff-design slice-early slice-picture
 
+# fixed thread count: a rebuild at six threads repeated the hand-off views of slice run 11 bit for bit
+$(SLICE)/1_synth.v $(SLICE)/2_floorplan.odb $(SLICE)/3_pdn.odb $(SLICE)/4_scan.odb $(SLICE)/5_place.odb \
+  $(SLICE)/6_placed.odb $(SLICE)/7_cts.odb $(SLICE)/8_post_cts.odb $(SLICE)/9_grt.odb $(SLICE)/10_route.odb \
+  $(SLICE)/final.odb $(SLICE)/final.gds: override private NUM_CORES = 6
+
 slice-synth: $(SLICE)/1_synth.v
 $(SLICE)/1_synth.v: FORCE
 	$(call hashed,$@,$(SLICE_RTL) flow/nae_slice/config.mk flow/common.mk $(SLICE_SDC),\

@@ -216,14 +216,43 @@ while {1} {
 }
 
 # shift clock of the lite domain
-# the builder hung the clock mux's test input on the register tree behind 24 delay buffers, so in
-# shift the lite flops were clocked about 575 ps after the core's. The test input now shares the
-# divider's clock net, which in shift puts the lite flops one clock-to-output of the divider ahead
-# of their functional arrival, and the chain left behind is removed.
-set mux_pin [[$block findInst u_clock_mux/u_mux] findITerm B1]
+# The builder hung the clock mux's test input on the register tree behind 24 delay buffers, so in
+# shift the lite flops were clocked about 575 ps after the core's. On the divider's own clock net
+# instead (top runs 9 and 10), the input sat at the end of 300 um of wire without a repeater and
+# read 539 ps of slew at SS. It now takes the input net of the second-level register tree buffer
+# nearest the mux, through a buffer of its own beside that tree buffer: that net arrives at about
+# the divider's clock in shift, and its wire to the mux runs about 100 um along the spine.
+set mux [$block findInst u_clock_mux/u_mux]
+set mux_pin [$mux findITerm B1]
+lassign [$mux getLocation] mux_x mux_y
+set tap_load ""
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match clkbuf_2_*_clk_regs [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$tap_load eq "" || $distance < $tap_distance} {
+    set tap_load $inst
+    set tap_distance $distance
+  }
+}
+if {$tap_load eq ""} {
+  error "no second-level buffer of the register tree"
+}
+lassign [$tap_load getLocation] tap_x tap_y
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] lite_shift_clock_tap]
+$tap setLocation $tap_x $tap_y
+$tap setPlacementStatus PLACED
+set tap_net [odb::dbNet_create $block lite_shift_clock]
+$tap_net setSigType CLOCK
+[$tap findITerm A] connect [[$tap_load findITerm A] getNet]
+[$tap findITerm Y] connect $tap_net
+puts [format "mux test input from [[[$tap_load findITerm A] getNet] getName] beside [$tap_load getName], %.0f um from the mux" \
+  [expr {$tap_distance / double($dbu)}]]
 set old_net [$mux_pin getNet]
 $mux_pin disconnect
-$mux_pin connect [$divider_pin getNet]
+$mux_pin connect $tap_net
 remove_dead_drivers [list $old_net]
 estimate_parasitics -placement
 

@@ -101,9 +101,12 @@ report_worst_slack -min -digits 1
 # In top run 8 the long nets came out of detailed routing slower than these estimates: a 164 um
 # input net read 292 ps of slew here and 581 ps at sign-off, and the worst result output path lost
 # 139 ps (its wires took 30% more capacitance). Slew and capacitance are repaired with margins and
-# wires are cut at 150 um, and setup with 30 ps to spare.
+# wires are cut at 150 um, and setup with 30 ps to spare. On the route of top run 10 these
+# estimates read the slew of nets of 60 to 150 um 10% low at the median and 45% low at the 90th
+# percentile, and single-load serializer nets of 97 to 144 um read 160 to 190 ps here against 250 to
+# 276 ps extracted, so the slew margin is 45% and wires are cut at 100 um.
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 150
+repair_design -slew_margin 45 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -setup_margin 30 -repair_tns 30 -max_passes 6 -skip_last_gasp
 # the crossings between clk and lite_clk are left to the fast-corner session, as after the tree
 set_false_path -hold -from [get_clocks clk] -to [get_clocks lite_clk]

@@ -17,6 +17,64 @@ unconstrained_endpoints
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
+# scan links from lite flops to core flops
+# In shift the lite clock stays ahead of the core clock at the links from a lite flop to a core flop,
+# and in top run 9 they missed hold by up to 14.5 ps at SS in sign-off after this repair had passed
+# them. Each such scan input gets two buffers beside its flop ahead of the repair.
+set block [ord::get_db_block]
+set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc lite_flop {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  string match *lite_clk* [[[[$clock getNet] getFirstOutput] getInst] getName]
+}
+proc scan_source {pin} {
+  set net [$pin getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set links 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [lite_flop $inst]} {
+    continue
+  }
+  set source [scan_source $scan_in]
+  if {$source eq "" || ![lite_flop $source]} {
+    continue
+  }
+  for {set index 0} {$index < 2} {incr index} {
+    set name scan_link_${links}_$index
+    set buffer [odb::dbInst_create $block $link_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$scan_in getNet]
+    [$buffer findITerm Y] connect $output
+    $scan_in disconnect
+    $scan_in connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "scan link [$source getName] -> [$inst getName]: two buffers"
+  incr links
+}
+if {$links == 0} {
+  error "no scan link from a lite flop to a core flop"
+}
+global_connect
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
 # hold repair at both corners, with 20 ps to spare
 repair_timing -hold -hold_margin 20
 

@@ -21,15 +21,15 @@ $(TILE)/slice/nae_slice.lef: build/nae_slice/6_placed.odb FORCE
 	      -log $(TILE)/slice/$$corner.log flow/nae_tile/slice_abstract.tcl > /dev/null || exit 1; \
 	  done)
 
-# thread counts of the recorded runs, so that a rebuild repeats them (the placer, the tree builder,
-# repair and the routers give the same result at the same count): synthesis to placement as in top
-# run 8, the clock tree to detailed route as in run 9, the two ECO rounds as in runs 10 and 11, the
-# final stage and GDS as in run 11; the Liberty views take one thread each (below)
+# fixed thread counts, so that a rebuild repeats the run (the placer, the tree builder, repair and
+# the routers give the same result at the same count): synthesis to placement as in top run 8, the
+# clock tree to the hold stage at 7, both detailed routes at 14, the final stage and GDS at 10; the
+# Liberty views take one thread each (below)
 $(TILE)/1_synth.v $(TILE)/2_floorplan.odb $(TILE)/3_pdn.odb $(TILE)/4_scan.odb $(TILE)/5_place.odb \
   $(TILE)/6_placed.odb: override private NUM_CORES = 8
 $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb $(TILE)/9_grt.odb \
-  $(TILE)/10_route.odb: override private NUM_CORES = 7
-$(TILE)/10_eco.odb $(TILE)/11_eco.odb: override private NUM_CORES = 14
+  $(TILE)/9_hold.odb: override private NUM_CORES = 7
+$(TILE)/10_route.odb $(TILE)/11_eco.odb: override private NUM_CORES = 14
 $(TILE)/final.odb $(TILE)/final.gds: override private NUM_CORES = 10
 
 tile-synth: $(TILE)/1_synth.v
@@ -97,10 +97,10 @@ tile-image: $(TILE_CHECKED)
 
 # the clock tree and the stages after it pick cells under the dont-use list of synthesis
 TILE_BACK = $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb $(TILE)/9_grt.odb \
-  $(TILE)/10_eco.odb $(TILE)/11_eco.odb
+  $(TILE)/9_hold.odb $(TILE)/11_eco.odb
 $(TILE_BACK): export DONT_USE := $(DONT_USE)
 
-.PHONY: tile-congestion tile-cts tile-post-cts tile-shift-hold tile-lite-hold tile-grt tile-route tile-eco tile-eco2 tile-eco-report \
+.PHONY: tile-congestion tile-cts tile-post-cts tile-shift-hold tile-lite-hold tile-grt tile-hold tile-route tile-eco tile-eco-report \
   tile-final tile-gds tile-handoff
 tile-cts: $(TILE)/7_cts.odb
 $(TILE)/7_cts.odb: $(TILE)/6_placed.odb FORCE
@@ -131,43 +131,40 @@ $(TILE)/9_grt.odb: $(TILE)/8_lite.odb FORCE
 tile-congestion: $(TILE)/9_grt.odb
 	$(call congestion_map,$<,nae_tile,0.25,M2 M3 M4 M5 M6 M7)
 
+# hold at the fast corner alone on the global route's estimates, every path timed
+TILE_HOLD_MARGIN = 15
+tile-hold: $(TILE)/9_hold.odb
+$(TILE)/9_hold.odb: $(TILE)/9_grt.odb FORCE
+	$(call hashed,$@,$< flow/nae_tile/hold.tcl flow/scripts/checks.tcl $(TILE_SDC) $(TILE_SLICE_FILES),\
+	  export HOLD_MARGIN=$(TILE_HOLD_MARGIN) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/hold.tcl,9_hold))
+
 tile-route: $(TILE)/10_route.odb
-$(TILE)/10_route.odb: $(TILE)/9_grt.odb FORCE
+$(TILE)/10_route.odb: $(TILE)/9_hold.odb FORCE
 	$(call hashed,$@,$< flow/nae_tile/drt.tcl $(TILE_SETUP) $(TILE_SLICE_FILES),\
 	  $(call openroad_stage,$(TILE),flow/nae_tile/drt.tcl,10_route))
 
-# ECO on the routed database: instances named as a net renamed, the layout extracted, the last
-# slew and hold misses mended and the changed nets routed again (flow/nae_tile/eco.tcl)
-TILE_ECO_HOLD_MARGIN = 6
-tile-eco: $(TILE)/10_eco.odb
-$(TILE)/10_eco.odb: $(TILE)/10_route.odb FORCE
-	$(call hashed,$@,$< flow/nae_tile/rename.tcl flow/scripts/extract.tcl flow/scripts/cuts.tcl flow/nae_tile/eco.tcl flow/scripts/checks.tcl \
-	    $(TILE_SDC) $(TILE_SLICE_FILES),\
-	  $(call openroad_stage,$(TILE),flow/nae_tile/rename.tcl,10_named) && \
-	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$(TILE)/10_named.odb EXTRACT_SPEF=$(TILE)/eco_before.spef && \
-	  $(call openroad_stage,$(TILE),flow/scripts/extract.tcl,10_extract) && \
-	  export ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) && \
-	  $(call openroad_stage,$(TILE),flow/nae_tile/eco.tcl,10_eco))
-
-# second ECO round on the routed database (flow/nae_tile/eco2_slow.tcl at SS, then
-# flow/nae_tile/eco2.tcl at FF): slew and setup edits found at the slow corner, hold buffers at the
-# fast corner, and a new detailed route on the first round's guides for every unchanged net
-TILE_ECO2_SLEW_TARGET = 270
-TILE_ECO2_SETUP_TARGET = 25
-TILE_ECO2_HOLD_MARGIN = 12
-tile-eco2: $(TILE)/11_eco.odb
-$(TILE)/11_eco.odb: $(TILE)/10_eco.odb FORCE
+# ECO round on the routed database (flow/nae_tile/eco_slow.tcl at SS, then flow/nae_tile/eco.tcl
+# at FF, both on the extracted route): slew and setup edits found at the slow corner, hold buffers
+# at the fast corner, and a new detailed route on the route's guides for every unchanged net.
+# Instances named as their own net are renamed first, or the SPEF reader takes their nets' nodes
+# for pins.
+TILE_ECO_SLEW_TARGET = 270
+TILE_ECO_SETUP_TARGET = 25
+TILE_ECO_HOLD_MARGIN = 12
+tile-eco: $(TILE)/11_eco.odb
+$(TILE)/11_eco.odb: $(TILE)/10_route.odb FORCE
 	$(call hashed,$@,$< flow/scripts/rename_instances.tcl flow/scripts/extract.tcl flow/scripts/cuts.tcl \
-	    flow/nae_tile/eco2_slow.tcl flow/nae_tile/eco2_edits.tcl flow/nae_tile/eco2.tcl flow/scripts/checks.tcl \
+	    flow/nae_tile/eco_slow.tcl flow/nae_tile/eco_edits.tcl flow/nae_tile/eco.tcl flow/scripts/checks.tcl \
 	    $(TILE_SDC) $(TILE_SLICE_FILES),\
-	  export RENAME_DB_IN=$(TILE)/10_eco.odb RENAME_DB_OUT=$(TILE)/11_named.odb && \
+	  export RENAME_DB_IN=$(TILE)/10_route.odb RENAME_DB_OUT=$(TILE)/11_named.odb && \
 	  $(call openroad_stage,$(TILE),flow/scripts/rename_instances.tcl,11_named) && \
-	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$(TILE)/11_named.odb EXTRACT_SPEF=$(TILE)/eco2_before.spef && \
+	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$(TILE)/11_named.odb EXTRACT_SPEF=$(TILE)/eco_before.spef && \
 	  $(call openroad_stage,$(TILE),flow/scripts/extract.tcl,11_extract) && \
-	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) ECO2_SLEW_TARGET=$(TILE_ECO2_SLEW_TARGET) \
-	    ECO2_SETUP_TARGET=$(TILE_ECO2_SETUP_TARGET) ECO2_HOLD_MARGIN=$(TILE_ECO2_HOLD_MARGIN) && \
-	  $(call openroad_stage,$(TILE),flow/nae_tile/eco2_slow.tcl,11_eco_slow) && \
-	  $(call openroad_stage,$(TILE),flow/nae_tile/eco2.tcl,11_eco))
+	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) ECO_SLEW_TARGET=$(TILE_ECO_SLEW_TARGET) \
+	    ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/eco_slow.tcl,11_eco_slow) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/eco.tcl,11_eco))
 
 # a quick look at the patched layout, one mode and corner a session, each with that corner alone
 # (logs/eco_report_MODE_CORNER.log); sign-off judges the final layout
@@ -218,3 +215,19 @@ $(TILE_HANDOFF)/nae_tile.sdc: constraints/nae_tile.sdc
 	mkdir -p $(TILE_HANDOFF) && cp $< $@
 $(TILE_HANDOFF)/nae_tile_shift.sdc: constraints/nae_tile_shift.sdc
 	mkdir -p $(TILE_HANDOFF) && cp $< $@
+
+# cells of the top by unit after synthesis, and the instances of the whole tile as placed
+.PHONY: tile-size tile-size-fault
+tile-size:
+	TILE=$(TILE) SLICE=$(SLICE) $(OPENROAD) -exit -no_init -threads 2 scripts/tile_size.tcl
+
+# a top netlist with a cell that the kit does not have must fail
+SIZE_FAULT ?= $(TILE)/size_fault
+tile-size-fault:
+	mkdir -p $(SIZE_FAULT)
+	ln -sf $(abspath $(TILE)/final.odb) $(SIZE_FAULT)/
+	sed '0,/^  INVx1_ASAP7_75t_SL /s//  INVx9_ASAP7_75t_SL /' $(TILE)/1_synth.v > $(SIZE_FAULT)/1_synth.v
+	! TILE=$(SIZE_FAULT) SLICE=$(SLICE) $(OPENROAD) -exit -no_init -threads 2 scripts/tile_size.tcl \
+	  > $(SIZE_FAULT)/size.log 2>&1
+	grep '^FAIL' $(SIZE_FAULT)/size.log
+	grep -q '^FAIL size: .* INVx9_ASAP7_75t_SL is neither' $(SIZE_FAULT)/size.log

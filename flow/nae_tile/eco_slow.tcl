@@ -1,22 +1,24 @@
-# Second ECO round on the routed top, first session: the slow corner alone.
+# ECO round on the routed top, first session: the slow corner alone.
 #
-# The first round (flow/nae_tile/eco.tcl) routed the whole top again from a new global route, and
-# the sign-off run of top run 10 then found seven pins in the serializer over the slew limit at SS
-# (up to 438 ps against 320 ps: single-load nets of about 100 um behind AO22x2 and AO221x2 cells,
-# whose wires had grown in the new route), setup at SS down to +3.5 ps (the park buffer's entry[3]
-# inputs, behind a string of RVT repeaters), and hold at FF of -0.7 ps on one scan input.
+# Top runs 9 and 10 patched the route in two ECO rounds. The first took a full new global route,
+# and the sign-off run of top run 10 then found seven pins in the serializer over the slew limit at
+# SS (up to 438 ps against 320 ps: single-load nets of about 100 um behind AO22x2 and AO221x2 cells,
+# whose wires had grown in the new route), setup at SS down to +3.5 ps and hold at FF of -0.7 ps.
+# The classes that the first round mended (the clock mux's test input, the scan links from lite to
+# core flops, the constant outputs, hold at FF) are now mended in the stages that make them, and
+# one round of this form, on the guides of the route, follows the detailed route.
 #
 # This session reads the parasitics of the routed layout (11_named.odb, extracted by
 # flow/scripts/extract.tcl) with the slow corner's libraries alone and the functional constraints,
-# and writes the edits for the second session (flow/nae_tile/eco2.tcl) to $BUILD/eco2_edits.tcl:
-#   1. every net with a pin over ECO2_SLEW_TARGET ps: a net whose loads lie together and at least
+# and writes the edits for the second session (flow/nae_tile/eco.tcl) to $BUILD/eco_edits.tcl:
+#   1. every net with a pin over ECO_SLEW_TARGET ps: a net whose loads lie together and at least
 #      40 um from the driver gets a BUFx4f at the midpoint between driver and loads, so that each
 #      half of the wire sees a quarter of its RC; any other net's driver takes the next drive
 #      strength of its cell;
-#   2. every endpoint with less than ECO2_SETUP_TARGET ps of setup slack: the RVT cells on its worst
+#   2. every endpoint with less than ECO_SETUP_TARGET ps of setup slack: the RVT cells on its worst
 #      path take the LVT cell of the same footprint (no pin moves, so no wire changes);
 #   3. the setup slack at SS of every register input with less than 100 ps, for the hold repair of
-#      the second session ($BUILD/eco2_setup.txt), which must not spend it.
+#      the second session ($BUILD/eco_setup.txt), which must not spend it.
 # The edits are applied here too, and the slack read again, as a first look: the new nets have no
 # parasitics yet.
 source flow/scripts/checks.tcl
@@ -33,8 +35,8 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $::env(TILE_SLICE_VIEWS)/nae_slice_SS.lib
 
-set slew_target $::env(ECO2_SLEW_TARGET)
-set setup_target $::env(ECO2_SETUP_TARGET)
+set slew_target $::env(ECO_SLEW_TARGET)
+set setup_target $::env(ECO_SETUP_TARGET)
 set slew_buffer BUFx4f_ASAP7_75t_L
 # a buffer goes in only where the loads lie within this many um of their centre, and at least
 # min_span um from the driver
@@ -47,21 +49,21 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # parasitics before constraints, since the port budgets read the clock arrivals
-read_spef $build/eco2_before.spef
+read_spef $build/eco_before.spef
 set ::clock_tree_built 1
 read_constraints constraints/nae_tile.sdc
 unconstrained_endpoints
 
 proc report_state {title} {
-  puts "ECO2 $title"
+  puts "ECO $title"
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 }
 report_state "slow corner, before the edits"
 
-set edits [open $build/eco2_edits.tcl w]
-puts $edits "# edits of the second ECO round, written by flow/nae_tile/eco2_slow.tcl (generated)"
+set edits [open $build/eco_edits.tcl w]
+puts $edits "# edits of the ECO round, written by flow/nae_tile/eco_slow.tcl (generated)"
 
 # 1. pins over the slew target
 # report_check_types is read with the limit lowered to the target; each line must parse
@@ -76,16 +78,16 @@ foreach line [split $text "\n"] {
     continue
   }
   if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-    error "ECO2: unparsed line of the slew report: $line"
+    error "ECO: unparsed line of the slew report: $line"
   }
   lappend slew_pins [list $pin $slew]
 }
-puts "ECO2: [llength $slew_pins] pins over $slew_target ps"
+puts "ECO: [llength $slew_pins] pins over $slew_target ps"
 
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
-    error "ECO2: no master $name"
+    error "ECO: no master $name"
   }
   return $master
 }
@@ -138,10 +140,10 @@ foreach entry $slew_pins {
   if {[llength $pins] != 1} {
     # output ports: their wires to the tile's edge are judged by the integration, not here
     if {[llength [get_ports -quiet $pin_name]] == 1} {
-      puts "ECO2: port $pin_name ($slew ps) left as it is"
+      puts "ECO: port $pin_name ($slew ps) left as it is"
       continue
     }
-    error "ECO2: pin $pin_name not found"
+    error "ECO: pin $pin_name not found"
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
   set net_name [$net getName]
@@ -151,7 +153,7 @@ foreach entry $slew_pins {
   lappend nets_done $net_name
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
-    puts "ECO2: net $net_name ($pin_name, $slew ps) has no cell driver or is a clock or port net; left"
+    puts "ECO: net $net_name ($pin_name, $slew ps) has no cell driver or is a clock or port net; left"
     lappend left $pin_name
     continue
   }
@@ -182,9 +184,9 @@ foreach entry $slew_pins {
   set driver_inst [$driver getInst]
   set driver_master [[$driver_inst getMaster] getName]
   if {$spread <= $load_spread && $span >= $min_span && ![inside_macro $mx $my]} {
-    set name eco2_slew_$buffered
-    puts $edits [list eco2_buffer_net $net_name $slew_buffer $mx $my $name ${name}_net]
-    puts [format "ECO2: %s (%s, %.0f ps): %s drives %d loads %.0f um away; %s at the midpoint" \
+    set name eco_slew_$buffered
+    puts $edits [list eco_buffer_net $net_name $slew_buffer $mx $my $name ${name}_net]
+    puts [format "ECO: %s (%s, %.0f ps): %s drives %d loads %.0f um away; %s at the midpoint" \
       $net_name $pin_name $slew $driver_master $n $span $slew_buffer]
     incr buffered
     continue
@@ -199,17 +201,17 @@ foreach entry $slew_pins {
   }
   set stronger [stronger_master $driver_master]
   if {$stronger ne ""} {
-    puts $edits [list eco2_swap [$driver_inst getName] $stronger]
-    puts [format "ECO2: %s (%s, %.0f ps): %s; driver %s to %s" \
+    puts $edits [list eco_swap [$driver_inst getName] $stronger]
+    puts [format "ECO: %s (%s, %.0f ps): %s; driver %s to %s" \
       $net_name $pin_name $slew $reason $driver_master $stronger]
     incr upsized
     continue
   }
-  puts [format "ECO2: %s (%s, %.0f ps): %s; no stronger %s; left" \
+  puts [format "ECO: %s (%s, %.0f ps): %s; no stronger %s; left" \
     $net_name $pin_name $slew $reason $driver_master]
   lappend left $pin_name
 }
-puts "ECO2: $buffered nets buffered, $upsized drivers upsized, [llength $left] pins left: $left"
+puts "ECO: $buffered nets buffered, $upsized drivers upsized, [llength $left] pins left: $left"
 
 # 2. setup: RVT cells on the worst path of each endpoint under the target take their LVT twin
 set swapped {}
@@ -235,15 +237,15 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
       continue
     }
     lappend swapped $name
-    puts $edits [list eco2_swap $name $twin]
-    puts "ECO2: setup, [get_full_name [$path_end pin]] ([sta::format_time [$path_end slack] 1] ps): $name $master to $twin"
+    puts $edits [list eco_swap $name $twin]
+    puts "ECO: setup, [get_full_name [$path_end pin]] ([sta::format_time [$path_end slack] 1] ps): $name $master to $twin"
   }
 }
-puts "ECO2: [llength $swapped] RVT cells on paths under $setup_target ps to LVT"
+puts "ECO: [llength $swapped] RVT cells on paths under $setup_target ps to LVT"
 close $edits
 
 # 3. setup slack at SS of register inputs under 100 ps, for the hold repair
-set file [open $build/eco2_setup.txt w]
+set file [open $build/eco_setup.txt w]
 set count 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
   set iterm [sta::sta_to_db_pin [$path_end pin]]
@@ -254,9 +256,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   incr count
 }
 close $file
-puts "ECO2: setup slack of $count register inputs under 100 ps written"
+puts "ECO: setup slack of $count register inputs under 100 ps written"
 
 # the edits applied here, as a first look (new nets without parasitics)
-source flow/nae_tile/eco2_edits.tcl
-source $build/eco2_edits.tcl
+source flow/nae_tile/eco_edits.tcl
+source $build/eco_edits.tcl
 report_state "slow corner, after the edits (new nets without parasitics; slew against the target)"
