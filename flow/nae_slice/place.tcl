@@ -29,6 +29,7 @@ set chains [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
 set band [expr {8 * $dbu}]
 
 set loose {}
+set view {}
 foreach chain $chains index {0 1} {
   set middle [expr {[llength $chain] / 2}]
   set ordered {}
@@ -44,8 +45,10 @@ foreach chain $chains index {0 1} {
     lappend ordered {*}[lsort -integer -index 1 $rows]
   }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set position 0
   foreach flop $ordered {
     set inst [lindex $flop 0]
+    lappend view "$index [incr position] [string map {\\ {}} [$inst getName]]"
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -57,6 +60,11 @@ foreach chain $chains index {0 1} {
   $scan_out connect $previous
   puts "scan chain $index: [llength $ordered] flops"
 }
+
+# chain order view: port, position from scan_in, flop
+set file [open $build/scan_chains.txt w]
+puts $file [join $view \n]
+close $file
 
 # remove the tie cells that held scan_out low before stitching
 # in the order of their names: sorted as object handles, the nets would come in the order of their

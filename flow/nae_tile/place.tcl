@@ -184,6 +184,7 @@ set flops [lsort -integer -index 1 $flops]
 set quarter [expr {([llength $flops] + 3) / 4}]
 set scan_band [expr {8 * $dbu}]
 set loose {}
+set view {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set part [lrange $flops [expr {$chain * $quarter}] [expr {($chain + 1) * $quarter - 1}]]
   set half [expr {[llength $part] / 2}]
@@ -206,8 +207,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $previous
   }
+  set position 0
   foreach flop $ordered {
     set inst [lindex $flop 0]
+    lappend view "$port [incr position] [string map {\\ {}} [$inst getName]]"
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -219,6 +222,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
   $scan_out connect $previous
   puts "scan chain $port: [llength $ordered] flops"
 }
+
+# chain order view: port, position from scan_in, flop
+set file [open $build/scan_chains.txt w]
+puts $file [join $view \n]
+close $file
 
 # in the order of their names: sorted as object handles, the nets came in the order of their memory
 # addresses, which differs from one run to the next, and the removal order then changed the

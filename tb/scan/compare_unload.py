@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description="captured bits of two scan runs from different random starts")
     parser.add_argument("--order", required=True, help="chain_order.txt of the trace")
     parser.add_argument("--allow", action="append", default=[], help="flop name pattern whose capture may differ")
+    parser.add_argument("--allow-list", help="file of flops whose capture may differ, one a line")
     parser.add_argument("logs", nargs=2)
     arguments = parser.parse_args()
 
@@ -41,7 +42,15 @@ def main():
         for chain, length in lengths.items():
             if sample < length and first[sample][width - 1 - chain] != second[sample][width - 1 - chain]:
                 differing.append(names[(chain, length - sample)])
-    allowed = [name for name in differing if any(fnmatch.fnmatch(name, pattern) for pattern in arguments.allow)]
+    listed = set()
+    if arguments.allow_list:
+        listed = {line.strip() for line in Path(arguments.allow_list).read_text().splitlines()
+                  if line.strip() and not line.startswith("#")}
+        if not listed:
+            print(f"{arguments.allow_list} names no flop", file=sys.stderr)
+            return 1
+    allowed = [name for name in differing
+               if name in listed or any(fnmatch.fnmatch(name, pattern) for pattern in arguments.allow)]
     others = [name for name in differing if name not in allowed]
     groups = collections.Counter(re.sub(r"\d+", "*", name) for name in differing)
     print(f"{len(differing)} captured bits depend on the random start, {len(allowed)} of them allowed")

@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl/nae_tile.sv")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--view", required=True, help="chain order view of the own chains")
     arguments = parser.parse_args()
 
     ports = rtl_ports(arguments.rtl)
@@ -58,10 +59,12 @@ def main():
     lines.append("  AND2x2_ASAP7_75t_R gate_and (.A(scan_in[16]), .B(scan_in[17]), .Y(gate_enable));")
     lines.append("  ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(gate_enable), .SE(scan_enable), .GCLK(gated_clock));")
     clocks = {16: "clk", 17: "gated_clock", 18: "lite_clock", 19: "clk"}
+    view = []
     for port, length in OWN_LENGTHS.items():
         previous = f"scan_in[{port}]"
         for position in range(length):
             name = f"chain{port}_{position}"
+            view.append(f"{port} {position + 1} {name}")
             lines.append(f"  wire {name}_q;")
             if port == 19 and position == 2:
                 lines.append(f"  wire {name}_si;")
@@ -79,6 +82,7 @@ def main():
     lines.append("endmodule")
     Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.output).write_text("\n".join(lines) + "\n")
+    Path(arguments.view).write_text("\n".join(view) + "\n")
     return 0
 
 
