@@ -894,7 +894,8 @@ The slice figures below come from runs 1 to 4 of the slice flow at commit
 183bba0 (its run table and the run records First placement of the slice and
 Slice outline and tag column). The top's figures were derived from those of
 the slice before the top was placed; top runs 8 to 11 later routed it in the outline
-given here (the run records Routing of the top and Top run 11).
+given here (the run records Routing of the top and Top run 11). Top size gives
+the top's cells as built and the tile's instances as placed.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -997,6 +998,242 @@ Tile outline
 
 The ratio is 1.50. The slice pitch of 142.848 um is 12 M7 strap pitches of
 11.904 um.
+
+Top size
+~~~~~~~~
+
+The requirements planned the top's own logic at about 17,000 cells. At 16
+lanes the top synthesizes to 32,398 cells besides the eight slices, 1.91 times
+that estimate, and 32,398 cells is now the planned size of the top. This is
+the synthesis of top run 8, on which top run 11 is built. The locked ceiling
+of 34,000 cells leaves 1,602 cells for later changes.
+
+The figures in this section are printed by ``scripts/tile_size.tcl``, which
+OpenROAD runs on two threads. It reads the final databases of top run 11 and
+slice run 11 and the synthesis netlists from which they were built. It fails
+when a netlist names a cell that is neither one of its modules nor a cell of
+the kit, when a cell belongs to no unit, or when a level does not hold its
+eight slices or six SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - unit
+     - flops
+     - clock gates
+     - inverters at flops
+     - other logic
+     - cells
+   * - miss-status table
+     - 1,518
+     - 32
+     - 857
+     - 5,782
+     - 8,189
+   * - park buffer
+     - 1,491
+     - 33
+     - 662
+     - 3,341
+     - 5,527
+   * - fill buffers
+     - 2,048
+     - 16
+     - 1,024
+     - 2,310
+     - 5,398
+   * - serializer
+     - 1,573
+     - 5
+     - 996
+     - 2,435
+     - 5,009
+   * - pass-through
+     - 1,026
+     - 2
+     - 1,026
+     - 0
+     - 2,054
+   * - result collection
+     - 0
+     - 0
+     - 0
+     - 1,872
+     - 1,872
+   * - read master
+     - 386
+     - 1
+     - 339
+     - 523
+     - 1,249
+   * - register file
+     - 135
+     - 0
+     - 83
+     - 613
+     - 831
+   * - edge intake
+     - 167
+     - 2
+     - 75
+     - 276
+     - 520
+   * - AXI4-Lite slave
+     - 94
+     - 0
+     - 94
+     - 276
+     - 464
+   * - broadcast
+     - 205
+     - 0
+     - 205
+     - 15
+     - 425
+   * - row tracker
+     - 73
+     - 0
+     - 13
+     - 298
+     - 384
+   * - tag initialization
+     - 50
+     - 0
+     - 44
+     - 169
+     - 263
+   * - slot arbiter
+     - 2
+     - 0
+     - 1
+     - 173
+     - 176
+   * - clocks and resets
+     - 7
+     - 0
+     - 3
+     - 15
+     - 25
+   * - top and miss side, own cells
+     - 0
+     - 0
+     - 0
+     - 12
+     - 12
+   * - total
+     - 8,775
+     - 91
+     - 5,422
+     - 18,110
+     - 32,398
+
+A unit's cells include those of its submodules, so the miss-status table
+contains its free-entry pick and its 32 entry clock gates. An inverter at a
+flop is one whose input is the flop's QN. The clocks and resets are the lite
+clock divider, the lite clock multiplexer and the three reset synchronizers.
+
+The estimate was about half the built size. The top holds 8,775 flops, and
+synthesis places an inverter on the QN of 5,422 of them. The flow maps every
+flop to DFFHQN so that scan stitching can swap it, and that cell has no true
+output. Flops and these inverters alone come to 14,197 cells, 84% of the
+estimate, before any multiplexer, comparator or control. Six units hold 7,581
+of the flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - unit
+     - registers
+     - flops
+   * - miss-status table
+     - 32 entries of a 26-bit source, a 3-bit degree and a valid bit (960),
+       the read order of 32 x 5 bits (160), and six shadow stages of 46 bits
+       (276)
+     - 1,396 of 1,518
+   * - park buffer
+     - 32 slots of 43 bits (source 26, weight 8, degree 3, row 1, entry 5)
+       and a 2-bit state (1,440), and the replay stage (51)
+     - 1,491
+   * - fill buffers
+     - 2 buffers x 8 slices x 16 lanes x 8 bits
+     - 2,048
+   * - serializer
+     - five places (four queue entries and the output register) of 256 data
+       bits, 26 destination bits and the last flag
+     - 1,415 of 1,573
+   * - pass-through
+     - 2 stages x 513 bits
+     - 1,026
+   * - broadcast
+     - the central stage and four column copies of 41 bits
+     - 205
+
+The other logic, 18,110 cells, lies mostly where these registers are compared
+and read. The miss-status table compares the source at M with all 32 entries
+(32 x 26 bits) and reads the entry table through two 32-way multiplexers, 26
+bits for the address queue and 29 for the return list. The park buffer reads
+38 bits of the picked slot through a 32-way multiplexer and compares every
+slot's set with the lock set and its entry with the released entry (32 x 13
+bits). The fill buffers choose one of their two buffers for each of the
+64 x LANES = 1,024 fill bits. The serializer loads 282 bits of its output
+register from one of five sources (four queue entries and the bypass) and ors
+the four column terms of 256 bits. The result collection gates the 2,048 drain
+bits of the eight slices by window and ors them into those four terms. Of
+these units only the fill buffers grow with LANES. The rest follows from the
+32 entries and slots, the 256-bit result beat and the 513-bit pass-through.
+
+As placed, the tile holds 292,600 instances against the requirement of about
+209,000, 1.40 times. The count takes the cells, taps and end caps of the top
+from the final database of top run 11, eight times those of the slice from
+the final database of slice run 11, and the 48 SRAMs. Fill cells are left out.
+Hold buffers are counted by the names that hold repair and the ECO rounds give
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - top
+     - slice
+     - tile
+   * - cells after synthesis
+     - 32,398
+     - 21,361
+     - 203,286
+   * - cells as placed
+     - 60,054
+     - 24,291
+     - 254,382
+   * - hold buffers among them
+     - 15,036
+     - 2,372
+     - 34,012
+   * - taps and end caps
+     - 15,098
+     - 2,884
+     - 38,170
+   * - SRAMs
+     - 0
+     - 6
+     - 48
+   * - instances
+     - 75,152
+     - 27,181
+     - 292,600
+   * - fill cells, not counted
+     - 1,607,249
+     - 252,646
+     - 3,628,417
+
+The requirement's figure equals the top's 17,000 cells and eight slices of
+24,000. The slice comes close to its share, with 27,175 cells, taps and end
+caps against 24,000. The top holds 75,152 instances, because synthesis gives
+it twice the estimated cells, the flow adds 27,656 cells after synthesis
+(15,036 of them hold buffers), and its spine, channels and ring take 15,098
+taps and end caps.
 
 IR drop
 ~~~~~~~
