@@ -7,7 +7,7 @@ TILE ?= build/nae_tile
 STA ?= sta
 CHECKS ?= build/checks
 
-.PHONY: check-all check-flat check-flat-fault check-flat-slice check-ir check-ir-fault check-targets check-targets-fault
+.PHONY: check-all check-flat check-flat-fault check-flat-slice check-ir check-ir-fault check-ir-record check-targets check-targets-fault
 
 check-all:
 	@status=0; \
@@ -73,11 +73,19 @@ check-flat-fault:
 	grep -q '^FAIL flat/func/SS/setup_wns_ns' $(FLAT_FAULT)/func_SS.log
 	grep -q '^flat timing .* finished' $(FLAT_FAULT)/func_SS.log
 
-# IR drop at 1.25 times the workload's power; the per-instance table lands in $(CHECKS)/ir/ir_instances.txt
+# IR drop at 1.25 times the workload's power: the table ir_instances.txt, one report an instance and
+# rail under reports/ and the drop map of the worst instance, all in $(CHECKS)/ir
 IR = $(CHECKS)/ir
+IR_RUN ?=
 check-ir:
 	python3 scripts/ir_instances.py --slice-run $(SLICE_SIGNOFF) --tile-run $(TILE_SIGNOFF) --out $(IR) \
-	  --openroad "$(OPENROAD)" --threads $(NUM_CORES)
+	  --run-name "$(IR_RUN)" --openroad "$(OPENROAD)" --threads $(NUM_CORES)
+
+# the table and the drop map for runs/nae_tile/, from a check of a named run
+check-ir-record:
+	test -n "$(IR_RUN)" || { echo "FAIL name the run of the sign-off databases in IR_RUN"; exit 1; }
+	$(MAKE) --no-print-directory check-ir
+	cp $(IR)/ir_instances.txt $(IR)/ir_drop_map.png runs/nae_tile/
 
 # the same top fed at one bump of each rail must miss the limit
 IR_FAULT = $(CHECKS)/ir_fault

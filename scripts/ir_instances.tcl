@@ -7,6 +7,20 @@ if {[catch {
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# outline and macro placement, in um
+proc microns {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}]
+}
+set blocks [open $out/blocks.tsv w]
+puts $blocks [join [list die [$block getName] - {*}[microns [$block getDieArea]]] \t]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $blocks [join [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[microns [$inst getBBox]]] \t]
+  }
+}
+close $blocks
 
 # layer resistance
 # No Liberty is read, because psm would then add a default-activity power of its own to every
@@ -30,7 +44,6 @@ dict set per_um M8 0.01
 dict set per_um M9 0.01
 dict set per_cut V9 [dict get $per_cut V8]
 
-set dbu [$tech getDbUnitsPerMicron]
 dict for {layer value} $per_um {
   set object [$tech findLayer $layer]
   $object setResistance [expr {$value * 1000.0 * [$object getWidth] / $dbu}]

@@ -1,0 +1,35 @@
+HANDOFF = build/handoff
+HANDOFF_RUN ?=
+HANDOFF_SLICE ?= build/nae_slice
+HANDOFF_TILE ?= build/nae_tile
+HANDOFF_SIGNOFF ?= build/signoff
+
+# $(call handoff_set,LEVEL,BUILD): every file of a level as NAME=SOURCE
+# ASAP7 has one RC rule set, so the one extraction stands for each corner's SPEF
+handoff_set = $(1)/final.odb=$(2)/final.odb $(1)/final.gds=$(2)/final.gds \
+  $(1)/$(1).lef=$(2)/handoff/$(1).lef $(1)/$(1).v=$(2)/handoff/$(1).v \
+  $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).lib=$(2)/handoff/$(1)_$(corner).lib) \
+  $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).spef=$(2)/handoff/$(1).spef) \
+  $(1)/$(1).sdc=constraints/$(1).sdc $(1)/$(1)_shift.sdc=constraints/$(1)_shift.sdc
+
+HANDOFF_FILES = $(call handoff_set,nae_slice,$(HANDOFF_SLICE)) $(call handoff_set,nae_tile,$(HANDOFF_TILE))
+
+# the views are taken as slice-handoff and tile-handoff left them. They are not named as
+# prerequisites, because their rules would start the flow again on any changed input.
+.PHONY: handoff
+handoff:
+	@test -n "$(HANDOFF_RUN)" || { echo "FAIL handoff: name the run in HANDOFF_RUN"; exit 1; }
+	@missing=0; \
+	for file in $(HANDOFF_FILES); do \
+	  test -s $${file#*=} || { echo "FAIL handoff: $${file#*=} is missing"; missing=1; }; \
+	done; \
+	exit $$missing
+	rm -rf $(HANDOFF)/nae_slice $(HANDOFF)/nae_tile $(HANDOFF)/manifest.txt
+	mkdir -p $(HANDOFF)/nae_slice $(HANDOFF)/nae_tile
+	@for file in $(HANDOFF_FILES); do \
+	  echo "cp $${file#*=} $(HANDOFF)/$${file%%=*}"; \
+	  cp $${file#*=} $(HANDOFF)/$${file%%=*} || exit 1; \
+	done
+	python3 flow/scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --folder $(HANDOFF) \
+	  --signoff $(HANDOFF_SIGNOFF)/nae_slice/report.json --signoff $(HANDOFF_SIGNOFF)/nae_tile/report.json \
+	  $(HANDOFF_FILES)
