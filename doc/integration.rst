@@ -1,25 +1,32 @@
 NAE tile integration notes
 ==========================
 
-The NAE tile is delivered as the hardened block ``nae_tile``, which contains
-eight instances of the hardened partition ``nae_slice`` (``u_slice0`` to
-``u_slice7``). The chip places 16 tiles. Each tile is a rectangle of about
-569 x 381 um, powered from a bump array that covers the whole tile, and routed
-on M1 to M7 with M8 and M9 carrying power only. The outline is derived from the
-placed slice (NAE tile specification, Sizes and margins). Top runs 8 to 11
-placed and routed the top in this outline (569.7 x 382.32 um) to GDS, and the
-whole sign-off run of run 11 passes. The views are not yet released: the
-layout of record was built stage by stage, and the top is to be rebuilt from
-a clean checkout and signed off again before release. The hand-off views are the GDS,
-LEF, Liberty, netlist, SPEF and SDC of ``nae_tile``. The ports, registers and
-their behaviour are specified in the NAE tile interface.
+The NAE tile is handed off as the hardened block ``nae_tile``, which contains
+eight instances of the hardened partition ``nae_slice``. ``u_slice0`` to
+``u_slice3`` form the north row (orientation R0) and ``u_slice4`` to
+``u_slice7`` the south row (MX), with the top's own logic in a spine between
+them. The chip places 16 tiles. A tile is 569.7 x 382.32 um, runs at 800 MHz
+and is routed on M1 to M7, with M8 and M9 carrying power only. It is powered
+from a bump array over the whole tile. As placed in top run 11 and slice run
+11 it holds 292,600 instances, 48 of them SRAMs, with fill cells not counted.
+The ports, registers and their behaviour are specified in the NAE tile
+interface, and the internal design in the NAE tile specification.
+
+Both levels pass their whole sign-off runs, the slice in slice run 11 and the
+top with its eight slice instances in top run 11 (``SIGNOFF PASS``, 29
+checks). The views are not yet released. The layout of top run 11 was built
+stage by stage over top runs 8 to 11, and its second ECO round ran outside
+``make``. Top run 12 rebuilds the top from the checkout with the fixes of
+both ECO rounds moved into the flow's stages, and is in progress. Every figure
+of the top given below is top run 11's and will be replaced by top run 12's
+once that run is signed off.
 
 Ports by edge
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 16 12 72
 
    * - edge
      - pins
@@ -29,7 +36,8 @@ Ports by edge
      - edge stream (66), AXI4 read (303)
    * - south
      - 437
-     - clock, reset and test (46), result stream (285), AXI4-Lite (106)
+     - clock, resets, lite phase and test (46), result stream (285), AXI4-Lite
+       (106)
    * - west
      - 513
      - ``pt_in_data``, ``pt_in_valid``, within the height of the spine
@@ -37,145 +45,382 @@ Ports by edge
      - 513
      - ``pt_out_data``, ``pt_out_valid``, within the height of the spine
 
-North pins sit over the central channel and the two middle slices of the
-north row, on M7. South pins stand at the mouths of the three channels between
-the south slices, on M5 and M7: AXI4-Lite at the channel between slices 4 and
-5; clock, resets, lite phase, scan, result control and ``res_data[127:0]`` at
-the central channel; ``res_data[255:128]`` at the channel between slices 6
-and 7.
+North pins sit on M7 over the central channel and the two middle slices of
+the north row. South pins stand on M5 and M7 at the mouths of the three
+channels between the south slices. The AXI4-Lite pins are at the channel
+between slices 4 and 5, the clock, resets, lite phase, scan, result control
+and ``res_data[127:0]`` at the central channel, and ``res_data[255:128]`` at
+the channel between slices 6 and 7.
 
-Port budgets
-------------
+Views
+-----
 
-Delays are external delays at the tile pins, counted from the mean arrival of
-the port's clock at the tile's registers. Minimum delays are 0. Every port is
-timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+Each level hands off the views below, collected under
+``build/handoff/nae_tile/`` and ``build/handoff/nae_slice/``. The chip
+instantiates ``nae_tile`` only. The slice's views are part of the set because
+the top's netlist instantiates ``nae_slice``, so gate-level simulation and
+flat timing need its netlist, Liberty and SPEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 14 14 18
+   :widths: 12 30 58
+
+   * - view
+     - file
+     - written by
+   * - database
+     - ``final.odb``
+     - ``make tile-final``, ``make slice-final`` (``flow/LEVEL/finish.tcl``),
+       after fill
+   * - GDS
+     - ``final.gds``
+     - ``make tile-gds``, ``make slice-gds``, KLayout from the final DEF with
+       the kit's cell layouts, and at the top with the slice's GDS
+   * - abstract
+     - ``LEVEL.lef``
+     - ``make tile-handoff``, ``make slice-handoff``
+       (``flow/LEVEL/views.tcl``, ``write_abstract_lef``, in the SS run)
+   * - netlist
+     - ``LEVEL.v``
+     - the same script in the SS run, ``write_verilog`` without taps and
+       fillers
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the same script, ``write_timing_model``, one OpenROAD run per corner on
+       one thread
+   * - SPEF
+     - ``LEVEL.spef``, named ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and
+       ``LEVEL_FF.spef`` in the set
+     - the final stage's extraction (OpenRCX with the kit's rules), copied by
+       the hand-off target
+   * - SDC
+     - ``LEVEL.sdc`` (``func``), ``LEVEL_shift.sdc`` (``shift``)
+     - copies of ``constraints/``
+
+Each Liberty view is written by an OpenROAD run that loads only that corner's
+cell libraries. With several corners loaded, the fast model took the slow
+clock-to-output and hid hold misses at the level above. The run reads the
+final database, the final SPEF and the level's functional SDC with its
+``set_driving_cell`` line removed, because ``write_timing_model`` would count
+the input driver into every arc. At the slice that driver made hold at the
+top look 25 ps better than it was. The top's views are written against the
+slice's view of the same corner. The views model the ``func`` mode only, and
+no view is written for ``shift``.
+
+In the views of top run 11, ``lite_phase`` carries setup and hold arcs
+against ``clk`` and ``rst_n`` a setup arc, and 118 of the 1,834 pins carry no
+arc. These are the 106 AXI4-Lite ports, ``lite_rst_n``, ``scan_en``,
+``scan_mode``, the seven constant bits ``m_axi_araddr[6:0]`` and the two
+supply pins. Until the views carry the AXI4-Lite port, it must be timed at
+chip level on the netlist and SPEF, or held to its budgets in the SDC.
+
+The kit has one RC rule set, so one extraction stands for every corner, and
+the set names the same file three times. The kit has no layout for the SRAMs
+(``fakeram_256x128``, ``fakeram_256x64``). They are empty cells in both GDS
+files, and DRC and LVS took them as black boxes at their LEF pins.
+
+Manifest
+~~~~~~~~
+
+``make handoff HANDOFF_RUN="top run 11, slice run 11"`` copies both levels'
+views, as ``slice-handoff`` and ``tile-handoff`` left them, into
+``build/handoff/LEVEL/``. ``flow/scripts/handoff_manifest.py`` then writes
+``build/handoff/manifest.txt``. The target rebuilds nothing. The manifest
+names the run, the commit (and whether tracked files had local changes) and
+the verdict of each level's sign-off report. For each file it gives the
+level, view, size, SHA-256 and source, and marks the file ``same`` where a
+sign-off run read that source and recorded the same SHA-256. The target
+fails when the run is not named, a file is missing or empty, a file differs
+from its source as signed off, or a database or GDS is not among the inputs
+of the sign-off runs.
+
+The manifest made for top run 11 and slice run 11 was written at commit
+186cc9c with local changes to tracked files. It marks both databases, both
+GDS files, the four SDC files and the slice's LEF and Liberty views as signed
+off. The top's LEF and Liberty views, both netlists and both SPEF files are
+not among the inputs that the sign-off runs recorded, so the manifest gives
+only their checksums.
+
+Corners and modes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - corner
+     - supply
+     - temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+Sign-off times setup, hold and slew at all three corners, and takes power and
+clock-pin slew at TT. Cells and nets take a 5% on-chip variation derate (0.95
+early, 1.05 late) in both modes. The SRAMs have a typical view only (see
+Estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - SDC
+     - ``nae_tile.sdc``
+     - ``nae_tile_shift.sdc``
+   * - clock on ``clk``
+     - ``clk``, 1.25 ns
+     - ``scan_clk``, 10 ns
+   * - AXI4-Lite domain
+     - ``lite_clk``, 2.5 ns, from the divider
+     - ``scan_clk`` through the clock mux
+   * - ``scan_mode``
+     - 0 (case analysis)
+     - 1 (case analysis)
+   * - ``scan_en``
+     - 0 (case analysis)
+     - timed as an input
+   * - resets
+     - asynchronous, to the synchronizers within 1,250 ps
+     - synchronizers bypassed, timed as inputs
+   * - Liberty views
+     - SS, TT, FF
+     - none
+
+Sign-off of top run 11 reads, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at TT
+     - hold at FF
+   * - ``func``
+     - +29.0 ps at the output ``res_data[191]``, +41.7 ps between registers
+     - +20.6 ps
+     - +17.2 ps
+     - +10.2 ps
+   * - ``shift``
+     - +1,222.5 ps at the outputs, +4,964.5 ps between registers
+     - +22.0 ps
+     - +17.2 ps
+     - +10.2 ps
+
+Functional setup is +208.9 ps at TT and +276.2 ps at FF. In the ``shift``
+mode the removal check at ``u_core_reset_sync/u_first`` has +19.5 ps at SS,
++11.0 ps at TT and +8.0 ps at FF, the least slack of the run.
+
+Port budgets
+~~~~~~~~~~~~
+
+The SDC gives each interface an external delay at the tile pins. An input
+budget runs from the clock edge, taken at the mean arrival of the port's clock
+at the tile's port registers, to the data at the pin. An output budget runs
+from the pin to the next such edge. Minimum delays are 0. Every port is timed
+with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
 
    * - ports
      - clock
      - input
      - output
-     - set by
    * - ``edge_valid``, ``edge_data``
      - ``clk``
      - 560 ps
      -
-     - requirements
    * - ``edge_ready``
      - ``clk``
      -
      - 500 ps
-     - specification
-   * - ``m_axi_*`` inputs
+   * - ``m_axi_*``
      - ``clk``
      - 625 ps
-     -
-     - requirements
-   * - ``m_axi_*`` outputs
-     - ``clk``
-     -
      - 625 ps
-     - requirements
    * - ``res_valid``, ``res_data``, ``res_last``, ``res_dest``
      - ``clk``
      -
      - 500 ps
-     - requirements
    * - ``res_ready``
      - ``clk``
      - 500 ps
      -
-     - specification
    * - ``pt_in_data``, ``pt_in_valid``
      - ``clk``
      - 500 ps
      -
-     - requirements
    * - ``pt_out_data``, ``pt_out_valid``
      - ``clk``
      -
      - 500 ps
-     - requirements
    * - ``s_axil_*``
      - ``lite_clk``
      - 1,250 ps
      - 1,250 ps
-     - requirements
    * - ``lite_phase``
      - ``clk``
      - 625 ps
      -
-     - specification
-   * - ``scan_in``, ``scan_out`` (``func``: no data, ``scan_en`` low)
+   * - ``scan_in``, ``scan_out``
      - ``clk``
      - 250 ps
      - 250 ps
-     - specification
    * - every port in the ``shift`` mode
      - ``scan_clk``
      - 4,000 ps
      - 4,000 ps
-     - specification
 
-``scan_mode`` is constant in each mode. ``rst_n`` and ``lite_rst_n`` are
-asynchronous, and the path from each pin to its synchronizers is held within
-1.25 ns. The clocks are ``clk`` (1.25 ns) and ``lite_clk`` (2.5 ns, generated
-inside the tile) in the ``func`` mode, and ``scan_clk`` (10 ns, on the port
-``clk``) in the ``shift`` mode, each with 38 ps of setup and 8 ps of hold
-uncertainty.
+The edge stream inputs, the AXI4 read port, the result outputs, the
+pass-through and the AXI4-Lite port carry the specification's locked budgets.
+``edge_ready``, ``res_ready``, ``lite_phase`` and the scan ports take budgets
+that the specification leaves to the project. The scan ports carry no data in
+the ``func`` mode, and 250 ps leaves the rest of the cycle for the wire from
+the south edge to the north slices. In the ``shift`` mode 4,000 ps on each
+side leaves 2 ns for the path from ``rst_n`` through the bypassed synchronizer
+to the four outputs that the reset gates.
 
-AXI4 read port
---------------
-
-The read master drives only the AR and R signals listed in the NAE tile
-interface. The other AR fields are constant and are tied at the interconnect's
-slave port for this tile:
+The partner's registers must be clocked at the tile's mean arrival, or the
+difference must be taken from the budget. The mean arrivals at the port
+registers in top run 11's sign-off are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 28 24 16 16 16
 
-   * - field
-     - value
-     - meaning
-   * - ARID
-     - 0
-     - every read uses one ID
-   * - ARLEN
-     - 3
-     - four beats
-   * - ARSIZE
-     - 5
-     - 32 bytes per beat
-   * - ARBURST
-     - INCR (01)
-     - incrementing burst
+   * - clock
+     - port registers
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (``func``)
+     - 1,805
+     - 0.577 ns
+     - 0.434 ns
+     - 0.354 ns
+   * - ``lite_clk`` (``func``)
+     - 96
+     - 0.630 ns
+     - 0.469 ns
+     - 0.375 ns
+   * - ``scan_clk`` (``shift``)
+     - 8,773
+     - 0.578 ns
+     - 0.435 ns
+     - 0.354 ns
 
-ARLOCK is tied to normal access. ARCACHE, ARPROT, ARQOS and ARREGION take the
-system's values for an ordinary data read. The tile has no RID input and the
-interconnect's RID for this port is left unconnected. The interconnect must
-accept up to 32 outstanding reads on the one ID and return their beats in
-order without interleaving.
+The port registers of ``clk`` lie within 38.5 ps of each other at SS (62.5 ps
+allowed), those of ``lite_clk`` within 1.9 ps and those of ``scan_clk``
+within 66.3 ps (500 ps allowed).
 
-AXI4-Lite port
---------------
+Clocks
+------
 
-The slave decodes a 4 KB window (12-bit addresses). It has no AWPROT or ARPROT,
-and the fabric's protection signals for this port are left unconnected. The
-master runs on the fabric's 400 MHz clock, whose rising edges coincide with
-those of ``lite_clk`` when ``lite_phase`` is driven as below.
+``clk`` is the core clock (1.25 ns) and enters on the south edge at the
+centre. The register tree drives the top's flops and clock gates. An H-tree of
+BUFx12 drives the eight slice clock pins about 270 ps ahead of the top's
+flops, because each slice's own tree takes about that long at SS. The test
+enable of every clock gate is ``scan_en``. Clock-pin slew is 39.3 ps at TT
+(60 ps allowed) in top run 11.
+
+``lite_clk`` (2.5 ns) is made inside the tile. The divider flop
+``u_clock_divider/u_divider`` samples ``lite_phase`` on ``clk``, and its
+output passes the clock mux ``u_clock_mux`` (an AO22 and an inverter) to the
+lite tree, which drives the AXI4-Lite slave and its two reset synchronizers.
+The SDC creates ``lite_clk`` at the mux output as ``clk`` divided by two,
+because a clock on the divider's own output crashed the tree builder. The
+divider needs no reset and runs through both resets.
+
+In the ``shift`` mode ``scan_mode`` switches the mux to ``clk``, so the whole
+tile runs on ``scan_clk`` (10 ns) from the port ``clk``. Every clock carries
+38 ps of setup and 8 ps of hold uncertainty.
+
+Two registers are clocked ahead of the mean on purpose, and sign-off times
+their port paths at their own clock pins. The divider takes its clock from a
+buffer at the root, so that the mux and the lite tree behind it bring
+``lite_clk`` to the AXI4-Lite registers near the core's mean. The second stage
+of the core reset synchronizer hangs on an earlier tree net, so that the reset
+tree behind it meets its budget, and ``rst_n`` reaches it only as an
+asynchronous assertion. ``lite_phase`` is therefore timed against the
+divider's clock pin rather than the mean. In top run 11's SS view its arcs are
+a setup of -170 ps and a hold of 198 ps against the rising edge of ``clk`` at
+the pin.
+
+lite_phase
+~~~~~~~~~~
+
+``lite_phase`` carries the phase of the fabric's 400 MHz clock into the core
+domain. It must be high in the core cycle that ends at each rising edge of the
+fabric clock and low in the other, with the waveform given in the NAE tile
+interface (Clocks), and it must keep running through both resets. Every tile
+receives the same waveform, so every tile's ``lite_clk`` has the fabric's
+phase and one fabric clock meets the 1,250 ps budgets of all 16 tiles.
+
+Where the fabric clock is made by a toggle register on ``clk``, the input of
+that register is high in the cycle before the fabric clock rises and is the
+waveform required. A pipeline register on ``clk`` in the distribution delays
+``lite_phase`` by one cycle and so inverts its phase. The number of such
+stages from the source to the tile pin must be even, or the source must be
+taken from the other phase.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. The path from each
+pin to its synchronizer is held within 1,250 ps (clock latency ignored) and
+has no hold check, because the synchronizers take a release at any phase.
+Each domain leaves reset two rising edges of its clock after its pin rises.
+In the ``shift`` mode ``scan_mode`` bypasses the synchronizers and the tester
+holds both resets high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - reset
+     - minimum low time
+     - at the ports
+   * - ``rst_n`` alone
+     - 8 cycles of ``clk`` (10 ns)
+     - ``edge_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``res_valid``
+       are low from the first rising edge of ``clk`` after ``rst_n`` falls
+       until the tag initialization ends. ``edge_ready`` then rises between
+       256 and 272 cycles after the first rising edge of ``clk`` with
+       ``rst_n`` high. Reads in flight, open destinations and a result cut
+       short are dropped, and the registers return to 0.
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
+       until the second rising edge of ``lite_clk`` after ``rst_n`` rises. An
+       access that the slave accepted and the core had not acknowledged is
+       answered with SLVERR and read data 0. The pass-through continues.
+   * - ``lite_rst_n`` alone
+     - 4 cycles of ``lite_clk`` (10 ns)
+     - Every ready and valid output of the AXI4-Lite slave is low. An access
+       in progress is cancelled and gets no response, and a write that the
+       core domain had performed stays performed. The core ports keep
+       working.
+
+One pulse of 10 ns on both pins serves both resets. The full rules are in the
+NAE tile interface (Resets).
 
 Interface resets
-----------------
+~~~~~~~~~~~~~~~~
 
 The edge stream, the AXI4 read port and the result stream belong to the core
-reset domain. Their partners must be reset with ``rst_n``, from the same
-reset source and for at least as long, because a read in flight or a result
-cut short cannot be recovered from one side.
+reset domain. Their partners must be reset with ``rst_n``, from the same reset
+source and for at least as long, because a read in flight or a result cut
+short cannot be recovered from one side.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +430,7 @@ cut short cannot be recovered from one side.
      - behaviour required across a core reset
    * - edge source
      - Drops its valid. After the reset it starts with the first edge of a
-       destination and resends every destination that had not sent its
-       result.
+       destination and resends each destination that had not sent its result.
    * - AXI4 interconnect port
      - Drops the tile's outstanding reads and returns no beat of a read issued
        before the reset. Drops its own ``m_axi_arready`` and ``m_axi_rvalid``.
@@ -200,98 +444,380 @@ cut short cannot be recovered from one side.
 An access to the AXI4-Lite slave that meets a core reset alone is answered
 with SLVERR, so the AXI4-Lite master needs no reset for it.
 
-lite_phase
-----------
-
-``lite_phase`` carries the phase of the fabric's 400 MHz clock into the core
-domain. It must be high in the core cycle that ends at each rising edge of the
-fabric clock and low in the other, with the waveform given in the NAE tile
-interface (Clocks), and it must keep running through both resets. Every tile
-of the chip receives the same waveform, so that every tile's ``lite_clk`` has
-the fabric's phase and one fabric clock meets the 1,250 ps budgets of all 16
-tiles.
-
-Where the fabric clock is made by a toggle register on ``clk``, the input of
-that register is high in exactly the cycle before the fabric clock rises and
-is the waveform required. If ``lite_phase`` is distributed through pipeline
-registers on ``clk``, each register delays it by one cycle and so inverts its
-phase. The number of stages from the source to the tile pin must therefore be
-even, or the source must be taken from the other phase.
-
-The register that samples ``lite_phase`` (the clock divider's flop) is clocked
-ahead of the tile's mean clock arrival on purpose, so that the AXI4-Lite
-registers behind the clock mux and the lite clock tree are clocked at the
-core's mean. Its input is therefore timed against that register's own clock
-pin, not the mean: the Liberty views of ``nae_tile`` carry its setup and hold
-arcs, and in top run 9 the divider's clock pin arrived about 0.37 ns before
-the mean at SS. The core reset synchronizer's output stage is clocked early
-too; ``rst_n`` reaches it only as an asynchronous assertion.
-
 Pass-through
-------------
+~~~~~~~~~~~~
 
 The dense-transform neighbour's 512-bit result bus and its valid cross the
-tile from west to east through two register stages in the spine. Its latency
-is exactly two cycles of ``clk``, with no stall and no ready. The stages have
-no reset and keep streaming through a core or AXI4-Lite reset of this tile, so
+tile from west to east through two register stages in the spine, with a
+latency of two cycles of ``clk`` and no stall or ready. The stages have no
+reset and keep streaming through a core or AXI4-Lite reset of this tile, so
 the neighbour and the NoC router must reset their own ends of the bus.
 ``pt_out_valid`` is undefined until two cycles of ``clk`` after
 ``pt_in_valid`` is driven. In the ``shift`` mode the stages are on the scan
-chains, and ``pt_out_valid`` and ``pt_out_data`` toggle with scan data, so the
+chains and ``pt_out_valid`` and ``pt_out_data`` toggle with scan data, so the
 router must ignore them in that mode.
 
 Scan
 ----
 
+The tile has full scan with clock gating. In the ``shift`` mode the tester
+drives ``scan_mode`` = 1 and ``scan_en`` = 1, runs ``scan_clk`` on ``clk`` and
+holds ``rst_n`` and ``lite_rst_n`` high, and ``lite_phase`` is ignored.
+``scan_mode`` routes ``clk`` to the AXI4-Lite domain, bypasses the three reset
+synchronizers and holds the chip enable of every SRAM low. A capture cycle
+takes ``scan_en`` = 0 with ``scan_mode`` still 1. In the ``func`` mode both
+are 0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 16 40 14 30
 
    * - chains
      - route
+     - flops each
+     - ``scan_out`` against ``scan_in``
    * - 0 to 15
      - chains ``2s`` and ``2s+1`` through ``u_slice<s>``, s = 0 to 7
+     - 1,299
+     - inverted
    * - 16 to 19
-     - top logic
-   * - ports
-     - ``scan_in[c]`` and ``scan_out[c]`` for chain ``c``
+     - the top's own flops
+     - 2,192
+     - not inverted
 
-In the ``shift`` mode the tester drives ``scan_mode`` = 1, ``scan_en`` = 1,
-``scan_clk`` on ``clk``, and holds ``rst_n`` and ``lite_rst_n`` high.
-``scan_mode`` selects ``clk`` for the AXI4-Lite domain, bypasses the reset
-synchronizers and disables the SRAMs. In the ``func`` mode ``scan_mode`` and
-``scan_en`` must be 0. The chain lengths are reported by the scan insertion
-of each level.
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. Each link runs from
+a flop's QN to the next flop's SI, so a bit is inverted at each flop it
+passes, and a chain of odd length inverts. The chains hold 29,552 scan flops,
+20,784 in the slices and 8,768 in the top. The six flops of the reset
+synchronizers and the divider flop are not scanned. In top run 11 all 20
+chains shift and capture on the final netlists (``make check-scan-tile``),
+and the slice's two chains on its own (``make check-scan-slice``, slice run
+11).
 
-Bumps
------
+Chain order view
+~~~~~~~~~~~~~~~~
 
-The bumps lie on a 50 um grid from (25 um, 25 um) at the die's lower left
-corner. Column ``i`` is at ``x = 25 + 50i`` um and row ``j`` at
-``y = 25 + 50j`` um. A bump is VDD where ``i + j`` is even and VSS elsewhere,
-so the corner bump at (25 um, 25 um) is VDD. Each bump has a 16 um square pad
-centred on its grid point, which lands on the M9 straps of its net.
+The placement stage of each level stitches its chains by location and writes
+the order it stitched to ``build/LEVEL/scan_chains.txt``, one line a flop
+giving the scan port, the position counted from ``scan_in`` and the flop's
+instance name. ``make tile-scan-view`` (``tb/scan/compose_view.py``) composes
+the tile's view ``build/nae_tile/scan_chains_tile.txt`` from the top's four
+chains and, for each slice instance, the slice's two chains under the
+instance's name on ports ``2s`` and ``2s+1``.
+
+``make check-scan-tile`` traces the chains through both netlists and compares
+the traced order with the view flop by flop (``tb/scan/compare_order.py``). A
+chain that differs at any position fails the check. The trace itself fails on
+a broken or shared chain, a scan flop on no chain, or a chain that does not
+pass through its slice instance. The shift simulation then loads and unloads
+each chain and compares its measured length and inversion with the traced
+ones. ``make check-scan-order-fault`` exchanges two neighbouring flops
+(positions 650 and 651 of chain 1) in the slice's view and must fail at
+exactly those positions. On the netlists of top run 11 and slice run 11 the
+traced order equals the view on all 20 chains (29,552 flops).
+
+Masked flops
+~~~~~~~~~~~~
+
+While ``scan_mode`` holds the SRAMs disabled their read data is undefined. A
+flop whose D input an SRAM output reaches through logic captures an unknown
+value, and so does a flop behind a clock gate whose enable it reaches. ``make
+scan-masked-flops`` (``tb/scan/masked_flops.py``) finds these flops in the two
+netlists and writes them to ``build/sim_checks/scan/masked_flops.txt``, one
+instance name a line, for the pattern generator to mask at capture. On the
+netlists of top run 11 and slice run 11 the list holds 2,672 of the 29,552
+scan flops, all in the slices (334 in each instance):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 56 14 30
 
-   * - outline 569.4 x 380.5 um (derived)
-     - count
-   * - columns (x = 25 to 525 um)
-     - 11
-   * - rows (y = 25 to 375 um)
-     - 8
-   * - VDD bumps
-     - 44
-   * - VSS bumps
-     - 44
+   * - registers of the eight slices
+     - flops
+     - reached through
+   * - stage features read from the data banks
+     - 1,024
+     - D input
+   * - tag victim fields, ways, bits, roots and write flags
+     - 752
+     - D input
+   * - tag pending fields, bits, roots and valid flags
+     - 736
+     - D input
+   * - ``hit_way`` and stage valid flags
+     - 24
+     - D input
+   * - stage weights and rows
+     - 72
+     - clock gate of their stage
+   * - tag pending sets
+     - 64
+     - clock gate of the pending update
 
-The count follows the final outline. At 380.5 um the pads of the top row
-(y = 375 um) reach 2.5 um beyond the north edge, so the chip's bump map must
-either accept that overhang or leave the row off this tile. This is not yet
-settled.
+``make check-scan-tile`` shifts from two random starts in Verilator and
+treats a captured bit that differs between them as unknown. It allows the
+bits of this list to differ and fails on any other.
 
-The static IR drop of the tile is held to 1.8% from the bumps to the slice
-pins and 0.6% inside a slice, at the workload's power. Drop in the package
-and bumps is outside this budget.
+Constant outputs
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - port
+     - value
+     - reason
+   * - ``m_axi_araddr[6:0]``
+     - 0
+     - a vertex record is one aligned 128-byte block
+   * - ``s_axil_bresp[0]``
+     - 0
+     - the slave answers only OKAY (00) or SLVERR (10)
+   * - ``s_axil_rresp[0]``
+     - 0
+     - the slave answers only OKAY (00) or SLVERR (10)
+
+Sign-off allows these nine outputs as constant, and they carry no arc in the
+Liberty views. In top run 11 the seven address bits came from one tie cell
+and the two response bits from another, both in the spine, and each port's
+buffer (a BUFx6f) drove up to about 160 um of wire to its pin. The ports read
+up to 411 ps of slew at SS into the SDC's 10 fF. From top run 12 on, the
+placement repair stage (``flow/nae_tile/repair.tcl``) gives each of the nine
+ports a tie cell of its own beside its pin and moves the port's buffer next
+to it.
+
+AXI4 read port
+~~~~~~~~~~~~~~
+
+The read master drives only the AR and R signals listed in the NAE tile
+interface. The other AR fields are constant and are tied at the
+interconnect's slave port for this tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - field
+     - value
+     - meaning
+   * - ARID
+     - 0
+     - one ID for every read
+   * - ARLEN
+     - 3
+     - four beats
+   * - ARSIZE
+     - 5
+     - 32 bytes per beat
+   * - ARBURST
+     - INCR (01)
+     - incrementing burst
+
+ARLOCK is tied to normal access. ARCACHE, ARPROT, ARQOS and ARREGION take the
+system's values for an ordinary data read. The tile has no RID input, and the
+interconnect's RID for this port is left unconnected. The interconnect must
+accept up to 32 outstanding reads on the one ID and return their beats in
+order without interleaving.
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The slave decodes a 4 KB window (12-bit addresses). It has no AWPROT or
+ARPROT, and the fabric's protection signals for this port are left
+unconnected. The master runs on the fabric's 400 MHz clock, whose rising
+edges coincide with those of ``lite_clk`` when ``lite_phase`` is driven as
+required.
+
+Power
+-----
+
+Power is taken at TT in the ``func`` mode, with the activity of the tile
+testbench's run ``test=workload``. That run is a sustained all-hit gather of
+destinations with exactly 12 edges, whose feature and weight values invert
+from one cycle to the next (NAE tile specification, Verification). In top run
+11's sign-off it lasts 2,680.875 ns (2,145 cycles of ``clk``), reset and tag
+initialization included, and its all-hit window runs from 763.125 to
+2,561.875 ns with 1,440 hit edges in 1,440 cycles. The power is the energy of
+the whole run over its length (339.42 nJ over 2,680.875 ns). The activity
+comes from a simulation without cell delays, so glitch power is left out. The
+slice's sign-off takes its activity from the same testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - item
+     - power
+     - run
+   * - tile
+     - 126.61 mW
+     - top run 11
+   * - eight slice instances (8 x 13.49 mW)
+     - 107.93 mW
+     - slice run 11
+   * - top's own cells (internal 8.54, switching 9.95, leakage 0.19 mW)
+     - 18.68 mW
+     - top run 11
+   * - slice
+     - 13.49 mW
+     - slice run 11
+   * - SRAMs of one slice
+     - 6.57 mW
+     - slice run 11
+
+Bumps
+~~~~~
+
+The bumps lie on a 50 um grid from (25 um, 25 um) at the die's lower left
+corner. Column ``i`` is at ``x = 25 + 50i`` um (i = 0 to 10) and row ``j`` at
+``y = 25 + 50j`` um (j = 0 to 6). A bump is VDD where ``i + j`` is even and
+VSS elsewhere, so the corner bump at (25 um, 25 um) is VDD, and the tile has
+39 VDD and 38 VSS bumps. Each bump has a 16 um square pad centred on its grid
+point, which lands on an M9 strap of its net, 4.8 um east of the centre for
+VDD and 4.8 um west for VSS.
+
+A row at y = 375 um would put its pads 0.68 um beyond the north edge of the
+382.32 um die, so the tile has no bump there. The IR analyses feed each bump
+at three points of its strap (y - 6, y and y + 6 um), 117 points for VDD and
+114 for VSS, as listed under ``[power]`` in the top's sign-off configuration.
+The chip's bump map must place the tile's bumps exactly so, or the IR figures
+below do not hold.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the 0.7 V supply per rail at 1.25 times the workload's
+power. The top takes 2.25% of it (bumps to the slice pins) and a slice 0.75%
+(its pins to its cells). Static drop is linear in current, so sign-off checks
+1.8% and 0.6% at the workload's power (NAE tile specification, IR drop).
+
+At the workload's power, sign-off reads 1.33% on VSS (9.30 mV at the pins of
+``u_slice3``) and 1.16% on VDD (8.12 mV at ``u_slice2``) in the top (top run
+11), and 0.535% on VSS and 0.471% on VDD in the slice fed at its 27 M6 pin
+shapes a rail (slice run 11).
+
+``make check-ir`` (``scripts/ir_instances.py``) adds, for each instance and
+rail at 1.25 times the workload's power, the top's drop at the instance's
+pins to the slice's own worst drop, 0.589% on VDD and 0.669% on VSS. It read
+the final databases of top run 11 and slice run 11 and wrote
+``runs/nae_tile/ir_instances.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - instance
+     - VDD top
+     - VDD total
+     - VSS top
+     - VSS total
+   * - ``u_slice0``
+     - 1.337%
+     - 1.926%
+     - 1.344%
+     - 2.013%
+   * - ``u_slice1``
+     - 1.381%
+     - 1.970%
+     - 1.467%
+     - 2.136%
+   * - ``u_slice2``
+     - 1.481%
+     - 2.070%
+     - 1.520%
+     - 2.188%
+   * - ``u_slice3``
+     - 1.452%
+     - 2.041%
+     - 1.747%
+     - 2.416%
+   * - ``u_slice4``
+     - 1.217%
+     - 1.806%
+     - 1.157%
+     - 1.826%
+   * - ``u_slice5``
+     - 1.215%
+     - 1.804%
+     - 1.366%
+     - 2.034%
+   * - ``u_slice6``
+     - 1.344%
+     - 1.933%
+     - 1.377%
+     - 2.045%
+   * - ``u_slice7``
+     - 1.310%
+     - 1.899%
+     - 1.593%
+     - 2.262%
+
+Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.416%
+against 3% (16.91 mV), with the top's share 1.747% of 2.25%. The top's own
+cells drop at most 1.163% on VDD and 1.390% on VSS. Fed at one bump a rail
+(``make check-ir-fault``) the check fails on 34 items, as it must.
+
+Estimates
+---------
+
+The kit gives the SRAMs a typical Liberty view only. The same view stands in
+at SS, TT and FF, and the slice's SDCs derate the SRAM cells by 10% (0.90
+early, 1.10 late) in place of the 5% of the other cells. These figures rest on
+that view and are estimates:
+
+- the timing of every slice path that starts or ends at an SRAM pin, in the
+  sign-off of slice run 11 (+62.8 ps setup at SS, +8.2 ps hold at FF for the
+  slice as a whole) and in the flat timing of top run 11 (``make
+  check-flat``)
+- the SRAM power. The run-time copies of the views (``make slice-views``)
+  have no power groups, and each SRAM counts the specification's 1.2 mW
+  (``fakeram_256x128``) or 0.7 mW (``fakeram_256x64``) at full access rate.
+  The slice's 13.49 mW, the tile's 126.61 mW and every IR drop figure above
+  are therefore estimates.
+
+Every slice port is registered, so the Liberty views of both levels contain
+no arc through an SRAM, and the port budgets do not rest on the SRAM views.
+The chain lengths and the masked-flop list are structural and do not depend
+on them either.
+
+Open items
+----------
+
+- Sign-off from a clean checkout. The layout of top run 11 was built stage by
+  stage over top runs 8 to 11, and one ``make signoff`` from a clean checkout
+  has not been completed. Top run 12, a rebuild of the top with both ECO
+  rounds' fixes in the stages and one ECO round after the route, is in
+  progress. The views are released only from a run that passes whole, and
+  the manifest must then be made again at a commit without local changes.
+- The top's Liberty views carry no arc for the 106 AXI4-Lite ports or
+  ``lite_rst_n`` (top run 11), and no view models the ``shift`` mode. The
+  sign-off runs did not read the top's LEF or Liberty views.
+- ``make handoff`` does not collect the chain order view or the masked-flop
+  list. Both are taken from ``build/`` as ``make tile-scan-view`` and ``make
+  scan-masked-flops`` write them.
+- The masked-flop count was 384 by the name pattern of the victim registers,
+  in the random-start comparison of top run 11, and is 2,672 by the
+  netlists. No run record yet shows ``make check-scan-tile`` passing with the
+  list on a final netlist.
+- The constant outputs read up to 411 ps of slew at the port at SS in top run
+  11. Sign-off does not judge ports, and the values never change. The tie
+  cells beside the pins take effect from top run 12.
+- The SRAMs are typical-only and have no layout (see Estimates and Views).
+- The slice's SRAM power reads 6.57 mW at the workload against the
+  specification's 6.2 mW.
+- The power figure is the mean over the whole workload run, reset and tag
+  initialization included. The all-hit window's own power is not reported.
+- The ECO stage names its scan-link buffers as their nets, and the top's own
+  repeaters (scan enable tree, register and lite clock roots) are named as
+  the nets they drive. The final stage renames them, but the stages that
+  create them do not yet name them apart.
+- Synthesis gives the top 32,398 cells of its own against the requirements'
+  estimate of 17,000, within the locked ceiling of 34,000.
+- Surviving mutants, none of which changes what the ports show: the reset of
+  the slice's ``s2_valid`` (cleared by the pipeline within two cycles of
+  reset, against the minimum of 8), the lite slave's hold of write data
+  (never read again after the register file takes it) and its RRESP while
+  RVALID is low (undefined by the interface).
+- The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check measures
+  clock-pin slew against 60 ps at TT.
