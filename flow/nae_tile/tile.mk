@@ -231,3 +231,22 @@ tile-size-fault:
 	  > $(SIZE_FAULT)/size.log 2>&1
 	grep '^FAIL' $(SIZE_FAULT)/size.log
 	grep -q '^FAIL size: .* INVx9_ASAP7_75t_SL is neither' $(SIZE_FAULT)/size.log
+
+# worst in-tile delay of each interface at SS on the final layout (runs/nae_tile/interfaces.txt)
+.PHONY: tile-interfaces
+tile-interfaces: $(TILE)/final.odb
+	export INTERFACE_DB=$(TILE)/final.odb INTERFACE_SPEF=$(TILE)/final.spef TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) && \
+	  $(OPENROAD) -exit -no_init -threads 2 -log $(TILE)/logs/interfaces.log scripts/interface_delays.tcl > /dev/null
+	{ echo "# written by scripts/interface_delays.tcl (make tile-interfaces) from $(TILE)/final.odb, SS, functional mode"; \
+	  sed -n '/^interface /,$$p' $(TILE)/logs/interfaces.log; } > runs/nae_tile/interfaces.txt
+	cat runs/nae_tile/interfaces.txt
+
+# slew at every output pin at SS on the final layout (runs/nae_tile/port_slew.txt); sign-off does
+# not judge ports
+.PHONY: tile-port-slew
+tile-port-slew: $(TILE)/final.odb
+	export PORT_DB=$(TILE)/final.odb PORT_SPEF=$(TILE)/final.spef TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) && \
+	  $(OPENROAD) -exit -no_init -threads 2 -log $(TILE)/logs/port_slew.log scripts/port_slew.tcl > /dev/null
+	{ echo "# written by scripts/port_slew.tcl (make tile-port-slew) from $(TILE)/final.odb, SS, functional mode"; \
+	  sed -n '/^output pins /,$$p' $(TILE)/logs/port_slew.log; } > runs/nae_tile/port_slew.txt
+	cat runs/nae_tile/port_slew.txt

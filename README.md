@@ -53,14 +53,14 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | hit path to accumulation | at most 11 cycles | 9 cycles by construction, first result beat 12 edges after a lone hit (asserted) | bench |
 | merge-or-allocate | one cycle, covering the previous cycle's allocation | one cycle at M, exactly one read per source asserted | bench `test=protocol`, `test=deep` |
 | cells, slice | about 24,000 | 21,361 synthesized | slice run 11 |
-| cells, top's own | about 17,000 | 32,398 synthesized, 30,111 logic cells in the final netlist (ceiling 34,000) | top run 8 (sign-off `size`) |
-| instances, whole tile | about 209,000 | 190,271 cells over both levels (sign-off `all_levels_cells`, from synthesis); the top 60,054 placed cells without fillers, each slice 24,291 | top run 11, slice run 11 |
+| cells, top's own | 32,398 (the specification, Top size; first planned at about 17,000) | 32,398 synthesized, 8,775 of them flops (ceiling 34,000); 60,054 cells and 15,098 taps and end caps as placed | top run 8 (sign-off `size`), top run 11 (`make tile-size`) |
+| instances, whole tile | about 209,000 and 48 SRAMs as placed | 292,600 as placed: the top's 75,152 cells, taps and end caps, eight slices of 27,175 and 48 SRAMs, fill left out (203,286 cells after synthesis) | top run 11, slice run 11 (`make tile-size`) |
 | mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 | CI, 086350b |
-| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 (tile bench and the slice bench) | CI, eb67af2 |
+| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges (a whole `--release` run of the slice passes) | CI, eb67af2; release run at 59888c9 |
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
 | scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist (`make check-scan-tile`) | slice run 11, top run 11 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
-| slice power at the workload | | 13.49 mW, of which 6.57 mW in the SRAMs | slice run 11 |
+| slice power at the workload | | 13.49 mW; the SRAMs' own 6.2 mW exactly as specified, and 0.37 mW of switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 11 |
 
 ## Status
 
@@ -104,21 +104,26 @@ has no row):
   top's drop read at each instance's pins; the fault case (one bump a rail)
   fails as it should (top runs 8 and 9); on top runs 9 to 11 the worst is
   again `u_slice3` VSS, 2.416%. This item is closed.
-- Synthesis leaves the top at 32,398 cells of its own against the estimate
-  of 17,000 (within the locked ceiling of 34,000).
 - Mutants that survive, none of which changes what the ports show: the
   reset of the slice's `s2_valid` (cleared by the pipeline within a reset of
   two cycles, against the minimum of 8), the lite slave's hold of write data
   (never read again after the register file takes it) and its RRESP while
-  RVALID is low (undefined by the interface).
-- In the scan shift simulation, the tag victim registers capture the SRAM
-  output, which is undefined while `scan_mode` holds the SRAMs disabled (384
-  flops over the eight slices, to be masked by the pattern generator). The
-  chain order is traced but not compared with a reference.
+  RVALID is low (undefined by the interface). By the tile bench alone, as a
+  release judges, three more slice mutants survive: a FILL_WRITE that writes
+  although its tag is valid (never the case by the specification) and two
+  mutants of `hit_way` bit 1, which the top reads only to compare the slices
+  with each other. The slice then meets its 85% bar with no mutant to spare.
+- The top's Liberty views of top run 11 carry no timing arc at 118 of their
+  1,834 pins: the 106 AXI4-Lite pins, `lite_rst_n`, `scan_en`, `scan_mode`,
+  the seven constant `m_axi_araddr` bits and the two supply pins.
+- In test mode, 2,672 of the 29,552 scan flops capture a value that an SRAM
+  output reaches while `scan_mode` holds the SRAMs disabled (the list that
+  `make scan-masked-flops` writes from the netlists, for the pattern
+  generator to mask; 334 in each slice). The shift simulation drains zeros
+  before its capture, so only 384 of them (all victim registers) differed
+  between its two random starts.
 - The SDC sets no clock-path slew limit, so no own clock-slew script is
   needed; sign-off's `clocks` check measures clock-pin slew.
-- The slice SRAM power at the workload reads 6.57 mW against the
-  specification's 6.2 mW, not yet explained.
 - The top's own repeaters (scan enable tree, register and lite clock roots)
   are named as the nets they drive; the final stage renames them, but the
   stages that create them do not yet name them apart.
@@ -138,18 +143,22 @@ the Debian and PyPI packages.
 | `make sim` | every bench run in Verilator, outside the sign-off command |
 | `make model` | both Murphi models (about three minutes, outside CI) |
 | `make slice-placed`, `make tile-placed` | a level through detailed placement; each stage's database is saved in `build/LEVEL/` and is redone only when the content of its inputs changes |
-| `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, with two ECO rounds on the routed database, `make tile-eco` and `make tile-eco2`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make tile-eco-report` | the top after the second ECO round timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
+| `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, a hold stage at FF alone after global route, `make tile-hold`, and one ECO round on the extracted route, `make tile-eco`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make tile-eco-report` | the top after the ECO round timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
+| `make handoff HANDOFF_RUN=...` | collects both levels' hand-off set under `build/handoff/` and writes its manifest (size, SHA-256, commit, run) |
+| `make tile-size`, `make tile-interfaces`, `make tile-port-slew` | the top's cells by unit and the tile's instances as placed; the worst in-tile delay of each interface at SS; the slew at every output pin at SS (`runs/nae_tile/interfaces.txt`, `port_slew.txt`) |
+| `make tile-scan-view`, `make scan-masked-flops` | the tile's 20-chain order view from the stitching stages' lists, and the flops that capture an unknown value in test mode |
 | `make slice-congestion`, `make tile-congestion`, `make layout-images` | the routing demand map of each level's global route and the pictures of both routed layouts, under `runs/` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice and then on the top, and the project's own checks; hours, outside CI |
 | `make check-all` | flat timing across the hierarchy, IR drop per slice instance at 1.25 times the workload's power against the bump map, and the targets that the command does not measure (from the whole sign-off runs in `build/signoff/`) |
 | `make check-scan`, `make check-reset-x` | scan shift simulation through every chain of the final netlists, and the four-state reset simulation of the RTL in Icarus |
 
-`build/` is made by the flow; nothing under it is committed. The top's
-stages run at the thread counts of the runs on record (set in
-`flow/nae_tile/tile.mk`, whatever `NUM_CORES` says), since the tools give the
-same result only at the same count; the top has not yet been rebuilt from a
-clean checkout with them.
+`build/` is made by the flow; nothing under it is committed. Each stage of
+both levels runs at a fixed thread count (set in `flow/nae_slice/slice.mk`
+and `flow/nae_tile/tile.mk`, whatever `NUM_CORES` says), since the tools give
+the same result only at the same count. Each stage's elapsed time and peak
+memory go to `build/LEVEL/logs/stage_times.txt`, and each part of `make
+signoff` to `build/signoff_times.txt`.
 
 ## Where things are
 
