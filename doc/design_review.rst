@@ -301,3 +301,81 @@ the flow. Each was fixed before RTL freeze.
      - ``test=deep`` gains source pairs whose tags differ in one bit, one pair
        per tag bit.
      - mutants
+
+Layout closure
+--------------
+
+The top's first layouts to pass sign-off (top runs 8 to 11) were closed by
+two ECO rounds on the routed database. The findings below were moved into
+the stages that cause them, so that the route comes out nearly clean and one
+ECO round follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - seen in
+   * - L1
+     - The constant outputs ``m_axi_araddr[6:0]``, ``s_axil_bresp[0]`` and
+       ``s_axil_rresp[0]`` were driven from one tie cell in the spine
+       through a buffer each (BUFx2, resized to BUFx6f by the first ECO
+       round), over about 160 um of wire to their pins, and read up to
+       411 ps of slew at the port at SS. Sign-off does not judge
+       ports, but chip integration reads that pin in the hand-off views.
+     - low
+     - Placement repair gives each constant output a tie cell of its own
+       beside its pin and moves the port's buffer there too.
+     - top run 11 (sign-off ``electrical`` report), top run 12
+   * - L2
+     - The top was planned at about 17,000 cells of its own and the tile at
+       about 209,000 instances. Synthesis gives the top 32,398 cells, and
+       the placed tile holds 292,600 instances. The estimate left out the
+       inverter at the QN output of 5,422 of the 8,775 flops, the two
+       32-entry tables with their 32-way reads and compares (13,716 cells),
+       and the wide fill, result and pass-through registers.
+     - low
+     - The specification plans the top at 32,398 cells, with the count by
+       unit and the tile's instances as placed (Top size). The locked
+       ceiling of 34,000 stands.
+     - synthesis of top run 8 (sign-off ``size``), top run 11 and slice run
+       11, read by ``scripts/tile_size.tcl``
+   * - L3
+     - The slice's SRAM power read 6.57 mW at the workload against the
+       specified 6.2 mW (4 x 1.2 + 2 x 0.7). The power of each macro is
+       switching power alone: internal and leakage power read 0, since the
+       run-time Liberty copies hold no power groups, and the 0.37 mW over
+       the specified figure is the switching of the nets that the macros'
+       read data drives (95.5, 61.1, 95.5 and 106.6 uW at the four data
+       banks, 7.4 and 7.7 uW at the two tag macros), which the power
+       report books to their driver.
+     - low
+     - None to the design. Each macro's own power is exactly its specified
+       figure, and the read-data nets' power belongs to the slice's logic,
+       so the IR figures stand.
+     - sign-off ``power`` of slice run 11 (the report for each instance)
+   * - L4
+     - The worst setup path of the top was the result output
+       ``res_data[191]``: its register stood in the spine about 170 um north
+       and 60 um west of its pin, four repeaters and the output buffer took
+       680 ps of the cycle, and the output kept 29 ps at SS while the
+       register's own input kept 196 ps.
+     - medium
+     - Placement repair moves each register that feeds an output through
+       buffers and inverters alone, more than 100 um from its pin, toward
+       the pin by half the difference of its port and input slacks at
+       2.4 ps a micron (at most 60 um), and the output buffers are BUFx4f.
+     - top run 12
+   * - L5
+     - The second ECO round of top run 11 ran as sessions by hand, and the
+       stage key was written afterwards, so the database of record was not
+       one that ``make`` made.
+     - medium
+     - Both rounds were folded into the stages that cause their classes
+       (constant outputs, the clock mux's test input, the scan links from
+       lite to core flops, slew at global route, hold at FF alone) and one
+       ECO round that ``make`` runs after the route (``make tile-eco``).
+     - top run 12

@@ -10,3 +10,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 9,"run 8 restarted at the clock tree: one tie cell per constant load, slew and capacitance repair with 40% and 20% margins and 150 um wires, setup margin 30 ps and hold margin 25 ps at global route, shift hold margin 20 ps; clock mux placed beside the divider before the tree (moved back by the tree builder)",routed (whole sign-off run),12.5,0.0,"-14.5 (shift SS, 7 endpoints; functional -3.8 at FF, 2)",0 (global route),0 (router); DRC passes,160844
 10,"run 9's routed database patched by the ECO stage on its extracted wires: clock mux test input tapped from the register tree, two buffers on each of 12 lite-to-core scan links, nine weak buffers of long constant outputs resized, hold repaired at FF alone with 6 ps margin (24 buffers), block routed again in full",routed (whole sign-off run),3.5,0.0,"-0.7 (FF, 1 endpoint, functional and shift)",0 (ECO global route),0 (router); DRC passes,160848
 11,"run 10's patched database patched again by a second ECO round: at SS alone, 14 long single-load nets split by a BUFx4f at the midpoint, 7 drivers upsized, 8 RVT cells on the worst setup path swapped to LVT; at FF alone, 94 BUFx2 hold buffers on 90 register inputs (12 ps margin, setup at SS kept); unchanged nets keep the first round's guides and the block is routed again in detail",routed (whole sign-off run: SIGNOFF PASS),29.0,0.0,"+8.0 (shift removal at FF; hold +10.2 at FF)",0 (ECO global route),0 (router); DRC passes,160857
+12,"the flow that mends in their stages the classes of runs 10 and 11 (constant outputs with their own tie cell beside the pin, output registers toward their pins, 45% slew margin and 100 um wires from placement on, the clock mux tap and the lite-to-core scan link buffers in the tree and shift hold stages, a hold stage at FF alone) and one ECO round after the route (81 hold buffers, 9 LVT swaps, one driver upsized), built end to end by make",routed (whole sign-off run: slack fails),46.3,0.0,"-7.9 (shift SS, 5 endpoints; functional +12.7 SS, +12.8 FF)",0 (global route),0 (router); DRC passes,see run12.rst

@@ -11,15 +11,19 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 ![top layout](runs/nae_tile/routed.png)
 
-Both levels pass their whole sign-off runs: the slice (`SIGNOFF PASS`,
-`runs/nae_slice/signoff.rst`) and the top with its eight slice instances
-(`SIGNOFF PASS`, 29 checks, top run 11, `runs/nae_tile/run11.rst`): the top
-is routed to GDS on the routed slice's hand-off views and patched by two ECO
-rounds on its extracted wires (the layout above). The project's own checks
-pass on the same layout, and `signoff/pending` is empty. The design is
-**not yet declared signed off**: that takes one `make signoff` from a clean
-checkout, and the top's layout of record was built stage by stage over top
-runs 8 to 11; a rebuild from the checkout has not been completed (see Open).
+The slice passes its whole sign-off run (`SIGNOFF PASS`, slice run 11,
+`runs/nae_slice/signoff.rst`), and so did the top of top run 11 (`SIGNOFF
+PASS`, 29 checks, `runs/nae_tile/run11.rst`), whose route two ECO rounds had
+patched. Top run 12 (the layout above, `runs/nae_tile/run12.rst`) is the
+first top that `make` built end to end with the flow that mends those
+classes in the stages that make them and follows the route with one ECO
+round. Its whole sign-off run passes every check but `slack`: hold in shift
+mode at five AXI4-Lite inputs misses by up to 7.9 ps at SS (listed in
+`signoff/pending`). The design is **not yet signed off**: that takes one
+`make signoff` from a clean checkout that passes at both levels. A clean run
+from a fresh clone was started on the same commit; it built and signed off
+the slice (`SIGNOFF PASS`) and took the top to its detailed route, and it
+ends unfinished with this session (see Open).
 
 ## Targets and measured results
 
@@ -33,9 +37,9 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks pass (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR among them); run 10 read `SIGNOFF OPEN` (hold -0.7 ps, 7 slew pins) | top run 11, 8957ac7 (`runs/nae_tile/run11.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
-| setup at SS, top, functional | slack >= 0 | +29.0 ps at the output `res_data[191]`, +41.7 ps between registers (sign-off, extracted; +3.5 ps in run 10) (`runs/nae_tile/signoff_paths.txt`) | top run 11, 8957ac7 |
+| setup at SS, top, functional | slack >= 0 | +46.3 ps between registers (`u_registers/response_data[0]`); every interface at least +81.8 ps (`runs/nae_tile/interfaces.txt`; run 11: +29.0 ps at `res_data[191]`) | top run 12, b736c1a |
 | setup, top, shift | slack >= 0 | +1,222.5 ps (sign-off, SS) | top run 11, 8957ac7 |
-| hold, top | slack >= 0 | functional +20.6 ps (SS), +17.2 ps (TT), +10.2 ps (FF); shift +22.0 ps (SS), +17.2 ps (TT), +10.2 ps (FF), and removal at the core reset synchronizer's first stage +8.0 ps at FF (sign-off) | top run 11, 8957ac7 |
+| hold, top | slack >= 0 | functional +12.7 ps (SS), +20.3 ps (TT), +12.8 ps (FF); shift **-7.9 ps (SS, 5 endpoints)**, **-0.5 ps (TT, 1)**, +3.8 ps (FF), removal +12.5 ps at FF (sign-off; run 11: functional +10.2 ps at FF, shift +10.2 ps) | top run 12, b736c1a |
 | global route, top | no overflow | 0 overflows, 20.94% of M2 to M7 in use (`runs/nae_tile/congestion.png`, run 9); the ECO rounds' global routes 0 overflows, 21.12% and 21.11%; detailed route 0 violations in eight passes each time | top runs 9 to 11 |
 | slew, top | at most 320 ps | no pin over at any corner; worst 266.7 ps at SS (`u_serializer/_6286_/D`); capacitance at most 7.1 fF of 23.04 (sign-off `electrical`) | top run 11, 8957ac7 |
 | DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 11, 8957ac7 |
@@ -81,24 +85,29 @@ on its fault case.
 Open, with the figures above (records in `runs/nae_tile/`; `signoff/pending`
 has no row):
 
-- Sign-off from a clean checkout: the top's layout of record (run 11) was
-  built stage by stage over top runs 8 to 11, each stage by `make` from the
-  committed scripts of its run (`runs/nae_tile/run11.rst` names them), and
-  one `make signoff` from a clean checkout has not been completed. A rebuild
-  begun from the checkout gave the slice's hand-off views bit for bit and the
-  top's databases up to scan stitching, but the top's placement stage then
-  differed: it removed the dead scan-out drivers in an order taken from
-  object handles, which are memory addresses. The stage now sorts them by
-  name, so the top must be rebuilt from placement and signed off again. The
-  slice's placement script sorted two nets the same way; sorted by name, it
-  writes the same placement database bit for bit, so the slice of record
-  stands.
-- The constant outputs `m_axi_araddr[6:0]`, `s_axil_bresp[0]` and
-  `s_axil_rresp[0]` read up to 411 ps of slew at the port at SS (a tie cell
-  through a BUFx6f over about 160 um of wire into the SDC's 10 fF); sign-off
-  does not judge ports, and the values never change.
-- The ECO stage names its scan-link buffers as their nets; the final stage
-  renames them (and would rename any other such instance).
+- Sign-off from a clean checkout. A fresh clone at commit 186cc9c ran `make
+  signoff NUM_CORES=9` from an empty build folder: the slice was built in 26
+  minutes and its sign-off run passed (`SIGNOFF PASS`, 28 checks, the
+  figures of slice run 11) beside the top's build, and the top reached its
+  detailed route, which was held at 16:35 so that top run 12 could finish,
+  and ends with this session. Resumed with `make signoff`, it continues from
+  its last finished stage. Its sign-off run will also need `runs/signoff.csv`
+  to hold top run 12's rows, since the check `record` compares with them.
+- The top's stages repeat bit for bit up to the clock tree, but not after:
+  the clean run's post-tree stage read +11.6 ps where run 12 read +11.7 ps
+  from the same `7_cts.odb`, and from there its layout differs. Its hold
+  stage at FF then ended at -14.2 ps on the global route's estimates (run
+  12: +4.0 ps), which leaves more to the ECO round. A clean run has to close
+  on its own margins, not by repeating run 12.
+- Shift-mode hold at the AXI4-Lite inputs (top run 12, `signoff/pending`):
+  -7.9 ps at SS and -0.5 ps at TT into `u_lite_slave/request_address`. In
+  shift the lite flops take `scan_clk` through the clock mux about 150 ps
+  after the mean arrival to which the input delays refer, and only the
+  shift hold stage, on placement estimates, repairs those inputs; the ECO
+  round repairs functional hold only. The fix is a shift-mode hold pass in
+  the ECO round (or a larger margin at the ports in the shift hold stage).
+- The hold stage at FF alone (`make tile-hold`) stops short of its 15 ps
+  margin (RSZ-0064): +4.0 ps in run 12, -14.2 ps in the clean run.
 - The IR drop per slice instance at 1.25 times the workload's power passes
   on every instance and rail (worst `u_slice3` VSS, 2.415% of 3%), with the
   top's drop read at each instance's pins; the fault case (one bump a rail)
@@ -125,8 +134,9 @@ has no row):
 - The SDC sets no clock-path slew limit, so no own clock-slew script is
   needed; sign-off's `clocks` check measures clock-pin slew.
 - The top's own repeaters (scan enable tree, register and lite clock roots)
-  are named as the nets they drive; the final stage renames them, but the
-  stages that create them do not yet name them apart.
+  are named as the nets they drive; the ECO round renames them before its
+  extraction (571 in top run 12), but the stages that create them do not
+  yet name them apart.
 
 ## Using the repository
 
