@@ -17,9 +17,10 @@ PASS`, 29 checks, `runs/nae_tile/run11.rst`), whose route two ECO rounds had
 patched. Top run 12 (the layout above, `runs/nae_tile/run12.rst`) is the
 first top that `make` built end to end with the flow that mends those
 classes in the stages that make them and follows the route with one ECO
-round. Its whole sign-off run passes every check but `slack`: hold in shift
-mode at five AXI4-Lite inputs misses by up to 7.9 ps at SS (listed in
-`signoff/pending`). The design is **not yet signed off**: that takes one
+round. In its whole sign-off run, every check that had finished when this
+was written passed except `slack`: hold in shift mode at five AXI4-Lite
+inputs misses by up to 7.9 ps at SS (listed in `signoff/pending`); clocks,
+routing, power, IR and the remaining checks had not finished. The design is **not yet signed off**: that takes one
 `make signoff` from a clean checkout that passes at both levels. A clean run
 from a fresh clone was started on the same commit; it built and signed off
 the slice (`SIGNOFF PASS`) and took the top to its detailed route, and it
