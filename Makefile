@@ -33,17 +33,21 @@ test-flow:
 # the top's build, which needs only the slice's hand-off views. A failure of one part does not stop
 # the others, and the target fails at the end if any part failed. Elapsed time and peak memory of
 # each part go to build/signoff_times.txt, and those of each flow stage to build/LEVEL/logs/stage_times.txt.
+# RECORD=1 passes --record to both sign-off runs, which then write their main figures to
+# runs/signoff.csv (commit the file after a run of record); without it the check 'record' compares
+# the run with the committed figures
 SLICE_SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 TIMED = /usr/bin/time -a -o build/signoff_times.txt -f "%C: start $$(date -u +%FT%TZ) elapsed %e s peak %M kB exit %x"
 signoff:
 	mkdir -p build; status=0; \
 	$(TIMED) $(MAKE) slice-gds slice-handoff slice-views || status=1; \
-	{ $(TIMED) signoff run signoff/nae_slice.toml -j $(SLICE_SIGNOFF_JOBS) > build/signoff_nae_slice.log 2>&1; } & \
+	{ $(TIMED) signoff run signoff/nae_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_nae_slice.log 2>&1; } & \
 	slice_run=$$!; \
 	$(TIMED) $(MAKE) tile-gds tile-handoff || status=1; \
 	wait $$slice_run || status=1; \
 	tail -n 40 build/signoff_nae_slice.log; \
-	$(TIMED) signoff run signoff/nae_tile.toml -j $(NUM_CORES) || status=1; \
+	$(TIMED) signoff run signoff/nae_tile.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(TIMED) $(MAKE) -k check-all check-scan check-reset-x SLICE_SIGNOFF=build/signoff/nae_slice \
 	  TILE_SIGNOFF=build/signoff/nae_tile || status=1; \
 	exit $$status

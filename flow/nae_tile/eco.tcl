@@ -108,6 +108,21 @@ source flow/nae_tile/eco_edits.tcl
 source $build/eco_edits.tcl
 report_state "fast corner, after the slow corner's edits"
 
+# a buffer of its own ahead of a register input, placed at its register
+proc hold_buffer {iterm name} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::hold_buffer] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # 3. hold
 set setup_slack [dict create]
 set file [open $build/eco_setup.txt]
@@ -123,6 +138,61 @@ close $file
 set hold_buffers 0
 set held_back {}
 set spent [dict create]
+
+# 3a. hold in shift mode, from the sessions of flow/nae_tile/eco_shift.tcl at SS and TT
+# Each register input under the margin at either corner takes enough buffers for the worse of the
+# two, at the delay that one BUFx2 adds there at least (shift_buffer_delay), and at most four; the
+# setup at SS of the functional mode is kept as below.
+set shift_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+set shift_buffer_delay [dict create SS 20 TT 12]
+set shift_need [dict create]
+foreach corner [dict keys $shift_buffer_delay] {
+  set file [open $build/eco_shift_hold_$corner.txt]
+  set text [string trim [read $file]]
+  close $file
+  foreach line [split $text "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      error "ECO: unparsed line of eco_shift_hold_$corner.txt: $line"
+    }
+    lassign $line inst pin slack
+    if {$inst eq "port"} {
+      puts "ECO: shift hold at $pin ($slack ps at $corner) is not a register input; left"
+      continue
+    }
+    set count [expr {min(4, int(ceil(($shift_margin - $slack) / double([dict get $shift_buffer_delay $corner]))))}]
+    set key $inst/$pin
+    if {![dict exists $shift_need $key] || [lindex [dict get $shift_need $key] 0] < $count} {
+      dict set shift_need $key [list $count $inst $pin]
+    }
+  }
+}
+set shift_buffers 0
+foreach key [lsort [dict keys $shift_need]] {
+  lassign [dict get $shift_need $key] count inst_name pin_name
+  if {[dict exists $setup_slack $key]} {
+    set count [expr {min($count, int(floor(([dict get $setup_slack $key] - $setup_floor) / double($setup_cost))))}]
+  }
+  if {$count < 1} {
+    lappend held_back $key
+    puts "ECO: shift hold at $key left, setup at SS [dict get $setup_slack $key] ps"
+    continue
+  }
+  set iterm [[eco_find_inst $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "ECO: no pin $key"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    hold_buffer $iterm eco_shift_$shift_buffers
+    incr shift_buffers
+  }
+  dict set spent $key $count
+  puts "ECO: shift hold at $key: $count buffers"
+}
+puts "ECO: $shift_buffers buffers for shift hold on [dict size $spent] register inputs"
+set hold_buffers $shift_buffers
 for {set round 0} {$round < $hold_rounds} {incr round} {
   set mended 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -150,16 +220,7 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
         continue
       }
     }
-    set net [$iterm getNet]
-    set name eco_hold_$hold_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    $iterm connect $new_net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    hold_buffer $iterm eco_hold_$hold_buffers
     dict set spent $key [expr {$used + 1}]
     incr hold_buffers
     incr mended

@@ -17,6 +17,17 @@ unconstrained_endpoints
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
+# AXI4-Lite inputs: 40 ps of extra hold margin, in this stage only
+# In shift the lite flops take scan_clk through the clock mux about 150 ps after the mean arrival to
+# which the input delays refer, so these inputs need the longest hold paths of the tile. In top run
+# 12 this stage left them at its 20 ps margin on the placement estimate, and the sign-off run of the
+# routed layout found them at -7.9 ps at SS (a loss of 28 ps from estimate to route). Their
+# minimum input delay is set 40 ps earlier here; sign-off keeps the shift constraints' 0. The
+# functional budget of these inputs is 1,250 ps of the lite clock's 2,500 ps, so the added delay
+# costs no setup that binds.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -40 [get_ports -filter "direction == input" s_axil_*]
+report_worst_slack -min -digits 1
+
 # scan links from lite flops to core flops
 # In shift the lite clock stays ahead of the core clock at the links from a lite flop to a core flop,
 # and in top run 9 they missed hold by up to 14.5 ps at SS in sign-off after this repair had passed

@@ -144,26 +144,32 @@ $(TILE)/10_route.odb: $(TILE)/9_hold.odb FORCE
 	$(call hashed,$@,$< flow/nae_tile/drt.tcl $(TILE_SETUP) $(TILE_SLICE_FILES),\
 	  $(call openroad_stage,$(TILE),flow/nae_tile/drt.tcl,10_route))
 
-# ECO round on the routed database (flow/nae_tile/eco_slow.tcl at SS, then flow/nae_tile/eco.tcl
-# at FF, both on the extracted route): slew and setup edits found at the slow corner, hold buffers
-# at the fast corner, and a new detailed route on the route's guides for every unchanged net.
+# ECO round on the routed database (flow/nae_tile/eco_slow.tcl at SS, flow/nae_tile/eco_shift.tcl
+# at SS and at TT, then flow/nae_tile/eco.tcl at FF, all on the extracted route): slew and setup
+# edits found at the slow corner, hold buffers for shift mode at SS and TT and for the functional
+# mode at the fast corner, and a new detailed route on the route's guides for every unchanged net.
 # Instances named as their own net are renamed first, or the SPEF reader takes their nets' nodes
 # for pins.
 TILE_ECO_SLEW_TARGET = 270
 TILE_ECO_SETUP_TARGET = 25
 TILE_ECO_HOLD_MARGIN = 12
+TILE_ECO_SHIFT_HOLD_MARGIN = 10
 tile-eco: $(TILE)/11_eco.odb
 $(TILE)/11_eco.odb: $(TILE)/10_route.odb FORCE
 	$(call hashed,$@,$< flow/scripts/rename_instances.tcl flow/scripts/extract.tcl flow/scripts/cuts.tcl \
-	    flow/nae_tile/eco_slow.tcl flow/nae_tile/eco_edits.tcl flow/nae_tile/eco.tcl flow/scripts/checks.tcl \
+	    flow/nae_tile/eco_slow.tcl flow/nae_tile/eco_shift.tcl flow/nae_tile/eco_edits.tcl flow/nae_tile/eco.tcl \
+	    flow/scripts/checks.tcl \
 	    $(TILE_SDC) $(TILE_SLICE_FILES),\
 	  export RENAME_DB_IN=$(TILE)/10_route.odb RENAME_DB_OUT=$(TILE)/11_named.odb && \
 	  $(call openroad_stage,$(TILE),flow/scripts/rename_instances.tcl,11_named) && \
 	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$(TILE)/11_named.odb EXTRACT_SPEF=$(TILE)/eco_before.spef && \
 	  $(call openroad_stage,$(TILE),flow/scripts/extract.tcl,11_extract) && \
 	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) ECO_SLEW_TARGET=$(TILE_ECO_SLEW_TARGET) \
-	    ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) && \
+	    ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
+	    ECO_SHIFT_HOLD_MARGIN=$(TILE_ECO_SHIFT_HOLD_MARGIN) && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/eco_slow.tcl,11_eco_slow) && \
+	  export ECO_SHIFT_CORNER=SS && $(call openroad_stage,$(TILE),flow/nae_tile/eco_shift.tcl,11_eco_shift_SS) && \
+	  export ECO_SHIFT_CORNER=TT && $(call openroad_stage,$(TILE),flow/nae_tile/eco_shift.tcl,11_eco_shift_TT) && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/eco.tcl,11_eco))
 
 # a quick look at the patched layout, one mode and corner a session, each with that corner alone
