@@ -141,8 +141,9 @@ set spent [dict create]
 
 # 3a. hold in shift mode, from the sessions of flow/nae_tile/eco_shift.tcl at SS and TT
 # Each register input under the margin at either corner takes enough buffers for the worse of the
-# two, at the delay that one BUFx2 adds there at least (shift_buffer_delay), and at most four; the
-# setup at SS of the functional mode is kept as below.
+# two, at the delay that one BUFx2 adds there at least (shift_buffer_delay), at least one (an input
+# at the margin itself is listed) and at most four; the setup at SS of the functional mode is kept
+# as below.
 set shift_margin $::env(ECO_SHIFT_HOLD_MARGIN)
 set shift_buffer_delay [dict create SS 20 TT 12]
 set shift_need [dict create]
@@ -162,7 +163,7 @@ foreach corner [dict keys $shift_buffer_delay] {
       puts "ECO: shift hold at $pin ($slack ps at $corner) is not a register input; left"
       continue
     }
-    set count [expr {min(4, int(ceil(($shift_margin - $slack) / double([dict get $shift_buffer_delay $corner]))))}]
+    set count [expr {max(1, min(4, int(ceil(($shift_margin - $slack) / double([dict get $shift_buffer_delay $corner])))))}]
     set key $inst/$pin
     if {![dict exists $shift_need $key] || [lindex [dict get $shift_need $key] 0] < $count} {
       dict set shift_need $key [list $count $inst $pin]
