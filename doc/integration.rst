@@ -96,6 +96,15 @@ flat timing need its netlist, Liberty and SPEF.
    * - SDC
      - ``LEVEL.sdc`` (``func``), ``LEVEL_shift.sdc`` (``shift``)
      - copies of ``constraints/``
+   * - scan chain order
+     - ``LEVEL_scan_chains.txt``
+     - the scan stitching of each level's placement stage
+       (``build/LEVEL/scan_chains.txt``); the tile's 20 chains composed from
+       the top's four and each slice instance's two by ``make
+       tile-scan-view``
+   * - masked flops
+     - ``nae_tile_masked_flops.txt``
+     - ``make scan-masked-flops`` from the final netlists of both levels
 
 Each Liberty view is written by an OpenROAD run that loads only that corner's
 cell libraries. With several corners loaded, the fast model took the slow
@@ -793,9 +802,6 @@ Open items
 - The top's Liberty views carry no arc for the 106 AXI4-Lite ports or
   ``lite_rst_n`` (top run 11), and no view models the ``shift`` mode. The
   sign-off runs did not read the top's LEF or Liberty views.
-- ``make handoff`` does not collect the chain order view or the masked-flop
-  list. Both are taken from ``build/`` as ``make tile-scan-view`` and ``make
-  scan-masked-flops`` write them.
 - The masked-flop count was 384 by the name pattern of the victim registers,
   in the random-start comparison of top run 11, and is 2,672 by the
   netlists. No run record yet shows ``make check-scan-tile`` passing with the

@@ -12,7 +12,14 @@ handoff_set = $(1)/final.odb=$(2)/final.odb $(1)/final.gds=$(2)/final.gds \
   $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).spef=$(2)/handoff/$(1).spef) \
   $(1)/$(1).sdc=constraints/$(1).sdc $(1)/$(1)_shift.sdc=constraints/$(1)_shift.sdc
 
-HANDOFF_FILES = $(call handoff_set,nae_slice,$(HANDOFF_SLICE)) $(call handoff_set,nae_tile,$(HANDOFF_TILE))
+# scan: the chain order of each level as the stitching stages wrote it (the tile's 20 chains composed
+# by make tile-scan-view), and the flops that capture an unknown value in test mode, for the pattern
+# generator to mask (make scan-masked-flops, from the final netlists); make check-scan writes both
+HANDOFF_SCAN = build/sim_checks/scan
+HANDOFF_FILES = $(call handoff_set,nae_slice,$(HANDOFF_SLICE)) $(call handoff_set,nae_tile,$(HANDOFF_TILE)) \
+  nae_slice/nae_slice_scan_chains.txt=$(HANDOFF_SLICE)/scan_chains.txt \
+  nae_tile/nae_tile_scan_chains.txt=$(HANDOFF_TILE)/scan_chains_tile.txt \
+  nae_tile/nae_tile_masked_flops.txt=$(HANDOFF_SCAN)/masked_flops.txt
 
 # the views are taken as slice-handoff and tile-handoff left them. They are not named as
 # prerequisites, because their rules would start the flow again on any changed input.
