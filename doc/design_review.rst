@@ -379,3 +379,22 @@ ECO round follows it.
        lite to core flops, slew at global route, hold at FF alone) and one
        ECO round that ``make`` runs after the route (``make tile-eco``).
      - top run 12
+   * - L6
+     - In shift mode the lite flops take ``scan_clk`` through the clock mux
+       about 150 ps after the mean arrival to which the input delays refer,
+       so the AXI4-Lite inputs need the tile's longest hold paths. Only the
+       shift hold stage, on placement estimates, repaired them, to its
+       20 ps margin; the ECO round read the functional mode alone. The
+       sign-off run of the routed layout found shift hold at -7.9 ps at SS
+       (five ``s_axil_araddr`` inputs into ``u_lite_slave/request_address``)
+       and -0.5 ps at TT, a loss of about 28 ps from estimate to route.
+     - high
+     - The shift hold stage gives the AXI4-Lite inputs 40 ps of extra hold
+       margin (their minimum input delay set 40 ps earlier in that stage
+       alone; sign-off keeps the shift constraints), and the ECO round reads
+       shift mode at SS and at TT on the route's extraction, one corner a
+       session, and buffers each register input under 10 ps ahead of the
+       functional hold repair.
+     - top run 12 (sign-off ``slack``); top run 13's ECO sessions read the
+       AXI4-Lite inputs at +31.3 ps or more at SS in shift on the routed
+       extraction

@@ -12,14 +12,18 @@ from a bump array over the whole tile. As placed in top run 11 and slice run
 The ports, registers and their behaviour are specified in the NAE tile
 interface, and the internal design in the NAE tile specification.
 
-Both levels pass their whole sign-off runs, the slice in slice run 11 and the
-top with its eight slice instances in top run 11 (``SIGNOFF PASS``, 29
-checks). The views are not yet released. The layout of top run 11 was built
-stage by stage over top runs 8 to 11, and its second ECO round ran outside
-``make``. Top run 12 rebuilds the top from the checkout with the fixes of
-both ECO rounds moved into the flow's stages, and is in progress. Every figure
-of the top given below is top run 11's and will be replaced by top run 12's
-once that run is signed off.
+The slice passes its whole sign-off run and its release run from a clean
+checkout (slice run 12, ``SIGNOFF PASS``). The top with its eight slice
+instances passed its whole sign-off run in top run 11 (``SIGNOFF PASS``, 29
+checks), whose layout was built stage by stage over top runs 8 to 11 with a
+second ECO round outside ``make``. Top run 12 rebuilt the top through
+``make`` alone and failed sign-off only on hold in shift mode at five
+AXI4-Lite inputs. Top run 13 is the clean run, one ``make signoff`` from a
+fresh clone with that class fixed at its cause; its sign-off run of the top
+had not finished when these notes were written. The views are not yet
+released. Every figure of the top given below is top run 11's unless it
+names another run, and will be replaced by the clean run's once that run is
+signed off.
 
 Ports by edge
 -------------
@@ -793,11 +797,10 @@ on them either.
 Open items
 ----------
 
-- Sign-off from a clean checkout. The layout of top run 11 was built stage by
-  stage over top runs 8 to 11, and one ``make signoff`` from a clean checkout
-  has not been completed. Top run 12, a rebuild of the top with both ECO
-  rounds' fixes in the stages and one ECO round after the route, is in
-  progress. The views are released only from a run that passes whole, and
+- Sign-off from a clean checkout. The slice's passes (slice run 12). The
+  top's clean run (top run 13) was built through ``make`` alone to its final
+  layout and views; its sign-off run had not finished when these notes were
+  written. The views are released only from a run that passes whole, and
   the manifest must then be made again at a commit without local changes.
 - The top's Liberty views carry no arc for the 106 AXI4-Lite ports or
   ``lite_rst_n`` (top run 11), and no view models the ``shift`` mode. The
@@ -807,11 +810,14 @@ Open items
   netlists. No run record yet shows ``make check-scan-tile`` passing with the
   list on a final netlist.
 - The constant outputs read up to 411 ps of slew at the port at SS in top run
-  11. Sign-off does not judge ports, and the values never change. The tie
-  cells beside the pins take effect from top run 12.
+  11. Sign-off does not judge ports, and the values never change. From top
+  run 12 on, each has its own tie cell and buffer beside its pin.
 - The SRAMs are typical-only and have no layout (see Estimates and Views).
 - The slice's SRAM power reads 6.57 mW at the workload against the
-  specification's 6.2 mW.
+  specification's 6.2 mW: each macro's own power is exactly its specified
+  figure, and the 0.37 mW over it is the switching of the nets that the
+  macros' read data drives, which the power report books to the macros (NAE
+  tile design review, L3).
 - The power figure is the mean over the whole workload run, reset and tag
   initialization included. The all-hit window's own power is not reported.
 - The ECO stage names its scan-link buffers as their nets, and the top's own

@@ -10,3 +10,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 9,"detailed route, fill and extraction of run 8; one M4 spacing marker at the abutting tag macros",routed,56.9,0.0,7.1,0 (global route),1,10338
 10,"tag macro 1 lowered by 2.16 um to clear the M4 access of rd_out[0], lone flops on trunk nets moved to the nearest leaf",routed,62.7,0.0,8.2,0 (global route),0,10325
 11,"final stage of run 10 again with the tie cell and the two buffers that held scan_out low removed, with their wires (structure check failed on two drivers of scan_out[0] and scan_out[1] in the written netlist)",routed,62.7,0.0,8.2,0 (global route),0,10325
+12,"the clean run: make signoff from a fresh clone at d8c585e on a new machine rebuilt the slice from RTL with run 11's figures; whole sign-off run SIGNOFF PASS (27 checks, --record) and release run SIGNOFF PASS (28 checks)",routed (whole and release sign-off runs: SIGNOFF PASS),62.8,0.0,8.2,0 (global route),0 (router); DRC passes,10325

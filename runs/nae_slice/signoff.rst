@@ -73,3 +73,54 @@ and the final stage (+62.7 ps, +8.2 ps) gave run 11's figures again, and
 Its figures in ``report.json`` equal the rows of ``runs/signoff.csv``
 (setup 0.062834 ns, hold 0.008188 ns, 13.4911 mW, 21,361 synthesized cells,
 151,347 um of wire).
+
+The clean run (slice run 12)
+----------------------------
+
+``make signoff NUM_CORES=14 RECORD=1`` in a fresh clone of commit d8c585e,
+with an empty build folder and an empty ``HOME`` on a new machine, built the
+slice again from RTL to hand-off views and ran its whole sign-off run with
+``--record`` beside the top's build. Stage times and peak memory
+(``build/nae_slice/logs/stage_times.txt``, six threads a stage, the views one
+thread a corner)::
+
+    stage        elapsed   peak memory
+    1_synth       1.2 min   0.4 GB
+    2_floorplan   0.3 min   0.7 GB
+    3_pdn         0.8 min   1.1 GB
+    4_scan        0.3 min   0.7 GB
+    5_place       2.6 min   1.1 GB
+    6_placed      0.8 min   0.9 GB
+    7_cts         0.6 min   1.0 GB
+    8_post_cts    1.1 min   1.0 GB
+    9_grt         1.5 min   1.4 GB
+    10_route     22.7 min  10.5 GB
+    11_final      1.2 min   1.6 GB
+    views         1.9 min   1.0 GB  (SS, TT, FF)
+
+    make slice-gds slice-handoff slice-views   35.3 min, peak 10.5 GB
+    signoff run signoff/nae_slice.toml -j 6 --record   14.7 min, peak 6.8 GB
+
+The sign-off run ended::
+
+    PASS  ir           2 of 2 items passed, 857 s
+    PASS  mutants      2 of 2 items passed, 874 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nae_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` reads not applicable in a clone outside the project's home, which
+has no specification folder beside it; ``signoff lock`` in the project's home
+passes. The recorded figures equal run 11's bit for bit (setup 0.062834 ns,
+hold 0.008188 ns, 13.4911 mW, 21,361 cells, 151,347 um of wire), so
+``runs/signoff.csv`` did not change.
+
+``signoff run signoff/nae_slice.toml --release -j 6`` on the same build then
+ended in ``SIGNOFF PASS`` (28 checks, ``record`` compared and passed). At a
+release the mutants and coverage count the slice's own bench alone, the tile
+bench: 86.7% of all mutants (bar 85%) and 100% of the control mutants (bar
+70%), lines and branches 100%. Its surviving mutants::
+
+    survivor 7 (all): rtl/nae_slice_tags.sv:176: '~(|way_match)' stuck at 1, in the logic of u_tags.victim_write
+    survivor 14 (all): rtl/nae_slice.sv:243: hit_way[1] inverted (Yosys's $dff, pin Q, bit 1 of 2)
+    survivor 15 (all): rtl/nae_slice.sv:244: bit 1 of the value after 'if (reset) begin' stuck at 0, in the logic of hit_way (Yosys's $mux, pin Y, bit 1 of 2)
+    survivor 16 (all): rtl/nae_slice.sv:263: reset stuck at 0 as the condition of 's2_valid <= 1'b0;', in the logic of s2_valid

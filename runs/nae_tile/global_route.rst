@@ -105,10 +105,12 @@ Repair on global-route parasitics inserted 813 buffers in 397 nets and 496
 hold buffers; setup then had 14.0 ps to spare and hold 9.7 ps, with 49,940
 cells placed.
 
-The routing demand map (``congestion.png``, ``make tile-congestion``; grey
-is under the slices, where only M7 is free, and red is at the router's
-capacity) shows the demand in the spine centre, around the central block,
-and in the channels. Its table (``congestion.txt``) counts 2,757 gcells of
-M3 at the router's capacity, none of M3 to M7 over it; M2 reads up to 1.05
-of its tracks less the adjustment, where the router, which also counts the
-pin shapes, reported no overflow.
+The routing demand map of this run (``make tile-congestion``; grey is under
+the slices, where only M7 is free, and red is at the router's capacity)
+showed the demand in the spine centre, around the central block, and in the
+channels. Its table counted 2,757 gcells of M3 at the router's capacity,
+none of M3 to M7 over it; M2 read up to 1.05 of its tracks less the
+adjustment, where the router, which also counts the pin shapes, reported no
+overflow. The ``congestion.png`` and ``congestion.txt`` now in
+``runs/nae_tile/`` are top run 13's (3,102 gcells of M3 at capacity, M2 up
+to 1.05).

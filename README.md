@@ -11,20 +11,21 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 ![top layout](runs/nae_tile/routed.png)
 
-The slice passes its whole sign-off run (`SIGNOFF PASS`, slice run 11,
-`runs/nae_slice/signoff.rst`), and so did the top of top run 11 (`SIGNOFF
-PASS`, 29 checks, `runs/nae_tile/run11.rst`), whose route two ECO rounds had
-patched. Top run 12 (the layout above, `runs/nae_tile/run12.rst`) is the
-first top that `make` built end to end with the flow that mends those
-classes in the stages that make them and follows the route with one ECO
-round. In its whole sign-off run, every check that had finished when this
-was written passed except `slack`: hold in shift mode at five AXI4-Lite
-inputs misses by up to 7.9 ps at SS (listed in `signoff/pending`); clocks,
-routing, power, IR and the remaining checks had not finished. The design is **not yet signed off**: that takes one
-`make signoff` from a clean checkout that passes at both levels. A clean run
-from a fresh clone was started on the same commit; it built and signed off
-the slice (`SIGNOFF PASS`) and took the top to its detailed route, and it
-ends unfinished with this session (see Open).
+The slice passes its whole sign-off run and its release run from a clean
+checkout (`SIGNOFF PASS`, slice run 12, `runs/nae_slice/signoff.rst`). The
+top of top run 11 passed its whole sign-off run (`SIGNOFF PASS`, 29 checks,
+`runs/nae_tile/run11.rst`), but its route had been patched by two ECO rounds
+by hand. Top run 12 (`runs/nae_tile/run12.rst`) was the first top that
+`make` built end to end, and its sign-off run failed only hold in shift mode
+at five AXI4-Lite inputs (-7.9 ps at SS). Top run 13 (the layout above,
+`runs/nae_tile/run13.rst`) is the clean run: one `make signoff` from a fresh
+clone on a new machine, with that class fixed at its cause. It built both levels from RTL through `make` alone,
+the slice with its sign-off and release runs passing, and the top to its
+final layout and hand-off views in 4 hours 47 minutes; the whole `make
+signoff` had taken 5 hours 22 minutes when the top's sign-off run began, and
+that run had not finished when this session ended (see Open). The design is
+**not yet signed off**: that takes the top's sign-off run of the clean run
+to give `SIGNOFF PASS`, and the project's checks to pass on it.
 
 ## Targets and measured results
 
@@ -34,14 +35,14 @@ on the fakeram macros' typical-only Liberty and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass; rebuilt from the checkout on a new machine, 28 pass with the same figures | slice run 11, 50f5928 and 6cff8c1 (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
+| whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, in the clean run (`make signoff` from a fresh clone on a new machine), with slice run 11's figures bit for bit; the release run `SIGNOFF PASS`, 28 checks | slice run 12, d8c585e (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
 | whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks pass (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR among them); run 10 read `SIGNOFF OPEN` (hold -0.7 ps, 7 slew pins) | top run 11, 8957ac7 (`runs/nae_tile/run11.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
 | setup at SS, top, functional | slack >= 0 | +46.3 ps between registers (`u_registers/response_data[0]`); every interface at least +81.8 ps (`runs/nae_tile/interfaces.txt`; run 11: +29.0 ps at `res_data[191]`) | top run 12, b736c1a |
 | setup, top, shift | slack >= 0 | +1,222.5 ps (sign-off, SS) | top run 11, 8957ac7 |
 | hold, top | slack >= 0 | functional +12.7 ps (SS), +20.3 ps (TT), +12.8 ps (FF); shift **-7.9 ps (SS, 5 endpoints)**, **-0.5 ps (TT, 1)**, +3.8 ps (FF), removal +12.5 ps at FF (sign-off; run 11: functional +10.2 ps at FF, shift +10.2 ps) | top run 12, b736c1a |
-| global route, top | no overflow | 0 overflows, 20.94% of M2 to M7 in use (`runs/nae_tile/congestion.png`, run 9); the ECO rounds' global routes 0 overflows, 21.12% and 21.11%; detailed route 0 violations in eight passes each time | top runs 9 to 11 |
+| global route, top | no overflow | 0 overflows, 21.02% of M2 to M7 in use (`runs/nae_tile/congestion.png`); detailed route 0 violations in nine passes | top run 13, d8c585e (runs 9 to 12: 0 overflows, 20.94% to 21.12%) |
 | slew, top | at most 320 ps | no pin over at any corner; worst 266.7 ps at SS (`u_serializer/_6286_/D`); capacitance at most 7.1 fF of 23.04 (sign-off `electrical`) | top run 11, 8957ac7 |
 | DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 11, 8957ac7 |
 | port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's whole run; port skew 38.5 ps at most at SS (limit 62.5 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 11, 8957ac7 |
@@ -61,7 +62,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | cells, top's own | 32,398 (the specification, Top size; first planned at about 17,000) | 32,398 synthesized, 8,775 of them flops (ceiling 34,000); 60,054 cells and 15,098 taps and end caps as placed | top run 8 (sign-off `size`), top run 11 (`make tile-size`) |
 | instances, whole tile | about 209,000 and 48 SRAMs as placed | 292,600 as placed: the top's 75,152 cells, taps and end caps, eight slices of 27,175 and 48 SRAMs, fill left out (203,286 cells after synthesis) | top run 11, slice run 11 (`make tile-size`) |
 | mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 | CI, 086350b |
-| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges (a whole `--release` run of the slice passes) | CI, eb67af2; release run at 59888c9 |
+| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges (the release run of the slice passes) | CI, eb67af2; release run of slice run 12, d8c585e |
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
 | scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist (`make check-scan-tile`) | slice run 11, top run 11 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
@@ -84,31 +85,35 @@ utilization, SLVT share, clock balance across the levels), each seen to fail
 on its fault case.
 
 Open, with the figures above (records in `runs/nae_tile/`; `signoff/pending`
-has no row):
+holds run 12's shift-hold rows until a sign-off run of the top shows them
+gone):
 
-- Sign-off from a clean checkout. A fresh clone at commit 186cc9c ran `make
-  signoff NUM_CORES=9` from an empty build folder: the slice was built in 26
-  minutes and its sign-off run passed (`SIGNOFF PASS`, 28 checks, the
-  figures of slice run 11) beside the top's build, and the top reached its
-  detailed route, which was held at 16:35 so that top run 12 could finish,
-  and ends with this session. Resumed with `make signoff`, it continues from
-  its last finished stage. Its sign-off run will also need `runs/signoff.csv`
-  to hold top run 12's rows, since the check `record` compares with them.
-- The top's stages repeat bit for bit up to the clock tree, but not after:
-  the clean run's post-tree stage read +11.6 ps where run 12 read +11.7 ps
-  from the same `7_cts.odb`, and from there its layout differs. Its hold
-  stage at FF then ended at -14.2 ps on the global route's estimates (run
-  12: +4.0 ps), which leaves more to the ECO round. A clean run has to close
-  on its own margins, not by repeating run 12.
-- Shift-mode hold at the AXI4-Lite inputs (top run 12, `signoff/pending`):
-  -7.9 ps at SS and -0.5 ps at TT into `u_lite_slave/request_address`. In
-  shift the lite flops take `scan_clk` through the clock mux about 150 ps
-  after the mean arrival to which the input delays refer, and only the
-  shift hold stage, on placement estimates, repairs those inputs; the ECO
-  round repairs functional hold only. The fix is a shift-mode hold pass in
-  the ECO round (or a larger margin at the ports in the shift hold stage).
+- Sign-off from a clean checkout: the top. The clean run (top run 13, a fresh
+  clone at d8c585e, its ECO stage at a519a96) built the top through `make`
+  alone to its final layout and views: route 0 violations, the ECO round's
+  reroute 0 violations, output pins at most 68.1 ps of slew at SS, every
+  interface at least +77.9 ps (`runs/nae_tile/run13.rst`). Its sign-off run
+  of the top started at 00:10 UTC and SIGNOFF_PARTIAL; the
+  project's checks (`make check-all check-scan check-reset-x`) had not run.
+  Resumed with `make signoff` on the same build folder, every stage is found
+  made and only the two sign-off runs and the checks run again. The run
+  misses the 6-hour target: the top's build alone took 4 hours 47 minutes.
+- Shift-mode hold at the AXI4-Lite inputs (top run 12, -7.9 ps at SS,
+  `signoff/pending`). Fixed at its cause in top run 13: the shift hold stage
+  gives these inputs 40 ps of extra margin, and the ECO round reads shift
+  mode at SS and TT on the route's extraction and buffers each register
+  input under 10 ps (NAE tile design review, L6). On run 13's routed
+  extraction the AXI4-Lite inputs read +31.3 ps or more at SS; the six
+  inputs under 10 ps (-0.4 ps at SS on `u_lite_slave/bvalid` SI, five scan
+  inputs of the result register at TT) got a buffer each. The sign-off run
+  still has to show it.
+- The top's stages repeat bit for bit up to the post-tree stage (run 13 gave
+  run 12's figures there, +11.7 ps), and differ after it where the scripts
+  changed. A clean run closes on its own margins: run 13's route read hold
+  -18.6 ps at FF before its ECO round (run 12: -8.9 ps).
 - The hold stage at FF alone (`make tile-hold`) stops short of its 15 ps
-  margin (RSZ-0064): +4.0 ps in run 12, -14.2 ps in the clean run.
+  margin (RSZ-0064): +4.0 ps in run 12, -0.9 ps in run 13, whose repair put
+  in no buffer on its 55 endpoints; the ECO round mends what is left.
 - The IR drop per slice instance at 1.25 times the workload's power passes
   on every instance and rail (worst `u_slice3` VSS, 2.415% of 3%), with the
   top's drop read at each instance's pins; the fault case (one bump a rail)
@@ -160,7 +165,7 @@ the Debian and PyPI packages.
 | `make tile-size`, `make tile-interfaces`, `make tile-port-slew` | the top's cells by unit and the tile's instances as placed; the worst in-tile delay of each interface at SS; the slew at every output pin at SS (`runs/nae_tile/interfaces.txt`, `port_slew.txt`) |
 | `make tile-scan-view`, `make scan-masked-flops` | the tile's 20-chain order view from the stitching stages' lists, and the flops that capture an unknown value in test mode |
 | `make slice-congestion`, `make tile-congestion`, `make layout-images` | the routing demand map of each level's global route and the pictures of both routed layouts, under `runs/` |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice and then on the top, and the project's own checks; hours, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice (beside the top's build) and then on the top, and the project's own checks; about six hours on 15 cores, outside CI; `RECORD=1` has both sign-off runs write their figures to `runs/signoff.csv` |
 | `make check-all` | flat timing across the hierarchy, IR drop per slice instance at 1.25 times the workload's power against the bump map, and the targets that the command does not measure (from the whole sign-off runs in `build/signoff/`) |
 | `make check-scan`, `make check-reset-x` | scan shift simulation through every chain of the final netlists, and the four-state reset simulation of the RTL in Icarus |
 
