@@ -156,3 +156,36 @@ tile-port-slew`` and ``make tile-interfaces`` run them; ``port_slew.txt`` and
   output +100.2 ps (``res_valid``), pass-through +246.1 ps, AXI4-Lite
   +713.6 ps (run 12: every interface at least +81.8 ps).
 
+
+Sign-off run of the top, and where the run stopped
+--------------------------------------------------
+
+``signoff run signoff/nae_tile.toml -j 14 --record`` began at 00:10 UTC,
+when the top's build had ended. When the session ended, 27 minutes in, these
+checks had finished, none failed::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  bench        14 of 14 items passed, 120 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 166 s
+    PASS  gatesim      22 of 22 items passed, 285 s
+    PASS  mutants      2 of 2 items passed, 395 s
+    PASS  grid         7 of 7 items passed, 621 s
+    PASS  rtl          6 of 6 items passed, 1079 s
+    PASS  lvs          7 of 7 items passed, 1200 s
+    PASS  crossings    6 of 6 items passed, 1578 s
+
+``slack``, ``clocks``, ``electrical``, ``routing``, ``power``, ``ir``,
+``drc`` and the remaining checks had not finished, and the project's checks
+(``make check-all check-scan check-reset-x``) had not begun. The run stopped
+there with the session. It resumes with ``make signoff NUM_CORES=14
+RECORD=1`` in the same clone and build folder: every stage of both levels is
+keyed by its inputs' content and found made, so only the two sign-off runs
+and the project's checks run again. Without that build folder, the run
+starts again from RTL.

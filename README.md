@@ -93,7 +93,10 @@ gone):
   alone to its final layout and views: route 0 violations, the ECO round's
   reroute 0 violations, output pins at most 68.1 ps of slew at SS, every
   interface at least +77.9 ps (`runs/nae_tile/run13.rst`). Its sign-off run
-  of the top started at 00:10 UTC and SIGNOFF_PARTIAL; the
+  of the top started at 00:10 UTC; when the session ended, 27 minutes in, size,
+  design, structure, equiv, bench, coverage, gatesim, mutants, grid, rtl,
+  lvs and crossings had passed and no check had failed, and slack, clocks,
+  electrical, routing, power, IR, DRC and the rest had not finished; the
   project's checks (`make check-all check-scan check-reset-x`) had not run.
   Resumed with `make signoff` on the same build folder, every stage is found
   made and only the two sign-off runs and the checks run again. The run
