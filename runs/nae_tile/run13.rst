@@ -164,7 +164,7 @@ Sign-off run of the top, and where the run stopped
 when the top's build had ended. When the session ended, 27 minutes in, these
 checks had finished, none failed::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone has no locked-limits folder beside it; nothing compared)
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 61 s
