@@ -55,3 +55,37 @@ proc eco_swap {inst_name master_name} {
     error "ECO: $inst_name cannot take $master_name"
   }
 }
+
+# a chain of count buffers between a clock pin and its net, at the pin's cell; the names follow
+# the cell's, with every character that is not a letter or a digit made an underscore
+proc eco_clock_delay {inst_name pin_name count master_name} {
+  set block [ord::get_db_block]
+  set inst [eco_find_inst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: $inst_name/$pin_name is not connected"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $master_name"
+  }
+  regsub -all {[^A-Za-z0-9]} $inst_name _ base
+  lassign [$inst getLocation] x y
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_delay_${base}_$index
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+      error "ECO: $name exists already"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}

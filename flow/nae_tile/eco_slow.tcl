@@ -242,6 +242,102 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
   }
 }
 puts "ECO: [llength $swapped] RVT cells on paths under $setup_target ps to LVT"
+
+# 4. clock gates whose registers are clocked early
+# The tree builder balances a gated branch against the free ones coarsely. In top runs 12 and 13
+# the gate of the pass-through's output registers took its clock from an early point of the
+# register tree, and its 512 registers were clocked about 70 ps before the mean at SS, beyond the
+# 5% of the period within which sign-off holds registers on port paths to the mean (its clocks
+# check, 507 registers over in top run 13). A gate whose registers' mean arrival lies more than
+# gate_early_limit ps (that limit, 5% of the period) before the mean of the core's registers, both
+# read late at SS as the tree stage reads them, gets a chain of clock buffers (the
+# tree's own BUFx12) ahead of its clock pin, as many as bring that mean nearest to the core's
+# mean at gate_buffer_delay ps a buffer (the delay of one such repeater at SS in the trunk of top
+# run 13). The hold repair of the second session then sees the later clock at FF.
+set gate_early_limit 62.5
+set gate_buffer_delay 24.0
+set gate_buffer_master BUFx12_ASAP7_75t_L
+set gate_most_buffers 6
+proc clock_sinks {net} {
+  # register clock pins under a net, through the tree's buffers
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+# arrival at SS of every clock pin, by its database pin
+proc read_clock_arrivals {} {
+  global clock_arrivals
+  set clock_arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+}
+proc clock_arrival {iterm} {
+  global clock_arrivals
+  if {![dict exists $clock_arrivals $iterm]} {
+    error "ECO: no clock arrival at [[$iterm getInst] getName]/CLK"
+  }
+  return [dict get $clock_arrivals $iterm]
+}
+read_clock_arrivals
+set core_arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match u_lite_slave/* [$inst getName]]} {
+    lappend core_arrivals [clock_arrival [$inst findITerm CLK]]
+  }
+}
+if {[llength $core_arrivals] == 0} {
+  error "ECO: no core register found for the clock mean"
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+puts [format "ECO: mean clock arrival of %d core registers at SS %.1f ps" [llength $core_arrivals] $core_mean]
+set gates_delayed 0
+set delayed_gates {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks [clock_sinks $output]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set arrivals [lmap iterm $sinks {clock_arrival $iterm}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early [expr {$core_mean - $mean}]
+  if {$early <= $gate_early_limit} {
+    continue
+  }
+  set count [expr {min($gate_most_buffers, max(1, round($early / $gate_buffer_delay)))}]
+  puts [format "ECO: clock gate %s, %d registers at %.1f ps on average (%.1f ps early, earliest %.1f ps): %d buffers ahead of its clock pin" \
+    [$inst getName] [llength $sinks] $mean $early [tcl::mathfunc::min {*}$arrivals] $count]
+  puts $edits [list eco_clock_delay [$inst getName] CLK $count $gate_buffer_master]
+  lappend delayed_gates [$inst getName]
+  incr gates_delayed
+}
+puts "ECO: $gates_delayed clock gates delayed"
 close $edits
 
 # 3. setup slack at SS of register inputs under 100 ps, for the hold repair
@@ -262,3 +358,10 @@ puts "ECO: setup slack of $count register inputs under 100 ps written"
 source flow/nae_tile/eco_edits.tcl
 source $build/eco_edits.tcl
 report_state "slow corner, after the edits (new nets without parasitics; slew against the target)"
+read_clock_arrivals
+foreach name $delayed_gates {
+  set sinks [clock_sinks [[[eco_find_inst $name] findITerm GCLK] getNet]]
+  set arrivals [lmap iterm $sinks {clock_arrival $iterm}]
+  puts [format "ECO: clock gate %s after the edits: %d registers at %.1f ps on average (earliest %.1f ps)" \
+    $name [llength $sinks] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals]]
+}
