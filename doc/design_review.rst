@@ -398,3 +398,25 @@ ECO round follows it.
      - top run 12 (sign-off ``slack``); top run 13's ECO sessions read the
        AXI4-Lite inputs at +31.3 ps or more at SS in shift on the routed
        extraction
+   * - L7
+     - Sign-off holds every register on a port path within 5% of the period
+       (62.5 ps) of the mean clock arrival, to which the port budgets refer.
+       The pass-through's 512 output registers sit behind one clock gate,
+       ``u_pass_through/u_second_gate``, whose clock the tree builder took
+       from an early point of the register tree; since placement repair
+       moves output registers toward their pins (L4), they stand at the
+       pass-through pins, away from the rest of the tree. At SS they were
+       clocked 70.5 ps before the mean on their median and 97.8 ps at the
+       earliest, and 507 of the 1,805 port registers were outside the
+       limit (one at TT). Top run 11, before L4, had 38.5 ps at most.
+     - high
+     - The ECO round's SS session finds each clock gate whose registers'
+       mean arrival lies more than 62.5 ps before the mean of the core's
+       registers (both read late on the routed extraction) and puts a chain
+       of the tree's BUFx12 ahead of the gate's clock pin, as many as bring
+       that mean nearest the core's at 24 ps a buffer; the FF session's hold
+       repair then sees the later clock. For the pass-through gate: three
+       buffers, 567.3 to 630.7 ps against a mean of 640.9 ps (first look,
+       new nets without parasitics). The tree stage itself does not yet
+       balance the gated branch.
+     - sign-off ``clocks`` of top run 13; the ECO round of top run 14

@@ -3,6 +3,8 @@ HANDOFF_RUN ?=
 HANDOFF_SLICE ?= build/nae_slice
 HANDOFF_TILE ?= build/nae_tile
 HANDOFF_SIGNOFF ?= build/signoff
+# the sign-off reports whose verdicts the manifest lists; a release adds its release runs' reports
+HANDOFF_REPORTS ?= $(HANDOFF_SIGNOFF)/nae_slice/report.json $(HANDOFF_SIGNOFF)/nae_tile/report.json
 
 # $(call handoff_set,LEVEL,BUILD): every file of a level as NAME=SOURCE
 # ASAP7 has one RC rule set, so the one extraction stands for each corner's SPEF
@@ -38,5 +40,5 @@ handoff:
 	  cp $${file#*=} $(HANDOFF)/$${file%%=*} || exit 1; \
 	done
 	python3 flow/scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --folder $(HANDOFF) \
-	  --signoff $(HANDOFF_SIGNOFF)/nae_slice/report.json --signoff $(HANDOFF_SIGNOFF)/nae_tile/report.json \
+	  $(foreach report,$(HANDOFF_REPORTS),--signoff $(report)) \
 	  $(HANDOFF_FILES)

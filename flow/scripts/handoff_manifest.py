@@ -59,7 +59,8 @@ for report in args.signoff:
         content = json.loads(Path(report).read_text())
     except (OSError, ValueError) as error:
         fail(f"cannot read {report}: {error}")
-    verdicts.append(f"{content['name']} {content['verdict']} ({report})")
+    kind = "release run" if content.get("release") else "sign-off run"
+    verdicts.append(f"{content['name']} {content['verdict']}, {kind} ({report})")
     recorded.update(content["inputs"])
 
 # checkout

@@ -157,35 +157,58 @@ tile-port-slew`` and ``make tile-interfaces`` run them; ``port_slew.txt`` and
   +713.6 ps (run 12: every interface at least +81.8 ps).
 
 
-Sign-off run of the top, and where the run stopped
---------------------------------------------------
+Sign-off run of the top
+-----------------------
 
-``signoff run signoff/nae_tile.toml -j 14 --record`` began at 00:10 UTC,
-when the top's build had ended. When the session ended, 27 minutes in, these
-checks had finished, none failed::
+``signoff run signoff/nae_tile.toml -j 14 --record`` first began at 00:10
+UTC, when the top's build had ended, and stopped 27 minutes in with the
+session that ran it (size, design, structure, equiv, bench, coverage,
+gatesim, mutants, grid, rtl, lvs and crossings had passed by then). The
+next session resumed ``make signoff NUM_CORES=14 RECORD=1`` in the same
+clone and build folder at commit 1f520f8 (documents, ``flow/handoff.mk``,
+and run 12's shift-hold row taken out of ``signoff/pending``, since a row
+under which nothing fails makes ``slack`` fail). Every stage of both
+levels was found made; the slice's sign-off run passed again (27 checks,
+the same figures), and the top's ran from 01:08 to 02:47 UTC::
 
-    N/A   lock         (the clone has no locked-limits folder beside it; nothing compared)
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 61 s
-    PASS  design       14 of 14 items passed, 88 s
-    PASS  structure    7 of 7 items passed, 101 s
-    PASS  equiv        6 of 6 items passed, 110 s
-    PASS  bench        14 of 14 items passed, 120 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  coverage     3 of 3 items passed, 166 s
-    PASS  gatesim      22 of 22 items passed, 285 s
-    PASS  mutants      2 of 2 items passed, 395 s
-    PASS  grid         7 of 7 items passed, 621 s
-    PASS  rtl          6 of 6 items passed, 1079 s
-    PASS  lvs          7 of 7 items passed, 1200 s
-    PASS  crossings    6 of 6 items passed, 1578 s
+    SIGNOFF FAIL nae_tile (not signed off): 27 passed; failed: clocks;
+      not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL  clocks       11 of 13 items passed, 5790 s
+          fail port_skew/func/SS/clk: 0.097758 ns (at most 0.0625),
+            u_pass_through/pt_out_data[104]$_DFF_P_/CLK at 0.5035, mean 0.6012;
+            507 of 1805 port registers over
+          fail port_skew/func/TT/clk: 0.064754 ns (at most 0.0625),
+            u_pass_through/pt_out_data[104]$_DFF_P_/CLK at 0.3878, mean 0.4526;
+            1 of 1805 port registers over
 
-``slack``, ``clocks``, ``electrical``, ``routing``, ``power``, ``ir``,
-``drc`` and the remaining checks had not finished, and the project's checks
-(``make check-all check-scan check-reset-x``) had not begun. The run stopped
-there with the session. It resumes with ``make signoff NUM_CORES=14
-RECORD=1`` in the same clone and build folder: every stage of both levels is
-keyed by its inputs' content and found made, so only the two sign-off runs
-and the project's checks run again. Without that build folder, the run
-starts again from RTL.
+Every other check passed, ``slack`` with all 39 items and ``electrical``
+with all 13. Figures (``report.json`` of this run):
+
+- Setup: functional +62.5 ps at SS, +199.4 ps at TT, +274.8 ps at FF;
+  shift +1,185.0 ps at SS.
+- Hold: functional +16.9 ps at SS, +24.5 ps at TT, +9.4 ps at FF; shift
+  +26.4 ps at SS, +19.4 ps at TT, +10.3 ps at FF. Run 12's class, shift
+  hold at the AXI4-Lite inputs (-7.9 ps at SS), is gone.
+- Port skew 98.2 ps (limit 62.5 ps), clock skew 455.4 ps over all sinks
+  (the divider and the core reset synchronizer's output stage, listed as
+  clocked apart, included), clock-pin slew 46.2 ps.
+- 1,191,232 um of wire, 684,431 vias, 0 router violations; 63,075 placed
+  cells, 8,433.6 um2 of cell area.
+- Power 126.87 mW at the workload; IR drop 1.34% (9.35 mV).
+
+The failing registers are the pass-through's output registers, all behind
+the clock gate ``u_pass_through/u_second_gate``: at SS their 512 clock pins
+arrive at 0.531 ns on the median against the mean of 0.601 ns (sign-off's
+``timing/func/SS/sta.tsv``), 507 of them more than 62.5 ps early; the
+pass-through's input registers, behind ``u_first_gate``, arrive at 0.578 ns
+on average, and no other register on a port path is outside the limit. The
+gate takes its clock from an early point of the register tree (the gate's
+output at 452 ps and its registers at 538 to 577 ps against about 640 ps
+for the rest, read late on the final extraction). At FF the same registers
+are 31 ps early and pass. Top run 11 had 38.5 ps at most; the output
+registers have been moved toward their pins by placement repair since top
+run 12 (NAE tile design review, L4), and top run 12's sign-off run did not
+reach ``clocks``. This is design review L7. Its fix, in the ECO round, is
+top run 14 (``runs/nae_tile/run14.rst``). The project's checks were started
+on this layout and stopped once the fix was ready, since the layout
+changes.

@@ -19,13 +19,18 @@ by hand. Top run 12 (`runs/nae_tile/run12.rst`) was the first top that
 `make` built end to end, and its sign-off run failed only hold in shift mode
 at five AXI4-Lite inputs (-7.9 ps at SS). Top run 13 (the layout above,
 `runs/nae_tile/run13.rst`) is the clean run: one `make signoff` from a fresh
-clone on a new machine, with that class fixed at its cause. It built both levels from RTL through `make` alone,
-the slice with its sign-off and release runs passing, and the top to its
-final layout and hand-off views in 4 hours 47 minutes; the whole `make
-signoff` had taken 5 hours 22 minutes when the top's sign-off run began, and
-that run had not finished when this session ended (see Open). The design is
-**not yet signed off**: that takes the top's sign-off run of the clean run
-to give `SIGNOFF PASS`, and the project's checks to pass on it.
+clone on a new machine, with that class fixed at its cause. It built both
+levels from RTL through `make` alone, the slice with its sign-off and
+release runs passing, and the top to its final layout and hand-off views in
+4 hours 47 minutes. The top's whole sign-off run then failed one check,
+`clocks`: the pass-through's 512 output registers, behind one clock gate,
+were clocked up to 97.8 ps before the mean arrival at SS, where sign-off
+allows 62.5 ps on port paths (NAE tile design review, L7); every other
+check passed, shift hold among them. Top run 14 (`runs/nae_tile/run14.rst`)
+redoes the ECO round of the same clean run with that gate's clock delayed.
+The design is **not yet signed off**: that takes the top's sign-off run of
+the clean run to give `SIGNOFF PASS`, and the project's checks to pass on
+it (see Open).
 
 ## Targets and measured results
 
@@ -85,31 +90,24 @@ utilization, SLVT share, clock balance across the levels), each seen to fail
 on its fault case.
 
 Open, with the figures above (records in `runs/nae_tile/`; `signoff/pending`
-holds run 12's shift-hold rows until a sign-off run of the top shows them
-gone):
+is empty):
 
 - Sign-off from a clean checkout: the top. The clean run (top run 13, a fresh
   clone at d8c585e, its ECO stage at a519a96) built the top through `make`
   alone to its final layout and views: route 0 violations, the ECO round's
-  reroute 0 violations, output pins at most 68.1 ps of slew at SS, every
-  interface at least +77.9 ps (`runs/nae_tile/run13.rst`). Its sign-off run
-  of the top started at 00:10 UTC; when the session ended, 27 minutes in, size,
-  design, structure, equiv, bench, coverage, gatesim, mutants, grid, rtl,
-  lvs and crossings had passed and no check had failed, and slack, clocks,
-  electrical, routing, power, IR, DRC and the rest had not finished; the
-  project's checks (`make check-all check-scan check-reset-x`) had not run.
-  Resumed with `make signoff` on the same build folder, every stage is found
-  made and only the two sign-off runs and the checks run again. The run
-  misses the 6-hour target: the top's build alone took 4 hours 47 minutes.
-- Shift-mode hold at the AXI4-Lite inputs (top run 12, -7.9 ps at SS,
-  `signoff/pending`). Fixed at its cause in top run 13: the shift hold stage
-  gives these inputs 40 ps of extra margin, and the ECO round reads shift
-  mode at SS and TT on the route's extraction and buffers each register
-  input under 10 ps (NAE tile design review, L6). On run 13's routed
-  extraction the AXI4-Lite inputs read +31.3 ps or more at SS; the six
-  inputs under 10 ps (-0.4 ps at SS on `u_lite_slave/bvalid` SI, five scan
-  inputs of the result register at TT) got a buffer each. The sign-off run
-  still has to show it.
+  reroute 0 violations (`runs/nae_tile/run13.rst`). Its whole sign-off run
+  (resumed in the next session on the same build folder) failed only
+  `clocks`: port skew 98.2 ps at SS against 62.5 ps, the pass-through's
+  output registers behind `u_pass_through/u_second_gate` (NAE tile design
+  review, L7). Everything else passed: setup +62.5 ps at SS, hold +9.4 ps
+  at FF, shift hold +26.4 ps at SS (run 12's class, -7.9 ps, is gone), DRC,
+  LVS, IR, power. Top run 14 redoes the ECO round in that clone with the
+  gate's clock delayed by three tree buffers (`runs/nae_tile/run14.rst`);
+  its stages before the ECO round are run 13's. The run misses the 6-hour
+  target: the top's build alone took 4 hours 47 minutes.
+- The tree stage leaves a gated branch early when its registers stand far
+  from the rest of the tree; the ECO round mends it (L7), the tree stage
+  does not yet.
 - The top's stages repeat bit for bit up to the post-tree stage (run 13 gave
   run 12's figures there, +11.7 ps), and differ after it where the scripts
   changed. A clean run closes on its own margins: run 13's route read hold
