@@ -42,4 +42,68 @@ The other edits of the session are run 13's: the scan-mode driver of
 ``u_slice7`` upsized, nine RVT cells on the ``m_axi_rready`` path swapped
 to LVT.
 
+FF session (``logs/11_eco.log``): hold -18.6 ps before (TNS -99.4 ps, as in
+run 13); one buffer each on the six shift-mode inputs under 10 ps (run
+13's six), then the functional hold repair: 61 buffers in its first round
+and 19 in its second, 86 hold buffers on 61 register inputs (run 13: 84 on
+59; the two more are scan inputs that the later clock of the pass-through's
+output registers brought under the margin), none held back for setup; hold
++12.1 ps after, new nets without parasitics. 89 cells added (the three
+clock buffers among them), 10 resized or swapped, 153 nets changed; the
+guides of 65,190 unchanged nets put back and the block routed again in
+detail on them: 0 violations after seven passes (22,584, 4,925, 3,666,
+179, 11, 9, 0), 684,942 vias.
+
+The clock buffers are named as the nets that they drive
+(``clock_delay_u_pass_through_u_second_gate_u_icg_0`` to ``_2``), so the
+final stage renamed those three instances, as it does any instance named as
+a net.
+
+Stages (``build/nae_tile/logs/stage_times.txt``)::
+
+    stage            threads  elapsed   peak memory
+    11_eco_slow         14      1.1 min   1.2 GB
+    11_eco_shift_SS     14      0.9 min   1.2 GB
+    11_eco_shift_TT     14      0.9 min   1.2 GB
+    11_eco              14     78.5 min  26.1 GB
+    11_final            10      3.5 min   4.0 GB
+    views_SS             1      1.9 min   2.7 GB
+    views_TT             1      1.7 min   2.1 GB
+    views_FF             1      1.7 min   2.1 GB
+
+The final stage placed 1,605,211 filler cells. The top's sign-off run
+began at 04:32 UTC.
+
+Ports and interfaces
+--------------------
+
+Own sessions at SS on the final extraction, functional mode (``make
+tile-port-slew tile-interfaces``, run beside the sign-off run;
+``port_slew.txt`` and ``interfaces.txt`` hold this run's lists). Sign-off
+does not judge ports.
+
+- Output pins: 901, worst slew 68.3 ps (``s_axil_rresp[0]``, a constant
+  output), median 44.0 ps, none over 150 ps (run 13: 68.1 ps).
+- Worst in-tile delay of each interface against its budget: edge stream
+  input +74.6 ps (``edge_valid``, run 13: +79.1 ps) and output +305.8 ps,
+  AXI4 read input +78.4 ps and output +96.3 ps, result stream input +92.4
+  ps and output +97.5 ps, pass-through input +241.3 ps and output +340.9 ps,
+  AXI4-Lite +715.4 ps or more.
+- ``routed.png`` (both levels) drawn from this run's final databases by
+  ``make layout-images``.
+
+Project checks run beside the sign-off run
+------------------------------------------
+
+``make check-scan check-reset-x`` on this run's hand-off netlists, started
+at 04:33 beside the top's sign-off run (7.2 minutes):
+
+- ``check-scan-slice``: two chains of 1,299 flops, the order the same as
+  the view, ``SCAN PASS``.
+- ``check-scan-tile``: 20 chains (16 of 1,299 and four of 2,192 flops),
+  29,552 flops in the order of the view; shift and capture pass from two
+  random starts, and the 384 captured bits that depend on the start are all
+  on the masked-flop list (2,672 flops, from 5,120 SRAM output bits).
+- ``check-reset-x``: ``RESET X PASS``.
+
 The rest of this record is written as the run goes on.
