@@ -21,8 +21,9 @@ second ECO round outside ``make``. Top run 12 rebuilt the top through
 AXI4-Lite inputs. Top run 13 is the clean run, one ``make signoff`` from a
 fresh clone with that class fixed at its cause; its sign-off run of the top
 failed only the port skew of the pass-through's output registers (98.2 ps
-at SS against 62.5 ps), and top run 14 redoes its ECO round with that clock
-gate delayed. The views are not yet released. Every figure of the top given below is top run 11's unless it
+at SS against 62.5 ps), and top run 14, its ECO round redone with that clock
+gate delayed, gives ``SIGNOFF PASS`` (28 checks). The views are not yet
+released. Every figure of the top given below is top run 11's unless it
 names another run, and will be replaced by the clean run's once that run is
 signed off.
 
@@ -801,8 +802,9 @@ Open items
 - Sign-off from a clean checkout. The slice's passes (slice run 12). The
   top's clean run (top run 13) was built through ``make`` alone to its final
   layout and views; its sign-off run failed only ``clocks`` (port skew of the
-  pass-through's output registers), and top run 14 redoes its ECO round with
-  their clock gate delayed. The views are released only from a run that passes whole, and
+  pass-through's output registers), and top run 14, its ECO round redone
+  with their clock gate delayed, passes (``SIGNOFF PASS``). The release
+  runs and the hand-off manifest are still to be made. The views are released only from a run that passes whole, and
   the manifest must then be made again at a commit without local changes.
 - The top's Liberty views carry no arc for the 106 AXI4-Lite ports or
   ``lite_rst_n`` (top run 11), and no view models the ``shift`` mode. The

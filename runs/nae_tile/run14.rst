@@ -106,4 +106,43 @@ at 04:33 beside the top's sign-off run (7.2 minutes):
   on the masked-flop list (2,672 flops, from 5,120 SRAM output bits).
 - ``check-reset-x``: ``RESET X PASS``.
 
-The rest of this record is written as the run goes on.
+Sign-off runs
+-------------
+
+- Slice: ``signoff run signoff/nae_slice.toml -j 6 --record`` beside the
+  top's ECO round (02:59 to 03:17 UTC): ``SIGNOFF PASS nae_slice: 27
+  passed``, the figures of slice runs 11 and 12.
+- Top: ``signoff run signoff/nae_tile.toml -j 14 --record`` (04:32 to 06:17
+  UTC, 105 minutes, 20.6 GB at its peak), at commit aadc35f, whose
+  scripts are those of f95d510::
+
+    SIGNOFF PASS nae_tile: 28 passed; not applicable: lock, frozen,
+      antenna, rebuilt, faults, record
+    PASS  clocks       13 of 13 items passed
+          port_skew/func/SS/clk 0.035573 ns (at most 0.0625),
+            u_miss_side/gen_fill[6]...feature[1]$_DFF_P_/CLK at 0.6432,
+            mean 0.6076; 0 of 1805 port registers over
+
+  (``lock`` is not applicable in a clone outside the project's own
+  folder; ``signoff lock`` passes in the project.)
+
+Figures (``report.json`` of this run, ``runs/signoff.csv``):
+
+- Setup: functional +60.4 ps at SS, +194.1 ps at TT, +270.2 ps at FF;
+  shift +1,177.9 ps at SS.
+- Hold: functional +16.2 ps at SS, +24.3 ps at TT, +5.4 ps at FF; shift
+  +30.3 ps at SS, +21.4 ps at TT, +5.4 ps at FF.
+- Port skew at SS 35.6 ps in functional mode (run 13: 97.8 ps; limit
+  62.5 ps); the pass-through's output registers at 0.601 ns on average
+  against the mean of 0.608 ns, the earliest at 0.574 ns. Clock-pin slew
+  46.4 ps.
+- Slew at most 231.1 ps at SS (limit 320 ps), capacitance at most 4.6 fF.
+- 1,191,155 um of wire, 684,942 vias, 0 router violations, ``drc`` and
+  ``lvs`` pass; 63,080 placed cells, 8,434.5 um2 of cell area.
+- Power 126.89 mW at the workload; IR drop 1.34% (9.35 mV).
+
+Hold at FF fell from +9.4 ps (run 13) to +5.4 ps; the ECO round's FF
+session read +12.1 ps with its new nets unextracted.
+
+The rest of this record (the project's checks after the sign-off run) is
+written as the run goes on.
