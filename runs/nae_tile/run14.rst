@@ -144,5 +144,24 @@ Figures (``report.json`` of this run, ``runs/signoff.csv``):
 Hold at FF fell from +9.4 ps (run 13) to +5.4 ps; the ECO round's FF
 session read +12.1 ps with its new nets unextracted.
 
-The rest of this record (the project's checks after the sign-off run) is
-written as the run goes on.
+Project checks after the sign-off run
+-------------------------------------
+
+``make check-all`` began at 06:17 UTC on this sign-off run's netlists and
+extraction. ``check-flat`` (one session per mode and corner) **fails** on
+one endpoint:
+
+- func SS: setup +62.0 ps, hold +0.6 ps (``edge_data[62]`` into
+  ``u_edge_intake/skid_edge[62]``); func FF hold +5.4 ps.
+- shift SS: setup +1,177.9 ps, **hold -1.5 ps** (1 endpoint,
+  ``edge_data[62]`` into ``u_edge_intake/skid_edge[62]``, then
+  ``rst_n`` at +5.7 ps); shift FF hold +4.7 ps.
+
+Sign-off's own hold at SS is +16.2 ps (functional) and +30.3 ps (shift) on
+the top alone. In flat timing the input delays refer to the mean arrival of
+all registers, the slices' included, and the edge input's hold path, which
+top run 11 read at +8.8 ps in shift at SS, is now the worst; the cause is
+not yet read in full. ``check-ir`` had begun (the slice's and the top's
+power read back, the slice's drop 0.589% and 0.669% of 0.75%) and
+``check-targets`` had not, when the session's landing time came; neither is
+recorded as passed.

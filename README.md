@@ -89,9 +89,12 @@ is empty):
   first sign-off run, top run 13, failed only `clocks` (L7); top run 14
   redoes the ECO round and what follows in the same clone and build folder.
   The project's checks on top run 14: `make check-scan check-reset-x` pass
-  (`runs/nae_tile/run14.rst`); `make check-all` (flat timing, IR per
-  instance, targets) ran after the sign-off run and is recorded in
-  `runs/nae_tile/run14.rst` as far as it got. Hold at FF is +5.4 ps
+  (`runs/nae_tile/run14.rst`). `make check-flat` **fails** on one endpoint:
+  hold -1.5 ps in shift mode at SS from the input `edge_data[62]` into
+  `u_edge_intake/skid_edge[62]` (functional SS +0.6 ps), where the input
+  delays refer to the mean of all registers, the slices' included; sign-off
+  reads the top's hold at +16.2 ps (functional) and +30.3 ps (shift) at SS.
+  `check-ir` and `check-targets` had not finished on run 14. Hold at FF is +5.4 ps
   (run 13: +9.4 ps). The clean run misses the 6-hour target: the top's build
   alone took 4 hours 47 minutes, and the whole clean run with the second ECO
   round spread over two sessions.
