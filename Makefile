@@ -35,9 +35,10 @@ test-flow:
 # each part go to build/signoff_times.txt, and those of each flow stage to build/LEVEL/logs/stage_times.txt.
 # RECORD=1 passes --record to both sign-off runs, which then write their main figures to
 # runs/signoff.csv (commit the file after a run of record); without it the check 'record' compares
-# the run with the committed figures
+# the run with the committed figures. RELEASE=1 passes --release to both sign-off runs, which then
+# judge the release bars (nothing may be open) in place of the whole run's
 SLICE_SIGNOFF_JOBS ?= 6
-SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 TIMED = /usr/bin/time -a -o build/signoff_times.txt -f "%C: start $$(date -u +%FT%TZ) elapsed %e s peak %M kB exit %x"
 signoff:
 	mkdir -p build; status=0; \

@@ -8,7 +8,9 @@
 # the margin (at most four). A buffer costs about 30 ps of setup at SS: an input whose setup slack
 # at SS ($BUILD/eco_setup.txt, inputs under 100 ps) would fall under 15 ps is left, and named in
 # the log. repair_timing -hold was not used here: it reads only this session's corner, and so
-# cannot keep the slow corner's setup.
+# cannot keep the slow corner's setup. A path from an input port counts with its slack read against
+# the tile's mean clock arrival read flat too, where that is earlier than the top's
+# (flow/nae_tile/flat_reference.tcl).
 #
 # Route: a first ECO round of top run 10 routed the block from a new global route, which changed
 # wires that no edit touched (a serializer net's wire grew from 27.3 to 35.4 fF, and setup at SS fell
@@ -194,19 +196,21 @@ foreach key [lsort [dict keys $shift_need]] {
 }
 puts "ECO: $shift_buffers buffers for shift hold on [dict size $spent] register inputs"
 set hold_buffers $shift_buffers
+# input paths read against the tile's flat mean clock arrival as well (flow/nae_tile/flat_reference.tcl)
+source flow/nae_tile/flat_reference.tcl
+set offsets [flat_offsets FF]
 for {set round 0} {$round < $hold_rounds} {incr round} {
   set mended 0
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max $hold_margin] {
-    set iterm [sta::sta_to_db_pin [$path_end pin]]
-    set slack [sta::format_time [$path_end slack] 2]
+  foreach endpoint [hold_endpoints $hold_margin $offsets] {
+    lassign $endpoint pin slack
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
-      puts "ECO: hold at [get_full_name [$path_end pin]] ($slack ps) is not a cell pin; left"
+      puts "ECO: hold at [get_full_name $pin] ($slack ps) is not a cell pin; left"
       continue
     }
     set inst [$iterm getInst]
     if {[$inst isBlock] || [$inst findITerm CLK] eq "NULL"} {
-      puts "ECO: hold at [get_full_name [$path_end pin]] ($slack ps) is not a register input; left"
+      puts "ECO: hold at [get_full_name $pin] ($slack ps) is not a register input; left"
       continue
     }
     set key "[$inst getName]/[[$iterm getMTerm] getName]"

@@ -13,6 +13,9 @@
 # repair. An endpoint that is no register input (an output port or a slice's pin) is named in the
 # log and in the file with the word 'port'; the FF session names it again and leaves it, and the
 # sign-off run judges it.
+#
+# A path from an input port counts with its slack read against the tile's mean clock arrival read
+# flat too, where that is earlier than the top's (flow/nae_tile/flat_reference.tcl).
 source flow/scripts/checks.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
@@ -47,13 +50,14 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1
 set file [open $build/eco_shift_hold_$corner.txt w]
 set count 0
 set ports 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max $margin] {
-  set slack [sta::format_time [$path_end slack] 2]
-  set iterm [sta::sta_to_db_pin [$path_end pin]]
+# input paths read against the tile's flat mean clock arrival as well (flow/nae_tile/flat_reference.tcl)
+source flow/nae_tile/flat_reference.tcl
+foreach endpoint [hold_endpoints $margin [flat_offsets $corner]] {
+  lassign $endpoint pin slack
+  set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] isBlock] || [[$iterm getInst] findITerm CLK] eq "NULL"} {
-    puts "ECO: shift hold at [get_full_name [$path_end pin]] ($slack ps) is not a register input"
-    puts $file [list port [get_full_name [$path_end pin]] $slack]
+    puts "ECO: shift hold at [get_full_name $pin] ($slack ps) is not a register input"
+    puts $file [list port [get_full_name $pin] $slack]
     incr ports
     continue
   }

@@ -154,12 +154,15 @@ TILE_ECO_SLEW_TARGET = 270
 TILE_ECO_SETUP_TARGET = 25
 TILE_ECO_HOLD_MARGIN = 12
 TILE_ECO_SHIFT_HOLD_MARGIN = 10
+# the slice's hand-off netlist, extraction and constraints, from which flow/nae_tile/slice_clock.tcl
+# reads the slice's own clock arrival for the input hold read against the tile's flat mean
+TILE_SLICE_CLOCK_FILES = $(addprefix $(TILE_SLICE_VIEWS)/,nae_slice.v nae_slice.spef nae_slice_SS.sdc nae_slice_TT.sdc nae_slice_FF.sdc)
 tile-eco: $(TILE)/11_eco.odb
 $(TILE)/11_eco.odb: $(TILE)/10_route.odb FORCE
 	$(call hashed,$@,$< flow/scripts/rename_instances.tcl flow/scripts/extract.tcl flow/scripts/cuts.tcl \
 	    flow/nae_tile/eco_slow.tcl flow/nae_tile/eco_shift.tcl flow/nae_tile/eco_edits.tcl flow/nae_tile/eco.tcl \
-	    flow/scripts/checks.tcl \
-	    $(TILE_SDC) $(TILE_SLICE_FILES),\
+	    flow/nae_tile/slice_clock.tcl flow/nae_tile/flat_reference.tcl flow/scripts/checks.tcl \
+	    $(TILE_SDC) $(TILE_SLICE_FILES) $(TILE_SLICE_CLOCK_FILES),\
 	  export RENAME_DB_IN=$(TILE)/10_route.odb RENAME_DB_OUT=$(TILE)/11_named.odb && \
 	  $(call openroad_stage,$(TILE),flow/scripts/rename_instances.tcl,11_named) && \
 	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$(TILE)/11_named.odb EXTRACT_SPEF=$(TILE)/eco_before.spef && \
@@ -167,6 +170,11 @@ $(TILE)/11_eco.odb: $(TILE)/10_route.odb FORCE
 	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) ECO_SLEW_TARGET=$(TILE_ECO_SLEW_TARGET) \
 	    ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
 	    ECO_SHIFT_HOLD_MARGIN=$(TILE_ECO_SHIFT_HOLD_MARGIN) && \
+	  for corner in SS TT FF; do \
+	    SLICE_CLOCK_CORNER=$$corner BUILD=$(TILE) $(STA) -no_splash -threads $(NUM_CORES) -exit flow/nae_tile/slice_clock.tcl \
+	      > $(TILE)/logs/11_slice_clock_$$corner.log 2>&1 && test -s $(TILE)/slice_clock_$$corner.txt \
+	      || { tail -n 20 $(TILE)/logs/11_slice_clock_$$corner.log; exit 1; }; \
+	  done && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/eco_slow.tcl,11_eco_slow) && \
 	  export ECO_SHIFT_CORNER=SS && $(call openroad_stage,$(TILE),flow/nae_tile/eco_shift.tcl,11_eco_shift_SS) && \
 	  export ECO_SHIFT_CORNER=TT && $(call openroad_stage,$(TILE),flow/nae_tile/eco_shift.tcl,11_eco_shift_TT) && \
