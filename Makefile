@@ -20,7 +20,7 @@ test:
 
 test-function:
 	python3 -m pytest -q tests
-	$(MAKE) check-reset-x check-reset-x-fault
+	$(MAKE) check-reset-x check-reset-x-fault handoff-fault
 	signoff run signoff/nae_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/nae_tile_function
 	signoff run signoff/nae_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/nae_slice_function
 

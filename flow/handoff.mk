@@ -42,3 +42,24 @@ handoff:
 	python3 flow/scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --folder $(HANDOFF) \
 	  $(foreach report,$(HANDOFF_REPORTS),--signoff $(report)) \
 	  $(HANDOFF_FILES)
+
+# the manifest's checks, each seen to fail on a bad input in a folder of its own: a copied file whose
+# SHA-256 differs from the one a sign-off run recorded for its source, and a database that no sign-off
+# run read. Both are judged before the manifest asks git for the commit.
+HANDOFF_FAULT = build/handoff_fault
+.PHONY: handoff-fault
+handoff-fault:
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/copy/nae_tile
+	printf 'signed off\n' > $(HANDOFF_FAULT)/final.odb
+	printf 'changed after sign-off\n' > $(HANDOFF_FAULT)/copy/nae_tile/final.odb
+	printf '{"name": "nae_tile", "verdict": "SIGNOFF PASS", "inputs": {"%s": "%s"}}\n' $(HANDOFF_FAULT)/final.odb \
+	  $$(sha256sum $(HANDOFF_FAULT)/final.odb | cut -c1-64) > $(HANDOFF_FAULT)/signed.json
+	printf '{"name": "nae_tile", "verdict": "SIGNOFF PASS", "inputs": {}}\n' > $(HANDOFF_FAULT)/unread.json
+	! python3 flow/scripts/handoff_manifest.py --run fault --folder $(HANDOFF_FAULT)/copy \
+	  --signoff $(HANDOFF_FAULT)/signed.json nae_tile/final.odb=$(HANDOFF_FAULT)/final.odb > $(HANDOFF_FAULT)/differs.log
+	grep "FAIL handoff: nae_tile/final.odb differs from $(HANDOFF_FAULT)/final.odb as signed off" $(HANDOFF_FAULT)/differs.log
+	cp $(HANDOFF_FAULT)/final.odb $(HANDOFF_FAULT)/copy/nae_tile/final.odb
+	! python3 flow/scripts/handoff_manifest.py --run fault --folder $(HANDOFF_FAULT)/copy \
+	  --signoff $(HANDOFF_FAULT)/unread.json nae_tile/final.odb=$(HANDOFF_FAULT)/final.odb > $(HANDOFF_FAULT)/unread.log
+	grep "FAIL handoff: $(HANDOFF_FAULT)/final.odb is not among the inputs of the sign-off runs" $(HANDOFF_FAULT)/unread.log
+	@echo "PASS handoff-fault: both bad inputs fail the manifest"

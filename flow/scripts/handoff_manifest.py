@@ -63,14 +63,6 @@ for report in args.signoff:
     verdicts.append(f"{content['name']} {content['verdict']}, {kind} ({report})")
     recorded.update(content["inputs"])
 
-# checkout
-try:
-    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
-                             check=True).stdout.strip()
-except (OSError, subprocess.CalledProcessError) as error:
-    fail(f"no git commit: {error}")
-
 rows = []
 for entry in args.files:
     target, _, source = entry.partition("=")
@@ -85,6 +77,14 @@ for entry in args.files:
         fail(f"{source} is not among the inputs of the sign-off runs")
     rows.append((level, name, view(level, name), path.stat().st_size, digest,
                  "same" if source in recorded else "-", source))
+
+# checkout, after the files are judged
+try:
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                             check=True).stdout.strip()
+except (OSError, subprocess.CalledProcessError) as error:
+    fail(f"no git commit: {error}")
 
 notes = []
 for level in dict.fromkeys(row[0] for row in rows):
