@@ -42,6 +42,10 @@ def view(level, name):
         return "SDC func"
     if name == f"{level}_shift.sdc":
         return "SDC shift"
+    if name == f"{level}_scan_chains.txt":
+        return "scan order"
+    if name == f"{level}_masked_flops.txt":
+        return "scan mask"
     found = re.fullmatch(rf"{level}_(SS|TT|FF)\.(lib|spef)", name)
     if found:
         return f"{'Liberty' if found.group(2) == 'lib' else 'SPEF'} {found.group(1)}"
