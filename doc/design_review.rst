@@ -420,3 +420,30 @@ ECO round follows it.
        new nets without parasitics). The tree stage itself does not yet
        balance the gated branch.
      - sign-off ``clocks`` of top run 13; the ECO round of top run 14
+   * - L8
+     - The SDC counts the input delays from the mean clock arrival at the
+       registers of the level timed. At the top, with the slices as timing
+       models, that is the mean of the top's 8,775 registers; the project's
+       flat timing check reads the tile flat, where the mean takes in the
+       slices' 20,784 registers too. The tree clocks those earlier than the
+       top's (top run 14, shift mode at SS: 577.7 ps for all registers
+       against 608.0 ps for the top's), so an input path's hold is about
+       30 ps shorter read flat. In top run 14 sign-off passed with shift
+       hold +30.3 ps at SS, while flat timing read -1.5 ps from
+       ``edge_data[62]`` into ``u_edge_intake/skid_edge[62]``. The gate delay
+       of L7 widened the gap by about 6 ps.
+     - medium
+     - The ECO round reads each input path's hold against the flat mean as
+       well, where that is earlier: a session in sta writes the slice's own
+       mean clock arrival from its clock pin at each corner (from its
+       hand-off netlist and extraction), and the shift and FF sessions add it
+       to the arrival at each slice instance's clock pin to estimate the flat
+       mean. On top run 14's final layout the estimate gave an offset of
+       -34.1 ps at SS, against -30.3 ps read flat (the slice's clock port
+       is driven ideally in that session), and -13.8 ps at FF. In top run
+       15 the shift sessions put one buffer on each of five ``edge_data``
+       inputs and on ``rst_n`` for it, and flat timing reads hold +7.6 ps in
+       shift mode and +7.4 ps in functional mode at SS. The tree stage does
+       not yet bring the slices' registers to the top's mean.
+     - ``make check-flat`` on top run 14; the ECO round and ``make
+       check-flat`` of top run 15

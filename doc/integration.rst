@@ -7,25 +7,22 @@ eight instances of the hardened partition ``nae_slice``. ``u_slice0`` to
 ``u_slice7`` the south row (MX), with the top's own logic in a spine between
 them. The chip places 16 tiles. A tile is 569.7 x 382.32 um, runs at 800 MHz
 and is routed on M1 to M7, with M8 and M9 carrying power only. It is powered
-from a bump array over the whole tile. As placed in top run 11 and slice run
-11 it holds 292,600 instances, 48 of them SRAMs, with fill cells not counted.
+from a bump array over the whole tile. As placed in top run 15 and slice run
+12 it holds 295,633 instances, 48 of them SRAMs, with fill cells not counted.
 The ports, registers and their behaviour are specified in the NAE tile
 interface, and the internal design in the NAE tile specification.
 
-The slice passes its whole sign-off run and its release run from a clean
-checkout (slice run 12, ``SIGNOFF PASS``). The top with its eight slice
-instances passed its whole sign-off run in top run 11 (``SIGNOFF PASS``, 29
-checks), whose layout was built stage by stage over top runs 8 to 11 with a
-second ECO round outside ``make``. Top run 12 rebuilt the top through
-``make`` alone and failed sign-off only on hold in shift mode at five
-AXI4-Lite inputs. Top run 13 is the clean run, one ``make signoff`` from a
-fresh clone with that class fixed at its cause; its sign-off run of the top
-failed only the port skew of the pass-through's output registers (98.2 ps
-at SS against 62.5 ps), and top run 14, its ECO round redone with that clock
-gate delayed, gives ``SIGNOFF PASS`` (28 checks). The views are not yet
-released. Every figure of the top given below is top run 11's unless it
-names another run, and will be replaced by the clean run's once that run is
-signed off.
+This is release 1.0. Both levels were built from a clean checkout by one
+``make signoff`` and pass their release sign-off runs (``signoff run
+--release``, nothing open): the slice in slice run 12 (``SIGNOFF PASS``, 28
+checks) and the top with its eight slice instances in top run 15
+(``SIGNOFF PASS``, 29 checks). The project's own checks (flat timing across
+the hierarchy, IR drop per slice instance, scan shift, the four-state reset
+simulation and the targets that sign-off does not measure) pass on the same
+layout. Every figure below is top run 15's or slice run 12's (whose figures
+are slice run 11's bit for bit) unless it names another run. The hand-off
+set and the SHA-256 of each file are in the release's manifest
+(``runs/handoff_manifest.txt``).
 
 Ports by edge
 -------------
@@ -122,7 +119,7 @@ top look 25 ps better than it was. The top's views are written against the
 slice's view of the same corner. The views model the ``func`` mode only, and
 no view is written for ``shift``.
 
-In the views of top run 11, ``lite_phase`` carries setup and hold arcs
+In the views of top run 15, ``lite_phase`` carries setup and hold arcs
 against ``clk`` and ``rst_n`` a setup arc, and 118 of the 1,834 pins carry no
 arc. These are the 106 AXI4-Lite ports, ``lite_rst_n``, ``scan_en``,
 ``scan_mode``, the seven constant bits ``m_axi_araddr[6:0]`` and the two
@@ -137,24 +134,28 @@ files, and DRC and LVS took them as black boxes at their LEF pins.
 Manifest
 ~~~~~~~~
 
-``make handoff HANDOFF_RUN="top run 11, slice run 11"`` copies both levels'
-views, as ``slice-handoff`` and ``tile-handoff`` left them, into
-``build/handoff/LEVEL/``. ``flow/scripts/handoff_manifest.py`` then writes
+``make handoff HANDOFF_RUN="..."`` copies both levels' views, as
+``slice-handoff`` and ``tile-handoff`` left them, the scan chain order views
+and the masked-flop list into ``build/handoff/LEVEL/``.
+``flow/scripts/handoff_manifest.py`` then writes
 ``build/handoff/manifest.txt``. The target rebuilds nothing. The manifest
 names the run, the commit (and whether tracked files had local changes) and
-the verdict of each level's sign-off report. For each file it gives the
-level, view, size, SHA-256 and source, and marks the file ``same`` where a
-sign-off run read that source and recorded the same SHA-256. The target
-fails when the run is not named, a file is missing or empty, a file differs
+the verdict of each sign-off report that ``HANDOFF_REPORTS`` lists, marked as
+a sign-off or a release run. For each file it gives the level, view, size,
+SHA-256 and source, and marks the file ``same`` where a sign-off run read that
+source and recorded the same SHA-256. The target fails when the run is not
+named, a file is missing or empty, a file is of no known view, a file differs
 from its source as signed off, or a database or GDS is not among the inputs
-of the sign-off runs.
+of the sign-off runs. ``make handoff-fault`` (in CI) shows the last two
+checks failing on bad inputs.
 
-The manifest made for top run 11 and slice run 11 was written at commit
-186cc9c with local changes to tracked files. It marks both databases, both
-GDS files, the four SDC files and the slice's LEF and Liberty views as signed
-off. The top's LEF and Liberty views, both netlists and both SPEF files are
-not among the inputs that the sign-off runs recorded, so the manifest gives
-only their checksums.
+Release 1.0's manifest (``runs/handoff_manifest.txt``) was written for top run
+15 and slice run 12 at commit 956c14a without local changes, from the two
+release runs, both PASS. It lists 27 files. Both databases, both GDS files,
+the four SDC files and the slice's LEF and Liberty views are marked as signed
+off. The top's LEF and Liberty views, both netlists, both SPEF files and the
+scan views are not among the inputs that the sign-off runs recorded, so the
+manifest gives only their checksums.
 
 Corners and modes
 -----------------
@@ -210,7 +211,7 @@ Estimates).
      - SS, TT, FF
      - none
 
-Sign-off of top run 11 reads, with extracted parasitics:
+The release run of top run 15 reads, with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -222,19 +223,30 @@ Sign-off of top run 11 reads, with extracted parasitics:
      - hold at TT
      - hold at FF
    * - ``func``
-     - +29.0 ps at the output ``res_data[191]``, +41.7 ps between registers
-     - +20.6 ps
-     - +17.2 ps
-     - +10.2 ps
+     - +63.1 ps from ``lite_phase`` into the clock divider, +91.3 ps at the
+       output ``m_axi_arvalid``
+     - +17.1 ps
+     - +24.8 ps
+     - +5.9 ps
    * - ``shift``
-     - +1,222.5 ps at the outputs, +4,964.5 ps between registers
-     - +22.0 ps
-     - +17.2 ps
-     - +10.2 ps
+     - +1,177.8 ps at the outputs, +5,001.9 ps between registers
+     - +30.9 ps
+     - +24.9 ps
+     - +5.9 ps
 
-Functional setup is +208.9 ps at TT and +276.2 ps at FF. In the ``shift``
-mode the removal check at ``u_core_reset_sync/u_first`` has +19.5 ps at SS,
-+11.0 ps at TT and +8.0 ps at FF, the least slack of the run.
+Functional setup is +196.4 ps at TT and +272.4 ps at FF. In the ``shift``
+mode the removal check at the reset synchronizers has +62.8 ps at SS,
++54.6 ps at TT and +41.5 ps at FF. The least hold slack at FF, +5.9 ps in
+both modes, is a scan link from the park buffer into a pass-through output
+register (``u_pass_through/pt_out_data[238]``, SI).
+
+Read flat, with both netlists and each slice instance's extraction (``make
+check-flat``), the tile has +64.0 ps of setup and +7.4 ps of hold at SS and
++5.9 ps of hold at FF in the ``func`` mode, and +1,177.8 ps of setup and
++7.6 ps of hold at SS and +5.9 ps of hold at FF in the ``shift`` mode. The least hold read flat is at the edge stream inputs: the
+input delays count from the mean arrival at all registers, the slices'
+included, which lies about 27 ps before the mean at the top's own registers
+at SS (NAE tile design review, L8).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -309,7 +321,7 @@ to the four outputs that the reset gates.
 
 The partner's registers must be clocked at the tile's mean arrival, or the
 difference must be taken from the budget. The mean arrivals at the port
-registers in top run 11's sign-off are:
+registers in top run 15's release run are:
 
 .. list-table::
    :header-rows: 1
@@ -322,23 +334,23 @@ registers in top run 11's sign-off are:
      - FF
    * - ``clk`` (``func``)
      - 1,805
-     - 0.577 ns
-     - 0.434 ns
-     - 0.354 ns
+     - 0.605 ns
+     - 0.455 ns
+     - 0.371 ns
    * - ``lite_clk`` (``func``)
      - 96
-     - 0.630 ns
-     - 0.469 ns
-     - 0.375 ns
+     - 0.649 ns
+     - 0.475 ns
+     - 0.374 ns
    * - ``scan_clk`` (``shift``)
      - 8,773
-     - 0.578 ns
-     - 0.435 ns
-     - 0.354 ns
+     - 0.605 ns
+     - 0.455 ns
+     - 0.371 ns
 
-The port registers of ``clk`` lie within 38.5 ps of each other at SS (62.5 ps
-allowed), those of ``lite_clk`` within 1.9 ps and those of ``scan_clk``
-within 66.3 ps (500 ps allowed).
+The port registers of ``clk`` lie within 35.8 ps of their mean at SS
+(62.5 ps allowed), those of ``lite_clk`` within 2.7 ps (125 ps allowed) and
+those of ``scan_clk`` within 62.2 ps (500 ps allowed).
 
 Clocks
 ------
@@ -347,8 +359,8 @@ Clocks
 centre. The register tree drives the top's flops and clock gates. An H-tree of
 BUFx12 drives the eight slice clock pins about 270 ps ahead of the top's
 flops, because each slice's own tree takes about that long at SS. The test
-enable of every clock gate is ``scan_en``. Clock-pin slew is 39.3 ps at TT
-(60 ps allowed) in top run 11.
+enable of every clock gate is ``scan_en``. Clock-pin slew is 46.3 ps at TT
+(60 ps allowed) in top run 15.
 
 ``lite_clk`` (2.5 ns) is made inside the tile. The divider flop
 ``u_clock_divider/u_divider`` samples ``lite_phase`` on ``clk``, and its
@@ -369,9 +381,9 @@ buffer at the root, so that the mux and the lite tree behind it bring
 of the core reset synchronizer hangs on an earlier tree net, so that the reset
 tree behind it meets its budget, and ``rst_n`` reaches it only as an
 asynchronous assertion. ``lite_phase`` is therefore timed against the
-divider's clock pin rather than the mean. In top run 11's SS view its arcs are
-a setup of -170 ps and a hold of 198 ps against the rising edge of ``clk`` at
-the pin.
+divider's clock pin rather than the mean. In top run 15's SS view its arcs are
+a setup of -144.7 ps and a hold of 172.6 ps for rising data (-126.5 ps and
+145.3 ps for falling data) against the rising edge of ``clk`` at the pin.
 
 lite_phase
 ~~~~~~~~~~
@@ -504,10 +516,10 @@ Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. Each link runs from
 a flop's QN to the next flop's SI, so a bit is inverted at each flop it
 passes, and a chain of odd length inverts. The chains hold 29,552 scan flops,
 20,784 in the slices and 8,768 in the top. The six flops of the reset
-synchronizers and the divider flop are not scanned. In top run 11 all 20
+synchronizers and the divider flop are not scanned. In top run 15 all 20
 chains shift and capture on the final netlists (``make check-scan-tile``),
 and the slice's two chains on its own (``make check-scan-slice``, slice run
-11).
+12).
 
 Chain order view
 ~~~~~~~~~~~~~~~~
@@ -528,7 +540,7 @@ pass through its slice instance. The shift simulation then loads and unloads
 each chain and compares its measured length and inversion with the traced
 ones. ``make check-scan-order-fault`` exchanges two neighbouring flops
 (positions 650 and 651 of chain 1) in the slice's view and must fail at
-exactly those positions. On the netlists of top run 11 and slice run 11 the
+exactly those positions. On the netlists of top run 15 and slice run 12 the
 traced order equals the view on all 20 chains (29,552 flops).
 
 Masked flops
@@ -540,7 +552,7 @@ value, and so does a flop behind a clock gate whose enable it reaches. ``make
 scan-masked-flops`` (``tb/scan/masked_flops.py``) finds these flops in the two
 netlists and writes them to ``build/sim_checks/scan/masked_flops.txt``, one
 instance name a line, for the pattern generator to mask at capture. On the
-netlists of top run 11 and slice run 11 the list holds 2,672 of the 29,552
+netlists of top run 15 and slice run 12 the list holds 2,672 of the 29,552
 scan flops, all in the slices (334 in each instance):
 
 .. list-table::
@@ -571,7 +583,9 @@ scan flops, all in the slices (334 in each instance):
 
 ``make check-scan-tile`` shifts from two random starts in Verilator and
 treats a captured bit that differs between them as unknown. It allows the
-bits of this list to differ and fails on any other.
+bits of this list to differ and fails on any other. In top run 15, 384
+captured bits differed between the two starts, all of them tag victim
+registers on the list.
 
 Constant outputs
 ----------------
@@ -600,7 +614,8 @@ buffer (a BUFx6f) drove up to about 160 um of wire to its pin. The ports read
 up to 411 ps of slew at SS into the SDC's 10 fF. From top run 12 on, the
 placement repair stage (``flow/nae_tile/repair.tcl``) gives each of the nine
 ports a tie cell of its own beside its pin and moves the port's buffer next
-to it.
+to it. In top run 15 they read at most 68.2 ps at SS
+(``runs/nae_tile/port_slew.txt``).
 
 AXI4 read port
 ~~~~~~~~~~~~~~
@@ -651,10 +666,10 @@ Power is taken at TT in the ``func`` mode, with the activity of the tile
 testbench's run ``test=workload``. That run is a sustained all-hit gather of
 destinations with exactly 12 edges, whose feature and weight values invert
 from one cycle to the next (NAE tile specification, Verification). In top run
-11's sign-off it lasts 2,680.875 ns (2,145 cycles of ``clk``), reset and tag
+15's sign-off it lasts 2,680.875 ns (2,145 cycles of ``clk``), reset and tag
 initialization included, and its all-hit window runs from 763.125 to
 2,561.875 ns with 1,440 hit edges in 1,440 cycles. The power is the energy of
-the whole run over its length (339.42 nJ over 2,680.875 ns). The activity
+the whole run over its length (about 340.2 nJ over 2,680.875 ns). The activity
 comes from a simulation without cell delays, so glitch power is left out. The
 slice's sign-off takes its activity from the same testbench run.
 
@@ -666,20 +681,20 @@ slice's sign-off takes its activity from the same testbench run.
      - power
      - run
    * - tile
-     - 126.61 mW
-     - top run 11
+     - 126.89 mW
+     - top run 15
    * - eight slice instances (8 x 13.49 mW)
      - 107.93 mW
-     - slice run 11
-   * - top's own cells (internal 8.54, switching 9.95, leakage 0.19 mW)
-     - 18.68 mW
-     - top run 11
+     - slice run 12
+   * - top's own cells (internal 8.76, switching 10.00, leakage 0.20 mW)
+     - 18.96 mW
+     - top run 15 (sign-off's per-instance power table)
    * - slice
      - 13.49 mW
-     - slice run 11
+     - slice run 12
    * - SRAMs of one slice
      - 6.57 mW
-     - slice run 11
+     - slice run 12
 
 Bumps
 ~~~~~
@@ -707,16 +722,17 @@ power. The top takes 2.25% of it (bumps to the slice pins) and a slice 0.75%
 (its pins to its cells). Static drop is linear in current, so sign-off checks
 1.8% and 0.6% at the workload's power (NAE tile specification, IR drop).
 
-At the workload's power, sign-off reads 1.33% on VSS (9.30 mV at the pins of
-``u_slice3``) and 1.16% on VDD (8.12 mV at ``u_slice2``) in the top (top run
-11), and 0.535% on VSS and 0.471% on VDD in the slice fed at its 27 M6 pin
-shapes a rail (slice run 11).
+At the workload's power, sign-off reads 1.34% on VSS (9.35 mV at the pins of
+``u_slice3``) and 1.16% on VDD (8.09 mV at ``u_slice2``) in the top (top run
+15), and 0.535% on VSS and 0.471% on VDD in the slice fed at its 27 M6 pin
+shapes a rail (slice run 12).
 
 ``make check-ir`` (``scripts/ir_instances.py``) adds, for each instance and
 rail at 1.25 times the workload's power, the top's drop at the instance's
 pins to the slice's own worst drop, 0.589% on VDD and 0.669% on VSS. It read
-the final databases of top run 11 and slice run 11 and wrote
-``runs/nae_tile/ir_instances.txt``:
+the final databases of top run 15 and slice run 12 and wrote
+``runs/nae_tile/ir_instances.txt`` (one report an instance and rail under
+``build/checks/ir/reports``):
 
 .. list-table::
    :header-rows: 1
@@ -728,50 +744,51 @@ the final databases of top run 11 and slice run 11 and wrote
      - VSS top
      - VSS total
    * - ``u_slice0``
-     - 1.337%
-     - 1.926%
-     - 1.344%
+     - 1.339%
+     - 1.928%
+     - 1.345%
      - 2.013%
    * - ``u_slice1``
      - 1.381%
      - 1.970%
-     - 1.467%
-     - 2.136%
+     - 1.466%
+     - 2.134%
    * - ``u_slice2``
-     - 1.481%
-     - 2.070%
-     - 1.520%
-     - 2.188%
+     - 1.476%
+     - 2.065%
+     - 1.517%
+     - 2.185%
    * - ``u_slice3``
-     - 1.452%
-     - 2.041%
-     - 1.747%
-     - 2.416%
+     - 1.454%
+     - 2.043%
+     - 1.756%
+     - 2.425%
    * - ``u_slice4``
      - 1.217%
      - 1.806%
-     - 1.157%
-     - 1.826%
+     - 1.158%
+     - 1.827%
    * - ``u_slice5``
-     - 1.215%
-     - 1.804%
-     - 1.366%
-     - 2.034%
+     - 1.213%
+     - 1.802%
+     - 1.362%
+     - 2.031%
    * - ``u_slice6``
-     - 1.344%
-     - 1.933%
-     - 1.377%
-     - 2.045%
+     - 1.341%
+     - 1.930%
+     - 1.373%
+     - 2.041%
    * - ``u_slice7``
-     - 1.310%
-     - 1.899%
-     - 1.593%
-     - 2.262%
+     - 1.314%
+     - 1.903%
+     - 1.602%
+     - 2.270%
 
-Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.416%
-against 3% (16.91 mV), with the top's share 1.747% of 2.25%. The top's own
-cells drop at most 1.163% on VDD and 1.390% on VSS. Fed at one bump a rail
-(``make check-ir-fault``) the check fails on 34 items, as it must.
+Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.425%
+against 3% (16.98 mV), with the top's share 1.756% of 2.25% (top run 11:
+2.416%). The top's own cells drop at most 0.981% on VDD and 1.397% on VSS.
+Fed at one bump a rail (``make check-ir-fault``) the check fails on 34
+items, as it must (top runs 8 and 9).
 
 Estimates
 ---------
@@ -782,13 +799,13 @@ early, 1.10 late) in place of the 5% of the other cells. These figures rest on
 that view and are estimates:
 
 - the timing of every slice path that starts or ends at an SRAM pin, in the
-  sign-off of slice run 11 (+62.8 ps setup at SS, +8.2 ps hold at FF for the
-  slice as a whole) and in the flat timing of top run 11 (``make
+  sign-off of slice run 12 (+62.8 ps setup at SS, +8.2 ps hold at FF for the
+  slice as a whole) and in the flat timing of top run 15 (``make
   check-flat``)
 - the SRAM power. The run-time copies of the views (``make slice-views``)
   have no power groups, and each SRAM counts the specification's 1.2 mW
   (``fakeram_256x128``) or 0.7 mW (``fakeram_256x64``) at full access rate.
-  The slice's 13.49 mW, the tile's 126.61 mW and every IR drop figure above
+  The slice's 13.49 mW, the tile's 126.89 mW and every IR drop figure above
   are therefore estimates.
 
 Every slice port is registered, so the Liberty views of both levels contain
@@ -799,23 +816,24 @@ on them either.
 Open items
 ----------
 
-- Sign-off from a clean checkout. The slice's passes (slice run 12). The
-  top's clean run (top run 13) was built through ``make`` alone to its final
-  layout and views; its sign-off run failed only ``clocks`` (port skew of the
-  pass-through's output registers), and top run 14, its ECO round redone
-  with their clock gate delayed, passes (``SIGNOFF PASS``). The release
-  runs and the hand-off manifest are still to be made. The views are released only from a run that passes whole, and
-  the manifest must then be made again at a commit without local changes.
-- The top's Liberty views carry no arc for the 106 AXI4-Lite ports or
-  ``lite_rst_n`` (top run 11), and no view models the ``shift`` mode. The
-  sign-off runs did not read the top's LEF or Liberty views.
-- The masked-flop count was 384 by the name pattern of the victim registers,
-  in the random-start comparison of top run 11, and is 2,672 by the
-  netlists. No run record yet shows ``make check-scan-tile`` passing with the
-  list on a final netlist.
-- The constant outputs read up to 411 ps of slew at the port at SS in top run
-  11. Sign-off does not judge ports, and the values never change. From top
-  run 12 on, each has its own tie cell and buffer beside its pin.
+- The clean run misses its 6-hour target: one pass with release 1.0's
+  scripts takes about 7.7 hours on 15 cores (``runs/new_user.rst``).
+- The tree stage clocks the slices' registers before the top's own: at SS
+  the mean over all registers lies 26.7 ps before the top's, and
+  ``u_slice3``'s mean 53.4 ps before it (62.5 ps allowed by ``make
+  check-targets``). Port budgets count from the top's mean, as sign-off
+  reads them; the ECO round holds the input paths to the flat mean as well
+  (NAE tile design review, L8), and a gated branch that the tree leaves
+  early is delayed there too (L7). The tree stage balances neither.
+- Hold at FF is +5.9 ps, under top run 11's +10.2 ps. The ECO round's FF
+  session read +12.1 ps with its new nets unextracted.
+- The top's Liberty views carry no arc for the 106 AXI4-Lite ports,
+  ``lite_rst_n``, ``scan_en``, ``scan_mode`` or the seven constant
+  ``m_axi_araddr`` bits (top run 15), and no view models the ``shift`` mode.
+  The AXI4-Lite port must be timed at chip level on the netlist and SPEF.
+  The sign-off runs did not read the top's LEF or Liberty views.
+- In test mode 2,672 scan flops capture an unknown value behind the disabled
+  SRAMs and must be masked by the pattern generator (see Masked flops).
 - The SRAMs are typical-only and have no layout (see Estimates and Views).
 - The slice's SRAM power reads 6.57 mW at the workload against the
   specification's 6.2 mW: each macro's own power is exactly its specified
@@ -824,12 +842,13 @@ Open items
   tile design review, L3).
 - The power figure is the mean over the whole workload run, reset and tag
   initialization included. The all-hit window's own power is not reported.
-- The ECO stage names its scan-link buffers as their nets, and the top's own
-  repeaters (scan enable tree, register and lite clock roots) are named as
-  the nets they drive. The final stage renames them, but the stages that
-  create them do not yet name them apart.
+- The top's own repeaters (scan enable tree, register and lite clock roots)
+  and the ECO round's buffers are named as the nets they drive. The ECO round
+  and the final stage rename them, but the stages that create them do not
+  yet name them apart.
 - Synthesis gives the top 32,398 cells of its own against the requirements'
-  estimate of 17,000, within the locked ceiling of 34,000.
+  estimate of 17,000, within the locked ceiling of 34,000, and the tile
+  holds 295,633 instances as placed against about 209,000.
 - Surviving mutants, none of which changes what the ports show: the reset of
   the slice's ``s2_valid`` (cleared by the pipeline within two cycles of
   reset, against the minimum of 8), the lite slave's hold of write data

@@ -124,3 +124,10 @@ bench: 86.7% of all mutants (bar 85%) and 100% of the control mutants (bar
     survivor 14 (all): rtl/nae_slice.sv:243: hit_way[1] inverted (Yosys's $dff, pin Q, bit 1 of 2)
     survivor 15 (all): rtl/nae_slice.sv:244: bit 1 of the value after 'if (reset) begin' stuck at 0, in the logic of hit_way (Yosys's $mux, pin Y, bit 1 of 2)
     survivor 16 (all): rtl/nae_slice.sv:263: reset stuck at 0 as the condition of 's2_valid <= 1'b0;', in the logic of s2_valid
+
+The release run was made again in the clean run's last pass (top run 15,
+``make signoff NUM_CORES=14 RELEASE=1`` at commit fbfa04d, 06:54 to 07:12
+UTC), on the same slice build: ``SIGNOFF PASS nae_slice: 28 passed``, with
+the same figures and the ``record`` check passing against
+``runs/signoff.csv``. The top's release run of the same pass reads this
+report in its ``levels`` check.

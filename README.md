@@ -11,19 +11,19 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 ![top layout](runs/nae_tile/routed.png)
 
-Both levels pass their whole sign-off runs from a clean checkout. The clean
-run is one `make signoff` in a fresh clone on a new machine (slice run 12,
-top runs 13 and 14, `runs/nae_slice/signoff.rst`, `runs/nae_tile/run13.rst`,
-`runs/nae_tile/run14.rst`): it built both levels from RTL through `make`
-alone. The slice gives `SIGNOFF PASS` in its whole and release runs. The
-top's first sign-off run (top run 13) failed only `clocks`: the
-pass-through's output registers, behind one clock gate, were clocked up to
-97.8 ps before the mean at SS (NAE tile design review, L7). The ECO round
-now delays such a gate, and top run 14 (the layout above), the same clone
-and build folder with the ECO round and what follows redone, gives
-**`SIGNOFF PASS` at the top** (28 checks, commit aadc35f with the scripts
-of f95d510). The project's own checks on that layout and the release runs
-are in Open; release 1.0 is not yet made.
+Release 1.0 (tag `v1.0`) is signed off at both levels from a clean
+checkout. The clean run is one `make signoff` in a fresh clone on a new
+machine, which built both levels from RTL through `make` alone (slice run
+12; top runs 13 to 15, in the same clone and build folder, each redoing the
+ECO round and what follows after a fix at its cause). Its last pass, top
+run 15 (`make signoff NUM_CORES=14 RELEASE=1` at commit fbfa04d, the
+layout above), gives **`SIGNOFF PASS` in the release runs of both levels**
+(`signoff run --release`: the slice 28 checks, the top 29, nothing open),
+and the project's own checks pass on the same layout (`make check-all
+check-scan check-reset-x`). Release 1.0 changes no design, constraint or
+flow input since fbfa04d; its hand-off manifest is `runs/handoff_manifest.txt`
+(`runs/nae_tile/run15.rst`, `runs/nae_slice/signoff.rst`). What is still
+open is listed under Status.
 
 ## Targets and measured results
 
@@ -33,36 +33,36 @@ on the fakeram macros' typical-only Liberty and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, in the clean run (`make signoff` from a fresh clone on a new machine), with slice run 11's figures bit for bit, in each of its three sign-off runs; the release run `SIGNOFF PASS`, 28 checks | slice run 12, d8c585e to aadc35f (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
-| whole sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR among them), in the clean run; top run 13 failed only `clocks` (port skew 97.8 ps) | top run 14, aadc35f (`runs/nae_tile/run14.rst`, `runs/signoff.csv`) |
+| whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, in the clean run (`make signoff` from a fresh clone on a new machine), with slice run 11's figures bit for bit, in each of its whole sign-off runs; the release run in top run 15's `make signoff RELEASE=1` `SIGNOFF PASS`, 28 checks, nothing open | slice run 12, d8c585e to fbfa04d (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
+| whole sign-off, top | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR, levels and record among them), nothing open, in the clean run; top run 13 failed only `clocks` (port skew 97.8 ps), top run 14 passed its whole run (28 checks) but not the project's flat timing | top run 15, fbfa04d (`runs/nae_tile/run15.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
-| setup at SS, top, functional | slack >= 0 | +60.4 ps (sign-off); every interface at least +74.6 ps in the tile (`edge_valid`, `runs/nae_tile/interfaces.txt`) | top run 14, aadc35f |
-| setup, top, shift | slack >= 0 | +1,177.9 ps (sign-off, SS) | top run 14, aadc35f |
-| hold, top | slack >= 0 | functional +16.2 ps (SS), +24.3 ps (TT), +5.4 ps (FF); shift +30.3 ps (SS), +21.4 ps (TT), +5.4 ps (FF) (sign-off; top run 12 read shift -7.9 ps at SS, fixed in top run 13) | top run 14, aadc35f |
-| global route, top | no overflow | 0 overflows, 21.02% of M2 to M7 in use (`runs/nae_tile/congestion.png`); detailed route 0 violations in nine passes | top run 13, d8c585e (runs 9 to 12: 0 overflows, 20.94% to 21.12%) |
-| slew, top | at most 320 ps | no pin over at any corner; worst 231.1 ps at SS; capacitance at most 4.6 fF of 23.04 (sign-off `electrical`); output pins at most 68.3 ps (`runs/nae_tile/port_slew.txt`) | top run 14, aadc35f |
-| DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 14, aadc35f |
-| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's whole run; port skew 35.6 ps at most at SS (limit 62.5 ps; top run 13: 97.8 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 14, aadc35f |
+| setup at SS, top, functional | slack >= 0 | +63.1 ps (sign-off, `lite_phase` into the divider); every interface at least +73.4 ps in the tile (`m_axi_arready`, `runs/nae_tile/interfaces.txt`) | top run 15, fbfa04d |
+| setup, top, shift | slack >= 0 | +1,177.8 ps (sign-off, SS) | top run 15, fbfa04d |
+| hold, top | slack >= 0 | functional +17.1 ps (SS), +24.8 ps (TT), +5.9 ps (FF); shift +30.9 ps (SS), +24.9 ps (TT), +5.9 ps (FF) (sign-off; top run 12 read shift -7.9 ps at SS, fixed in top run 13) | top run 15, fbfa04d |
+| global route, top | no overflow | 0 overflows, 21.02% of M2 to M7 in use (`runs/nae_tile/congestion.png`); detailed route 0 violations in nine passes, and the ECO round's reroute 0 violations in six | top run 13, d8c585e (runs 9 to 12: 0 overflows, 20.94% to 21.12%); reroute top run 15 |
+| slew, top | at most 320 ps | no pin over at any corner; worst 231.3 ps at SS; capacitance at most 4.6 fF of 23.04 (sign-off `electrical`); output pins at most 68.2 ps (`runs/nae_tile/port_slew.txt`) | top run 15, fbfa04d |
+| DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 15, fbfa04d |
+| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's release run; port skew 35.8 ps at most at SS (limit 62.5 ps; top run 13: 97.8 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 15, fbfa04d |
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
-| SLVT share | at most 32% of cells | slice 0.45%, top 17.78% (10,680 of 60,054 cells; final layouts, `make check-targets`) | slice run 11, top run 11 |
+| SLVT share | at most 32% of cells | slice 0.45%, top 16.66% (final layouts, `make check-targets`) | slice run 12, top run 15 |
 | static IR drop, slice | 0.6% at workload power | VDD 0.47%, VSS 0.535% (sign-off `ir`) | slice run 11 |
-| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.416% (top part 1.747% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes (`runs/nae_tile/ir_instances.txt`) | `make check-ir`, top run 11, slice run 11 |
-| static IR drop, top, and power at the workload | | 1.34% (9.35 mV) with the bumps as sources; 126.89 mW (sign-off `ir`, `power`) | top run 14 |
-| flat timing across the hierarchy | slack >= 0 | func SS setup +18.5 ps, hold +12.0 ps; func FF hold +8.2 ps; shift SS setup +1,222.5 ps, hold +8.8 ps; shift FF hold +6.9 ps (`make check-flat`) | top run 11 |
+| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.425% (top part 1.756% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes; the top's own cells 0.981% (VDD) and 1.397% (VSS) (`runs/nae_tile/ir_instances.txt`; top run 11: 2.416%, at 0.2% less power) | `make check-ir`, top run 15, slice run 12 |
+| static IR drop, top, and power at the workload | | VSS 1.34% (9.35 mV at `u_slice3`), VDD 1.16% (8.09 mV at `u_slice2`) with the bumps as sources; 126.89 mW (sign-off `ir`, `power`) | top run 15 |
+| flat timing across the hierarchy | slack >= 0 | func SS setup +64.0 ps, hold +7.4 ps; func FF hold +5.9 ps; shift SS setup +1,177.8 ps, hold +7.6 ps; shift FF hold +5.9 ps (`make check-flat`; top run 14 read shift SS hold -1.5 ps, NAE tile design review L8) | top run 15, fbfa04d |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
-| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 26.5 ps of the top's at SS and 12.7 ps at FF (limit 62.5 ps); lite flops 0.630 ns against the core's mean of 0.568 ns at SS (`make check-targets`) | top run 11 |
+| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 53.4 ps of the top's at SS (`u_slice3`) and 28.5 ps at FF (limit 62.5 ps; top run 11: 26.5 ps and 12.7 ps); lite flops 0.649 ns against the mean of all registers, 0.578 ns, at SS (`make check-targets`) | top run 15 |
 | hit throughput (peak workload) | 1000 hit edges per 1000 cycles | 1000 | bench `test=workload` |
 | hit path to accumulation | at most 11 cycles | 9 cycles by construction, first result beat 12 edges after a lone hit (asserted) | bench |
 | merge-or-allocate | one cycle, covering the previous cycle's allocation | one cycle at M, exactly one read per source asserted | bench `test=protocol`, `test=deep` |
 | cells, slice | about 24,000 | 21,361 synthesized | slice run 11 |
-| cells, top's own | 32,398 (the specification, Top size; first planned at about 17,000) | 32,398 synthesized, 8,775 of them flops (ceiling 34,000); 60,054 cells and 15,098 taps and end caps as placed | top run 8 (sign-off `size`), top run 11 (`make tile-size`) |
-| instances, whole tile | about 209,000 and 48 SRAMs as placed | 292,600 as placed: the top's 75,152 cells, taps and end caps, eight slices of 27,175 and 48 SRAMs, fill left out (203,286 cells after synthesis) | top run 11, slice run 11 (`make tile-size`) |
-| mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 | CI, 086350b |
-| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges (the release run of the slice passes) | CI, eb67af2; release run of slice run 12, d8c585e |
+| cells, top's own | 32,398 (the specification, Top size; first planned at about 17,000) | 32,398 synthesized, 8,775 of them flops (ceiling 34,000); 63,087 cells and 15,098 taps and end caps as placed | top run 8 (sign-off `size`), top run 15 (`make tile-size`) |
+| instances, whole tile | about 209,000 and 48 SRAMs as placed | 295,633 as placed: the top's 78,185 cells, taps and end caps, eight slices of 27,181 and 48 SRAMs, fill left out (203,286 cells after synthesis); 1.41 times the plan, listed under Status | top run 15, slice run 12 (`make tile-size`) |
+| mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 (96.7% and 95.0%) | CI, 086350b; release run of top run 15, fbfa04d |
+| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges (the release run of the slice passes) | CI, eb67af2; release runs of slice run 12, d8c585e and fbfa04d |
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
-| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist, in the order of the chain view (`make check-scan-tile`) | slice run 12, top run 14 |
+| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist, in the order of the chain view; the 384 start-dependent captured bits all on the masked-flop list (`make check-scan-tile`) | slice run 12, top run 15 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
 | slice power at the workload | | 13.49 mW; the SRAMs' own 6.2 mW exactly as specified, and 0.37 mW of switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 11 |
 
@@ -74,48 +74,46 @@ The slice outline is 130.848 x 145.26 um and the tile outline 569.7 x
 
 Closed: the specification and its review table, both Murphi models, the RTL
 at full size (frozen), the testbench with its eleven runs, mutants and
-coverage at both levels (in CI), the four-state reset simulation (in CI), the
-slice from RTL to GDS with its hand-off views and a passing whole sign-off
-run (rebuilt from the checkout with the same figures), the top from RTL to
-GDS with its hand-off views and a passing whole sign-off run (top run 11),
-and the project's own checks (flat timing, scan shift, IR per instance,
-utilization, SLVT share, clock balance across the levels), each seen to fail
-on its fault case.
+coverage at both levels (in CI), the four-state reset simulation (in CI), both
+levels from RTL to GDS through `make` alone with their hand-off views, the
+release runs of both levels from a clean checkout (`SIGNOFF PASS`, nothing
+open, top run 15 and slice run 12), the project's own checks on that layout
+(flat timing, scan shift, IR per instance, utilization, SLVT share, clock
+balance across the levels), each seen to fail on its fault case, and the
+hand-off set with its manifest (`runs/handoff_manifest.txt`), whose two
+checks are seen to fail on bad inputs (`make handoff-fault`, in CI).
+`signoff/pending` is empty.
 
-Open, with the figures above (records in `runs/nae_tile/`; `signoff/pending`
-is empty):
+Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
 
-- Sign-off from a clean checkout: the top passes in top run 14 (above). Its
-  first sign-off run, top run 13, failed only `clocks` (L7); top run 14
-  redoes the ECO round and what follows in the same clone and build folder.
-  The project's checks on top run 14: `make check-scan check-reset-x` pass
-  (`runs/nae_tile/run14.rst`). `make check-flat` **fails** on one endpoint:
-  hold -1.5 ps in shift mode at SS from the input `edge_data[62]` into
-  `u_edge_intake/skid_edge[62]` (functional SS +0.6 ps), where the input
-  delays refer to the mean of all registers, the slices' included; sign-off
-  reads the top's hold at +16.2 ps (functional) and +30.3 ps (shift) at SS.
-  `check-ir` and `check-targets` had not finished on run 14. Hold at FF is +5.4 ps
-  (run 13: +9.4 ps). The clean run misses the 6-hour target: the top's build
-  alone took 4 hours 47 minutes, and the whole clean run with the second ECO
-  round spread over two sessions.
-- Release 1.0: the top's release run (`signoff run --release`), the
-  hand-off set and its manifest under `runs/`, not yet made.
+- The clean run misses its 6-hour target. One pass with release 1.0's
+  scripts takes about 7.7 hours on 15 cores: the slice 35 minutes, the
+  top's stages to the detailed route 3 hours 20 minutes (top run 13), the
+  ECO round 85 minutes (top run 15), the final stage and views 10 minutes,
+  the top's sign-off run 95 minutes and the project's checks 37
+  minutes. The clean run itself took three passes in one clone (top runs 13 to
+  15), each after a fix at its cause, each resumed from the last stage
+  whose inputs had not changed.
 - The tree stage leaves a gated branch early when its registers stand far
-  from the rest of the tree; the ECO round mends it (L7), the tree stage
-  does not yet. The ECO round's clock buffers are named as the nets they
-  drive, and the final stage renames them.
-- The top's stages repeat bit for bit up to the post-tree stage (run 13 gave
-  run 12's figures there, +11.7 ps), and differ after it where the scripts
-  changed. A clean run closes on its own margins: run 13's route read hold
-  -18.6 ps at FF before its ECO round (run 12: -8.9 ps).
+  from the rest of the tree, and clocks the slices' registers before the
+  top's own: at SS the mean of all registers is 26.7 ps before the top's,
+  and `u_slice3`'s mean 53.4 ps before it, of the 62.5 ps that `make
+  check-targets` allows (top run 11: 26.5 ps). The ECO round delays such a
+  gate (L7) and reads input hold against the tile's flat mean as well (L8);
+  the tree stage balances neither.
 - The hold stage at FF alone (`make tile-hold`) stops short of its 15 ps
-  margin (RSZ-0064): +4.0 ps in run 12, -0.9 ps in run 13, whose repair put
-  in no buffer on its 55 endpoints; the ECO round mends what is left.
-- The IR drop per slice instance at 1.25 times the workload's power passes
-  on every instance and rail (worst `u_slice3` VSS, 2.415% of 3%), with the
-  top's drop read at each instance's pins; the fault case (one bump a rail)
-  fails as it should (top runs 8 and 9); on top runs 9 to 11 the worst is
-  again `u_slice3` VSS, 2.416%. This item is closed.
+  margin (RSZ-0064: -0.9 ps in top run 13, whose repair put in no buffer on
+  its 55 endpoints); the ECO round mends what is left. Hold at FF ends at
+  +5.9 ps in sign-off, under run 11's +10.2 ps: the ECO round's FF session
+  read +12.1 ps with its new nets unextracted.
+- `runs/signoff.csv` holds top run 14's figures, which the release run of
+  top run 15 matched within the record check's 2% (a release cannot
+  record). The lock check is not applicable in a clone outside the
+  project's own folder; `signoff lock` passes in the project.
+- Instances: 295,633 as placed against the requirements' about 209,000
+  (1.41 times): the top synthesizes to 32,398 cells against the 17,000 first
+  planned (NAE tile specification, Top size), and hold buffers (34,091 in
+  the tile) and taps add the rest.
 - Mutants that survive, none of which changes what the ports show: the
   reset of the slice's `s2_valid` (cleared by the pipeline within a reset of
   two cycles, against the minimum of 8), the lite slave's hold of write data
@@ -125,21 +123,23 @@ is empty):
   although its tag is valid (never the case by the specification) and two
   mutants of `hit_way` bit 1, which the top reads only to compare the slices
   with each other. The slice then meets its 85% bar with no mutant to spare.
-- The top's Liberty views of top run 11 carry no timing arc at 118 of their
-  1,834 pins: the 106 AXI4-Lite pins, `lite_rst_n`, `scan_en`, `scan_mode`,
-  the seven constant `m_axi_araddr` bits and the two supply pins.
+- The top's Liberty views carry no timing arc at 118 of their 1,834 pins
+  (top run 15): the 106 AXI4-Lite pins, `lite_rst_n`, `scan_en`,
+  `scan_mode`, the seven constant `m_axi_araddr` bits and the two supply
+  pins. The AXI4-Lite port must be timed at chip level on the netlist and
+  SPEF.
 - In test mode, 2,672 of the 29,552 scan flops capture a value that an SRAM
   output reaches while `scan_mode` holds the SRAMs disabled (the list that
   `make scan-masked-flops` writes from the netlists, for the pattern
-  generator to mask; 334 in each slice). The shift simulation drains zeros
-  before its capture, so only 384 of them (all victim registers) differed
-  between its two random starts.
+  generator to mask; 334 in each slice).
 - The SDC sets no clock-path slew limit, so no own clock-slew script is
   needed; sign-off's `clocks` check measures clock-pin slew.
 - The top's own repeaters (scan enable tree, register and lite clock roots)
-  are named as the nets they drive; the ECO round renames them before its
-  extraction (571 in top run 12), but the stages that create them do not
-  yet name them apart.
+  and the ECO round's clock buffers are named as the nets they drive; the
+  ECO round and the final stage rename them, but the stages that create them
+  do not yet name them apart.
+- The SRAMs have a typical-only view and no layout, so every figure through
+  an SRAM, the SRAM power and every IR figure are estimates.
 
 ## Using the repository
 
@@ -152,17 +152,17 @@ the Debian and PyPI packages.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: reference model tests, the four-state reset simulation with its fault case, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its floorplan, scan and constraint checks, and `signoff run --early` on both levels |
+| `make test` | the CI checks: reference model tests, the four-state reset simulation with its fault case, the hand-off manifest's fault cases (`make handoff-fault`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its floorplan, scan and constraint checks, and `signoff run --early` on both levels |
 | `make sim` | every bench run in Verilator, outside the sign-off command |
 | `make model` | both Murphi models (about three minutes, outside CI) |
 | `make slice-placed`, `make tile-placed` | a level through detailed placement; each stage's database is saved in `build/LEVEL/` and is redone only when the content of its inputs changes |
 | `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, a hold stage at FF alone after global route, `make tile-hold`, and one ECO round on the extracted route, `make tile-eco`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make tile-eco-report` | the top after the ECO round timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
-| `make handoff HANDOFF_RUN=...` | collects both levels' hand-off set under `build/handoff/` and writes its manifest (size, SHA-256, commit, run) |
+| `make handoff HANDOFF_RUN=...` | collects both levels' hand-off set (databases, GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, scan order views, masked flops) under `build/handoff/` and writes its manifest (size, SHA-256, commit, run, the verdicts of the reports in `HANDOFF_REPORTS`); release 1.0's is `runs/handoff_manifest.txt` |
 | `make tile-size`, `make tile-interfaces`, `make tile-port-slew` | the top's cells by unit and the tile's instances as placed; the worst in-tile delay of each interface at SS; the slew at every output pin at SS (`runs/nae_tile/interfaces.txt`, `port_slew.txt`) |
 | `make tile-scan-view`, `make scan-masked-flops` | the tile's 20-chain order view from the stitching stages' lists, and the flops that capture an unknown value in test mode |
 | `make slice-congestion`, `make tile-congestion`, `make layout-images` | the routing demand map of each level's global route and the pictures of both routed layouts, under `runs/` |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice (beside the top's build) and then on the top, and the project's own checks; about six hours on 15 cores, outside CI; `RECORD=1` has both sign-off runs write their figures to `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice (beside the top's build) and then on the top, and the project's own checks; about 7.7 hours on 15 cores, outside CI; `RECORD=1` has both sign-off runs write their figures to `runs/signoff.csv`, and `RELEASE=1` makes both of them release runs (`signoff run --release`), which compare their figures with `runs/signoff.csv` |
 | `make check-all` | flat timing across the hierarchy, IR drop per slice instance at 1.25 times the workload's power against the bump map, and the targets that the command does not measure (from the whole sign-off runs in `build/signoff/`) |
 | `make check-scan`, `make check-reset-x` | scan shift simulation through every chain of the final netlists, and the four-state reset simulation of the RTL in Icarus |
 
