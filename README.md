@@ -20,8 +20,10 @@ run 15 (`make signoff NUM_CORES=14 RELEASE=1` at commit fbfa04d, the
 layout above), gives **`SIGNOFF PASS` in the release runs of both levels**
 (`signoff run --release`: the slice 28 checks, the top 29, nothing open),
 and the project's own checks pass on the same layout (`make check-all
-check-scan check-reset-x`). Release 1.0 changes no design, constraint or
-flow input since fbfa04d; its hand-off manifest is `runs/handoff_manifest.txt`
+check-scan check-reset-x`). Since fbfa04d, release 1.0 changes no RTL,
+constraint or layout stage; only the hand-off manifest's script and its fault
+test (commits bc7c244 and 956c14a) and the records changed. Its hand-off
+manifest, written at 956c14a, is `runs/handoff_manifest.txt`
 (`runs/nae_tile/run15.rst`, `runs/nae_slice/signoff.rst`). What is still
 open is listed under Status.
 
