@@ -1238,9 +1238,13 @@ taps and end caps.
 IR drop
 ~~~~~~~
 
-The limit is 3% per rail at 1.25 times the peak-workload power. Static drop is
-linear in current, so this is 3% / 1.25 = 2.4% at the workload's power, which
-is what the analysis runs. The levels' drops add, so the limit is shared:
+The limit is 3% per rail at 1.25 times the peak-workload power. The peak
+workload's power is the mean over the all-hit window of ``test=workload``,
+from ``FIGURE window_start_ns`` to ``FIGURE window_end_ns``, in which every
+slice takes one hit edge per cycle on complementing data. The reset and the
+tag initialization before the window, and the drain after it, are left out.
+Static drop is linear in current, so this is 3% / 1.25 = 2.4% at the window's
+power, which is what the analysis runs. The levels' drops add, so the limit is shared:
 
 .. list-table::
    :header-rows: 1
@@ -1305,7 +1309,9 @@ destinations with exactly 12 edges, whose feature and weight values are
 maximum-distance complement pairs from multiple controlled antirandom
 testing, so that they invert from one cycle to the next. It prints
 ``FIGURE hit_edges_per_kcycle N``, the hit edges taken per 1,000 cycles in
-the all-hit window, which must be 1,000, and it gives the activity for power.
+the all-hit window, which must be 1,000, and the window's bounds as
+``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. Power and IR drop are
+taken over that window.
 
 The project's own checks cover what the sign-off command does not: a scan
 shift through every chain of each final netlist, a four-state reset

@@ -19,6 +19,11 @@ output_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# the all-hit window of test=workload, without the reset, tag initialization and drain around it
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # the kit's typical views without their power groups, since power.macro_mw gives the SRAM power
 [[macro]]
 name = "fakeram_256x128"

@@ -100,6 +100,9 @@ reason = "scan_mode bypasses both synchronizers, and the tester holds the resets
 # each fed at three points on its own M9 strap under the 16 um pad (VDD 4.8 um east of the bump center,
 # VSS 4.8 um west)
 [power]
+# the all-hit window of test=workload, without the reset, tag initialization and drain around it
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [
   ["M9", 29.8, 19.0], ["M9", 29.8, 25.0], ["M9", 29.8, 31.0], ["M9", 29.8, 119.0], ["M9", 29.8, 125.0], ["M9", 29.8, 131.0],
   ["M9", 29.8, 219.0], ["M9", 29.8, 225.0], ["M9", 29.8, 231.0], ["M9", 29.8, 319.0], ["M9", 29.8, 325.0], ["M9", 29.8, 331.0],
