@@ -21,10 +21,11 @@ $(TILE)/slice/nae_slice.lef: build/nae_slice/6_placed.odb FORCE
 	      -log $(TILE)/slice/$$corner.log flow/nae_tile/slice_abstract.tcl > /dev/null || exit 1; \
 	  done)
 
-# fixed thread counts, so that a rebuild repeats the run (the placer, the tree builder, repair and
-# the routers give the same result at the same count): synthesis to placement as in top run 8, the
-# clock tree to the hold stage at 7, both detailed routes at 14, the final stage and GDS at 10; the
-# Liberty views take one thread each (below)
+# fixed thread counts, so that a rebuild repeats the run through the global route (the placer, the
+# tree builder, repair and the global router give the same result at the same count, while the
+# detailed route can differ from one machine to another): synthesis to placement as in top run 8,
+# the clock tree to the hold stage at 7, both detailed routes at 14, the final stage and GDS at 10;
+# the Liberty views take one thread each (below)
 $(TILE)/1_synth.v $(TILE)/2_floorplan.odb $(TILE)/3_pdn.odb $(TILE)/4_scan.odb $(TILE)/5_place.odb \
   $(TILE)/6_placed.odb: override private NUM_CORES = 8
 $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb $(TILE)/9_grt.odb \
