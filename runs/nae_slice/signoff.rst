@@ -131,3 +131,75 @@ UTC), on the same slice build: ``SIGNOFF PASS nae_slice: 28 passed``, with
 the same figures and the ``record`` check passing against
 ``runs/signoff.csv``. The top's release run of the same pass reads this
 report in its ``levels`` check.
+
+Slice run 13: power and IR over the all-hit window
+--------------------------------------------------
+
+Release 1.0 took the slice's power over the whole ``test=workload`` run
+(2,680.875 ns), reset and tag initialization included. The specification's
+peak workload is the all-hit window of that run, from 763.125 to
+2,561.875 ns, which the testbench prints as ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns``. Commit 65c418e gives the ``[power]`` table of
+both sign-off configurations that window (``from_ns`` and ``to_ns`` name the
+two figures), and the specification (IR drop) says so.
+
+The slice was rebuilt by ``make slice-gds slice-handoff slice-views
+NUM_CORES=14`` in a fresh clone at 505d464 on a new machine (17:53 to 18:43
+UTC, 50 minutes; the detailed route took 37 minutes). Its final database,
+abstract and the three Liberty views have the SHA-256 that release 1.0's
+manifest lists, so this is slice run 12's layout bit for bit. The GDS file
+differs in its header alone.
+
+``signoff run signoff/nae_slice.toml --only power,ir --record -j 6`` then
+renewed the power figure in ``runs/signoff.csv`` (commit 1b50b3d)::
+
+    PASS  power        3 of 3 items passed, 344 s
+            note: activity is counted from 763.125 to 2561.88 ns of the run's 2680.88
+    PASS  ir           2 of 2 items passed, 477 s
+    figures: power_mw=15.932
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - whole run (slice run 12)
+     - all-hit window (slice run 13)
+     - change
+   * - power
+     - 13.49 mW
+     - 15.93 mW
+     - +18.1%
+   * - of it the SRAMs and their read-data nets
+     - 6.57 mW
+     - 6.57 mW
+     - 0
+   * - of it the cells
+     - 6.92 mW
+     - 9.36 mW
+     - +35.3%
+   * - IR drop, VSS
+     - 0.535%
+     - 0.535% (3.74 mV)
+     - 0
+   * - IR drop, VDD
+     - 0.471%
+     - 0.47% (3.29 mV)
+     - 0
+
+The cells' share rises by a third in the window. The worst drop does not
+move. On both rails it sits at ``sram_clock_buffer_0`` (at 19.44 um,
+122.3 to 122.6 um on M1), the buffer that drives the SRAMs' clock, and a
+clock buffer draws the same current in and out of the window. The slice keeps its limit
+of 0.6% at the workload's power with 11% to spare.
+
+``signoff run signoff/nae_slice.toml -j 6 --release`` on the same build at
+commit 1b50b3d (18:55 to 19:14 UTC) ended::
+
+    PASS  power        3 of 3 items passed, 750 s
+    PASS  ir           2 of 2 items passed, 864 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nae_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +62.8 ps and hold +8.2 ps are slice run 11's and 12's. ``lock``
+reads not applicable in the clone, as before.
