@@ -447,3 +447,86 @@ ECO round follows it.
        not yet bring the slices' registers to the top's mean.
      - ``make check-flat`` on top run 14; the ECO round and ``make
        check-flat`` of top run 15
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 (commit 505d464; top run 15, slice run 12) was read as a chip
+integrator reads a hand-off: README, run records, integration notes,
+sign-off configurations, pictures and worst paths. The RTL stays frozen,
+and no target or margin of the specification is relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - seen in
+   * - H1
+     - Both sign-off configurations took power over the whole
+       ``test=workload`` run (2,680.9 ns, reset and tag initialization
+       included), while the peak workload is its all-hit window, 763.1 to
+       2,561.9 ns. Every power and IR figure of release 1.0 was a whole-run
+       mean. Failing case: the slice's own VSS drop was 0.669% of its 0.75%
+       share at 1.25 times the whole-run mean, so a window power 12% above
+       that mean would put it over if the drop scaled with it. The
+       slice's window power is 15.93 mW, 18.1% above the whole run's
+       13.49 mW.
+     - high
+     - The ``[power]`` table of both configurations names the window's
+       two figures (``from_ns``, ``to_ns``), and the specification (IR drop)
+       takes power and IR over it. The slice's worst drop stays 0.535% on
+       VSS and 0.47% on VDD, because it lies at the SRAM clock buffer, whose
+       current does not change in the window. The top's and each
+       instance's figures at the window's power wait for the top's next
+       sign-off run.
+     - slice run 13 (``--only power,ir --record`` and the release run)
+   * - H2
+     - The top's Liberty views had no timing arc at 118 of 1,834 pins (the
+       106 AXI4-Lite ports, ``lite_rst_n``, ``scan_en``, ``scan_mode``), no
+       view modelled shift mode, and no run compared a view with the
+       netlist it stands for. Failing case: chip-level STA on these views
+       leaves every ``s_axil_*`` path unconstrained.
+     - high
+     - See the NAE tile integration notes (Timing views).
+     - ``make handoff`` view check
+   * - H3
+     - The hand-off SDC of each mode was a copy of the committed SDC, which
+       sources the sign-off installation's Tcl and measures the mean clock
+       arrival on the layout when it is read. Failing case: a plain OpenSTA
+       session on the hand-off netlist, SPEF and SDC stops at the
+       ``source`` line.
+     - high
+     - See the NAE tile integration notes (Constraints).
+     - ``make handoff`` constraint check
+   * - H4
+     - README said that each stage gives the same result at the same
+       thread count. That holds through the global route. A clean-checkout
+       run of 505d464 on another machine routed the top in 8 passes with
+       684,456 vias against top run 13's 9 passes and 683,806, and the
+       margins moved with it: hold at FF +3.7 ps against +5.9 ps
+       (``u_miss_side/u_park_buffer/gen_slot[9].entry[2]`` into
+       ``u_pass_through/pt_out_data[344]`` SI), flat hold at SS +2.7 and
+       +2.8 ps against +7.4 and +7.6 ps (``edge_data[61]`` into
+       ``u_edge_intake/skid_edge[61]``), and ``u_slice3``'s mean clock
+       arrival 55.7 ps before the top's at SS against 53.4 ps (limit
+       62.5 ps).
+     - medium
+     - README and the flow's comments say that the detailed route can
+       differ between machines. The gap between the ECO round's FF session
+       and sign-off, and between its flat-mean estimate and flat timing, is
+       measured by ``make eco-gap`` on the final database. The fix (a tree
+       that balances the slices against the top's registers, so that the
+       hold buffers need not make up for it) belongs to the next release,
+       which rebuilds the clock tree.
+     - clean-checkout run of 505d464; ``make eco-gap``
+   * - H5
+     - README named release 1.0 by a git tag, which the delivered
+       repository does not hold.
+     - low
+     - README, the run records and the integration notes name each release
+       by its commit.
+     - README

@@ -12,7 +12,8 @@ from a bump array over the whole tile. As placed in top run 15 and slice run
 The ports, registers and their behaviour are specified in the NAE tile
 interface, and the internal design in the NAE tile specification.
 
-This is release 1.0. Both levels were built from a clean checkout by one
+This describes release 1.0 (commit 505d464) and what release 1.0.1 has
+renewed so far. In release 1.0, both levels were built from a clean checkout by one
 ``make signoff`` and pass their release sign-off runs (``signoff run
 --release``, nothing open): the slice in slice run 12 (``SIGNOFF PASS``, 28
 checks) and the top with its eight slice instances in top run 15
@@ -22,7 +23,11 @@ simulation and the targets that sign-off does not measure) pass on the same
 layout. Every figure below is top run 15's or slice run 12's (whose figures
 are slice run 11's bit for bit) unless it names another run. The hand-off
 set and the SHA-256 of each file are in the release's manifest
-(``runs/handoff_manifest.txt``).
+(``runs/handoff_manifest.txt``). Release 1.0.1 takes power and IR over the
+peak workload's all-hit window, and adds timing views and standalone
+constraints that an integrator's tools can read (Timing views,
+Constraints). Its slice is slice run 13, slice run 12's layout rebuilt bit
+for bit; its top has not yet been signed off.
 
 Ports by edge
 -------------
@@ -665,36 +670,50 @@ Power
 Power is taken at TT in the ``func`` mode, with the activity of the tile
 testbench's run ``test=workload``. That run is a sustained all-hit gather of
 destinations with exactly 12 edges, whose feature and weight values invert
-from one cycle to the next (NAE tile specification, Verification). In top run
-15's sign-off it lasts 2,680.875 ns (2,145 cycles of ``clk``), reset and tag
-initialization included, and its all-hit window runs from 763.125 to
-2,561.875 ns with 1,440 hit edges in 1,440 cycles. The power is the energy of
-the whole run over its length (about 340.2 nJ over 2,680.875 ns). The activity
+from one cycle to the next (NAE tile specification, Verification). It lasts
+2,680.875 ns (2,145 cycles of ``clk``), reset and tag initialization
+included, and its all-hit window runs from 763.125 to 2,561.875 ns with
+1,440 hit edges in 1,440 cycles. The peak workload's power is the energy of
+that window over its 1,798.75 ns, and both sign-off configurations take it
+so (``[power]`` ``from_ns`` and ``to_ns``, commit 65c418e). The activity
 comes from a simulation without cell delays, so glitch power is left out. The
 slice's sign-off takes its activity from the same testbench run.
 
+Release 1.0 took the mean over the whole run instead (the energy of the
+whole run over its length, about 340.2 nJ over 2,680.875 ns for the tile).
+The top's figures below are still that mean, from top run 15, until the
+top's next sign-off run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 52 22 26
+   :widths: 40 20 20 20
 
    * - item
-     - power
+     - all-hit window
+     - whole run
      - run
    * - tile
+     - not yet run
      - 126.89 mW
      - top run 15
-   * - eight slice instances (8 x 13.49 mW)
-     - 107.93 mW
-     - slice run 12
-   * - top's own cells (internal 8.76, switching 10.00, leakage 0.20 mW)
+   * - eight slice instances
+     - 127.45 mW (8 x 15.93)
+     - 107.93 mW (8 x 13.49)
+     - slice runs 13 and 12
+   * - top's own cells (internal 8.76, switching 10.00, leakage 0.20 mW
+       over the whole run)
+     - not yet run
      - 18.96 mW
      - top run 15 (sign-off's per-instance power table)
-   * - slice
+   * - slice (internal 5.41, switching 4.31, leakage 0.02 mW in the window,
+       clock 1.85 mW of it)
+     - 15.93 mW
      - 13.49 mW
-     - slice run 12
-   * - SRAMs of one slice
+     - slice runs 13 and 12
+   * - SRAMs of one slice, with their read-data nets
      - 6.57 mW
-     - slice run 12
+     - 6.57 mW
+     - slice runs 13 and 12
 
 Bumps
 ~~~~~
@@ -722,15 +741,21 @@ power. The top takes 2.25% of it (bumps to the slice pins) and a slice 0.75%
 (its pins to its cells). Static drop is linear in current, so sign-off checks
 1.8% and 0.6% at the workload's power (NAE tile specification, IR drop).
 
-At the workload's power, sign-off reads 1.34% on VSS (9.35 mV at the pins of
-``u_slice3``) and 1.16% on VDD (8.09 mV at ``u_slice2``) in the top (top run
-15), and 0.535% on VSS and 0.471% on VDD in the slice fed at its 27 M6 pin
-shapes a rail (slice run 12).
+At the whole run's mean power, sign-off reads 1.34% on VSS (9.35 mV at the
+pins of ``u_slice3``) and 1.16% on VDD (8.09 mV at ``u_slice2``) in the top
+(top run 15). At the window's power, the slice fed at its 27 M6 pin shapes
+a rail reads 0.535% on VSS and 0.47% on VDD (slice run 13), the same as at
+the whole run's mean (slice run 12), because the worst node of both rails is
+the SRAM clock buffer ``sram_clock_buffer_0``, whose current does not change
+in the window. The top's drop and the table below scale with the tile's
+current, about 18% higher in the window if the top's own cells rise like the
+slice's; this is an estimate, and the top's next sign-off run measures it.
 
 ``make check-ir`` (``scripts/ir_instances.py``) adds, for each instance and
 rail at 1.25 times the workload's power, the top's drop at the instance's
 pins to the slice's own worst drop, 0.589% on VDD and 0.669% on VSS. It read
-the final databases of top run 15 and slice run 12 and wrote
+the final databases of top run 15 and slice run 12, at 1.25 times the whole
+run's mean power, and wrote
 ``runs/nae_tile/ir_instances.txt`` (one report an instance and rail under
 ``build/checks/ir/reports``):
 

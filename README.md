@@ -11,7 +11,7 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 ![top layout](runs/nae_tile/routed.png)
 
-Release 1.0 (tag `v1.0`) is signed off at both levels from a clean
+Release 1.0 (commit 505d464) is signed off at both levels from a clean
 checkout. The clean run is one `make signoff` in a fresh clone on a new
 machine, which built both levels from RTL through `make` alone (slice run
 12; top runs 13 to 15, in the same clone and build folder, each redoing the
@@ -20,12 +20,22 @@ run 15 (`make signoff NUM_CORES=14 RELEASE=1` at commit fbfa04d, the
 layout above), gives **`SIGNOFF PASS` in the release runs of both levels**
 (`signoff run --release`: the slice 28 checks, the top 29, nothing open),
 and the project's own checks pass on the same layout (`make check-all
-check-scan check-reset-x`). Since fbfa04d, release 1.0 changes no RTL,
-constraint or layout stage; only the hand-off manifest's script and its fault
-test (commits bc7c244 and 956c14a) and the records changed. Its hand-off
-manifest, written at 956c14a, is `runs/handoff_manifest.txt`
-(`runs/nae_tile/run15.rst`, `runs/nae_slice/signoff.rst`). What is still
-open is listed under Status.
+check-scan check-reset-x`). Between fbfa04d and 505d464 only the hand-off
+manifest's script and its fault test (commits bc7c244 and 956c14a) and the
+records changed. Its hand-off manifest, written at 956c14a, is
+`runs/handoff_manifest.txt` (`runs/nae_tile/run15.rst`,
+`runs/nae_slice/signoff.rst`).
+
+Release 1.0's power and IR figures are means over the whole `test=workload`
+run, reset and tag initialization included. The specification takes them
+over the run's all-hit window (NAE tile specification, IR drop), and both
+sign-off configurations do so since commit 65c418e. Release 1.0.1 is not
+complete. The slice is renewed: slice run 13 rebuilt slice run 12's layout
+bit for bit, and its release run passes at the window's power (15.93 mW,
+18.1% above the whole run's mean, with the same worst IR drop). The top's
+figures below are still top run 15's, so its power, its IR drop and the IR
+drop of each slice instance are whole-run means until the top's next
+sign-off run. What is still open is listed under Status.
 
 ## Targets and measured results
 
@@ -35,7 +45,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, in the clean run (`make signoff` from a fresh clone on a new machine), with slice run 11's figures bit for bit, in each of its whole sign-off runs; the release run in top run 15's `make signoff RELEASE=1` `SIGNOFF PASS`, 28 checks, nothing open | slice run 12, d8c585e to fbfa04d (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
+| whole sign-off, slice | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 28 checks, nothing open, with power over the all-hit window; slice run 12's layout rebuilt bit for bit on a new machine (release 1.0: slice run 12, the same at the whole run's power) | slice run 13, 1b50b3d (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
 | whole sign-off, top | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR, levels and record among them), nothing open, in the clean run; top run 13 failed only `clocks` (port skew 97.8 ps), top run 14 passed its whole run (28 checks) but not the project's flat timing | top run 15, fbfa04d (`runs/nae_tile/run15.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
@@ -48,9 +58,9 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's release run; port skew 35.8 ps at most at SS (limit 62.5 ps; top run 13: 97.8 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 15, fbfa04d |
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
 | SLVT share | at most 32% of cells | slice 0.45%, top 16.66% (final layouts, `make check-targets`) | slice run 12, top run 15 |
-| static IR drop, slice | 0.6% at workload power | VDD 0.47%, VSS 0.535% (sign-off `ir`) | slice run 11 |
-| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | worst `u_slice3` VSS 2.425% (top part 1.756% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes; the top's own cells 0.981% (VDD) and 1.397% (VSS) (`runs/nae_tile/ir_instances.txt`; top run 11: 2.416%, at 0.2% less power) | `make check-ir`, top run 15, slice run 12 |
-| static IR drop, top, and power at the workload | | VSS 1.34% (9.35 mV at `u_slice3`), VDD 1.16% (8.09 mV at `u_slice2`) with the bumps as sources; 126.89 mW (sign-off `ir`, `power`) | top run 15 |
+| static IR drop, slice | 0.6% at the peak workload's power | VDD 0.47%, VSS 0.535% at the window's power (sign-off `ir`); the worst node of both rails is the SRAM clock buffer, so the drop did not move from the whole run's mean | slice run 13 |
+| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the whole run's mean power, not yet at the window's: worst `u_slice3` VSS 2.425% (top part 1.756% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes; the top's own cells 0.981% (VDD) and 1.397% (VSS) (`runs/nae_tile/ir_instances.txt`; top run 11: 2.416%, at 0.2% less power) | `make check-ir`, top run 15, slice run 12 |
+| static IR drop, top, and power at the workload | 1.8% | at the whole run's mean power, not yet at the window's: VSS 1.34% (9.35 mV at `u_slice3`), VDD 1.16% (8.09 mV at `u_slice2`) with the bumps as sources; 126.89 mW (sign-off `ir`, `power`) | top run 15 |
 | flat timing across the hierarchy | slack >= 0 | func SS setup +64.0 ps, hold +7.4 ps; func FF hold +5.9 ps; shift SS setup +1,177.8 ps, hold +7.6 ps; shift FF hold +5.9 ps (`make check-flat`; top run 14 read shift SS hold -1.5 ps, NAE tile design review L8) | top run 15, fbfa04d |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
@@ -66,7 +76,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
 | scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist, in the order of the chain view; the 384 start-dependent captured bits all on the masked-flop list (`make check-scan-tile`) | slice run 12, top run 15 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
-| slice power at the workload | | 13.49 mW; the SRAMs' own 6.2 mW exactly as specified, and 0.37 mW of switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 11 |
+| slice power at the peak workload | | 15.93 mW over the all-hit window (13.49 mW over the whole run); the SRAMs' own 6.2 mW exactly as specified, and 0.37 mW of switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 13 |
 
 ## Status
 
@@ -103,14 +113,22 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   check-targets` allows (top run 11: 26.5 ps). The ECO round delays such a
   gate (L7) and reads input hold against the tile's flat mean as well (L8);
   the tree stage balances neither.
+- Hold margins of 3 to 6 ps move with the top's detailed route, which
+  differs from one machine to another at the same thread count: a
+  clean-checkout run of 505d464 on another machine read hold +3.7 ps at FF
+  in sign-off and +2.7 ps in flat timing at SS, where top run 15 read +5.9
+  and +7.4 ps (NAE tile design review, H4). Both still pass.
 - The hold stage at FF alone (`make tile-hold`) stops short of its 15 ps
   margin (RSZ-0064: -0.9 ps in top run 13, whose repair put in no buffer on
   its 55 endpoints); the ECO round mends what is left. Hold at FF ends at
   +5.9 ps in sign-off, under run 11's +10.2 ps: the ECO round's FF session
   read +12.1 ps with its new nets unextracted.
-- `runs/signoff.csv` holds top run 14's figures, which the release run of
-  top run 15 matched within the record check's 2% (a release cannot
-  record). The lock check is not applicable in a clone outside the
+- `runs/signoff.csv` holds the slice's figures of slice runs 12 and 13
+  (power over the window, renewed by `--only power,ir --record`) and top
+  run 14's, which the release run of top run 15 matched within the record
+  check's 2% (a release cannot record). The top's power figure there is a
+  whole-run mean, so the top's next release run must follow a
+  `--only power,ir --record` run on its layout. The lock check is not applicable in a clone outside the
   project's own folder; `signoff lock` passes in the project.
 - Instances: 295,633 as placed against the requirements' about 209,000
   (1.41 times): the top synthesizes to 32,398 cells against the 17,000 first
@@ -171,7 +189,11 @@ the Debian and PyPI packages.
 `build/` is made by the flow; nothing under it is committed. Each stage of
 both levels runs at a fixed thread count (set in `flow/nae_slice/slice.mk`
 and `flow/nae_tile/tile.mk`, whatever `NUM_CORES` says), since the tools give
-the same result only at the same count. Each stage's elapsed time and peak
+the same result only at the same count. At that count the slice repeats bit
+for bit on another machine (slice run 13), and the top repeats through the
+global route. The top's detailed route does not: on another machine it
+can take another number of passes and vias, and its hold margins move by a
+few picoseconds with it (NAE tile design review, H4). Each stage's elapsed time and peak
 memory go to `build/LEVEL/logs/stage_times.txt`, and each part of `make
 signoff` to `build/signoff_times.txt`.
 
