@@ -11,6 +11,7 @@ all: test
 -include tb/tb.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
+-include scripts/eco_gap.mk
 
 # the CI checks: reference model, four-state reset simulation, bench, coverage and mutants on both levels,
 # then the slice through global placement with its floorplan checks, and the early sign-off run of
