@@ -7,12 +7,14 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_REPORTS ?= $(HANDOFF_SIGNOFF)/nae_slice/report.json $(HANDOFF_SIGNOFF)/nae_tile/report.json
 
 # $(call handoff_set,LEVEL,BUILD): every file of a level as NAME=SOURCE
-# ASAP7 has one RC rule set, so the one extraction stands for each corner's SPEF
+# ASAP7 has one RC rule set, so the one extraction stands for each corner's SPEF. The SDC files
+# are the standalone ones of flow/sdc.mk, one a mode and corner, since the committed SDC reads
+# only with the sign-off installation.
 handoff_set = $(1)/final.odb=$(2)/final.odb $(1)/final.gds=$(2)/final.gds \
   $(1)/$(1).lef=$(2)/handoff/$(1).lef $(1)/$(1).v=$(2)/handoff/$(1).v \
   $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).lib=$(2)/handoff/$(1)_$(corner).lib) \
   $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).spef=$(2)/handoff/$(1).spef) \
-  $(1)/$(1).sdc=constraints/$(1).sdc $(1)/$(1)_shift.sdc=constraints/$(1)_shift.sdc
+  $(foreach run,$(SDC_RUNS),$(1)/$(1)_$(run).sdc=$(SDC_BUILD)/$(1)/$(1)_$(run).sdc)
 
 # scan: the chain order of each level as the stitching stages wrote it (the tile's 20 chains composed
 # by make tile-scan-view), and the flops that capture an unknown value in test mode, for the pattern
@@ -24,10 +26,13 @@ HANDOFF_FILES = $(call handoff_set,nae_slice,$(HANDOFF_SLICE)) $(call handoff_se
   nae_tile/nae_tile_masked_flops.txt=$(HANDOFF_SCAN)/masked_flops.txt
 
 # the views are taken as slice-handoff and tile-handoff left them. They are not named as
-# prerequisites, because their rules would start the flow again on any changed input.
+# prerequisites, because their rules would start the flow again on any changed input. The
+# standalone SDC files are resolved on the final databases where their inputs changed, and the
+# set is timed from its own files against the reference sessions before the manifest is written.
 .PHONY: handoff
 handoff:
 	@test -n "$(HANDOFF_RUN)" || { echo "FAIL handoff: name the run in HANDOFF_RUN"; exit 1; }
+	$(MAKE) --no-print-directory slice-sdc tile-sdc
 	@missing=0; \
 	for file in $(HANDOFF_FILES); do \
 	  test -s $${file#*=} || { echo "FAIL handoff: $${file#*=} is missing"; missing=1; }; \
@@ -39,13 +44,15 @@ handoff:
 	  echo "cp $${file#*=} $(HANDOFF)/$${file%%=*}"; \
 	  cp $${file#*=} $(HANDOFF)/$${file%%=*} || exit 1; \
 	done
+	$(MAKE) --no-print-directory -k handoff-sdc-check
 	python3 flow/scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --folder $(HANDOFF) \
 	  $(foreach report,$(HANDOFF_REPORTS),--signoff $(report)) \
 	  $(HANDOFF_FILES)
 
 # the manifest's checks, each seen to fail on a bad input in a folder of its own: a copied file whose
-# SHA-256 differs from the one a sign-off run recorded for its source, and a database that no sign-off
-# run read. Both are judged before the manifest asks git for the commit.
+# SHA-256 differs from the one a sign-off run recorded for its source, a database that no sign-off
+# run read, and a committed SDC handed off as a standalone one. All are judged before the manifest
+# asks git for the commit.
 HANDOFF_FAULT = build/handoff_fault
 .PHONY: handoff-fault
 handoff-fault:
@@ -62,4 +69,8 @@ handoff-fault:
 	! python3 flow/scripts/handoff_manifest.py --run fault --folder $(HANDOFF_FAULT)/copy \
 	  --signoff $(HANDOFF_FAULT)/unread.json nae_tile/final.odb=$(HANDOFF_FAULT)/final.odb > $(HANDOFF_FAULT)/unread.log
 	grep "FAIL handoff: $(HANDOFF_FAULT)/final.odb is not among the inputs of the sign-off runs" $(HANDOFF_FAULT)/unread.log
-	@echo "PASS handoff-fault: both bad inputs fail the manifest"
+	cp constraints/nae_tile.sdc $(HANDOFF_FAULT)/copy/nae_tile/nae_tile_func_SS.sdc
+	! python3 flow/scripts/handoff_manifest.py --run fault --folder $(HANDOFF_FAULT)/copy \
+	  nae_tile/nae_tile_func_SS.sdc=constraints/nae_tile.sdc > $(HANDOFF_FAULT)/copied_sdc.log
+	grep "FAIL handoff: nae_tile/nae_tile_func_SS.sdc is not a standalone SDC" $(HANDOFF_FAULT)/copied_sdc.log
+	@echo "PASS handoff-fault: the three bad inputs fail the manifest"

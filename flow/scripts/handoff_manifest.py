@@ -38,10 +38,6 @@ def view(level, name):
         return "abstract"
     if name == f"{level}.v":
         return "netlist"
-    if name == f"{level}.sdc":
-        return "SDC func"
-    if name == f"{level}_shift.sdc":
-        return "SDC shift"
     if name == f"{level}_scan_chains.txt":
         return "scan order"
     if name == f"{level}_masked_flops.txt":
@@ -49,6 +45,9 @@ def view(level, name):
     found = re.fullmatch(rf"{level}_(SS|TT|FF)\.(lib|spef)", name)
     if found:
         return f"{'Liberty' if found.group(2) == 'lib' else 'SPEF'} {found.group(1)}"
+    found = re.fullmatch(rf"{level}_(func|shift)_(SS|TT|FF)\.sdc", name)
+    if found:
+        return f"SDC {found.group(1)} {found.group(2)}"
     fail(f"{level}/{name} is no known view")
 
 
@@ -67,7 +66,27 @@ for report in args.signoff:
     verdicts.append(f"{content['name']} {content['verdict']}, {kind} ({report})")
     recorded.update(content["inputs"])
 
+# standalone SDC, derived from a committed SDC on the level's database
+def derived(target, path, sources):
+    text = path.read_text()
+    found = re.match(r"# written by flow/sdc/write_sdc\.py \(.*\) from (\S+), with the reference pins that "
+                     r"flow/sdc/reference\.tcl read on (\S+) and (\S+) at (SS|TT|FF)\n", text)
+    if not found or re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival", text, re.MULTILINE):
+        fail(f"{target} is not a standalone SDC from flow/sdc/write_sdc.py")
+    committed, database, spef, corner = found.groups()
+    level = target.partition("/")[0]
+    if not target.endswith(f"_{corner}.sdc"):
+        fail(f"{target} is resolved at {corner}")
+    if committed in recorded and recorded[committed] != sha256(committed):
+        fail(f"{target} is derived from {committed}, which differs from the file as signed off")
+    if Path(database).resolve() != Path(sources.get(f"{level}/final.odb", "")).resolve():
+        fail(f"{target} is resolved on {database}, not on the database of {level} in the set")
+    return committed, database, spef
+
+
+sources = {entry.partition("=")[0]: entry.partition("=")[2] for entry in args.files}
 rows = []
+resolved = {}
 for entry in args.files:
     target, _, source = entry.partition("=")
     level, _, name = target.partition("/")
@@ -79,8 +98,13 @@ for entry in args.files:
         fail(f"{target} differs from {source} as signed off")
     if view(level, name) in ("database", "GDS") and source not in recorded:
         fail(f"{source} is not among the inputs of the sign-off runs")
-    rows.append((level, name, view(level, name), path.stat().st_size, digest,
-                 "same" if source in recorded else "-", source))
+    signed = "same" if source in recorded else "-"
+    if view(level, name).startswith("SDC"):
+        committed, database, spef = derived(target, path, sources)
+        resolved.setdefault((level, database, spef), set()).add(committed)
+        if committed in recorded:
+            signed = "derived"
+    rows.append((level, name, view(level, name), path.stat().st_size, digest, signed, source))
 
 # checkout, after the files are judged
 try:
@@ -106,11 +130,19 @@ with open(manifest, "w") as file:
     file.write(f"commit    {commit}{' with local changes to tracked files' if changes else ''}\n")
     for verdict in verdicts:
         file.write(f"sign-off  {verdict}\n")
-    file.write(f"\n{'level':10} {'file':22} {'view':11} {'bytes':>11}  {'sha256':64}  {'signed off':10}  source\n")
+    file.write(f"\n{'level':10} {'file':22} {'view':12} {'bytes':>11}  {'sha256':64}  {'signed off':10}  source\n")
     for level, name, kind, size, digest, signed, source in rows:
-        file.write(f"{level:10} {name:22} {kind:11} {size:11d}  {digest}  {signed:10}  {source}\n")
+        file.write(f"{level:10} {name:22} {kind:12} {size:11d}  {digest}  {signed:10}  {source}\n")
     file.write("\n")
     file.write("A file marked same has the SHA-256 that a sign-off run recorded for its source.\n")
+    if resolved:
+        file.write("A file marked derived is a standalone SDC derived from a committed SDC that a sign-off run read "
+                   "with the same SHA-256.\n")
+    for (level, database, spef), committed in resolved.items():
+        file.write(f"The SDC files of {level} are derived from {' and '.join(sorted(committed))} on the final database "
+                   f"{database} with {spef} by flow/sdc/write_sdc.py, one for each mode and corner. Each gives the "
+                   "register clock pin that the sign-off installation takes for the mean clock arrival at its corner "
+                   "as the reference of the port delays, so it reads without the installation.\n")
     for note in notes:
         file.write(note + "\n")
 print(f"manifest of {len(rows)} files in {manifest}")
