@@ -8,6 +8,7 @@ all: test
 -include flow/nae_tile/tile.mk
 -include flow/handoff.mk
 -include flow/sdc.mk
+-include flow/views.mk
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/checks.mk
@@ -16,7 +17,8 @@ all: test
 
 # the CI checks: reference model, four-state reset simulation, bench, coverage and mutants on both levels,
 # then the slice through global placement with its floorplan checks, the early sign-off run of each
-# level, and the standalone SDC's check with its fault cases on the placed slice
+# level, and the fault cases of the standalone SDC's check and of the timing views' check on the
+# placed slice
 test:
 	$(MAKE) -j2 test-function test-flow
 
@@ -29,7 +31,7 @@ test-function:
 test-flow:
 	$(MAKE) slice-place slice-check slice-check-fault slice-constraints-fault slice-early
 	$(MAKE) slice-placed tile-early TILE_SLICE_VIEWS=build/nae_tile/slice
-	$(MAKE) handoff-sdc-fault
+	$(MAKE) handoff-sdc-fault views-fault
 
 # every level from RTL to GDS and its hand-off views, the sign-off command on each level and the
 # project's own checks. It takes hours and runs outside CI. The slice's sign-off run goes beside
