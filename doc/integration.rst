@@ -102,8 +102,12 @@ flat timing need its netlist, Liberty and SPEF.
      - the final stage's extraction (OpenRCX with the kit's rules), copied by
        the hand-off target
    * - SDC
-     - ``LEVEL.sdc`` (``func``), ``LEVEL_shift.sdc`` (``shift``)
-     - copies of ``constraints/``
+     - ``LEVEL_MODE_CORNER.sdc``, six a level (``func`` and ``shift`` at
+       SS, TT and FF); release 1.0 handed off ``LEVEL.sdc`` and
+       ``LEVEL_shift.sdc``, copies of ``constraints/``
+     - ``make slice-sdc``, ``make tile-sdc`` (``flow/sdc/reference.tcl`` and
+       ``flow/sdc/write_sdc.py``), from ``constraints/`` on the final database
+       and SPEF (Constraints)
    * - scan chain order
      - ``LEVEL_scan_chains.txt``
      - the scan stitching of each level's placement stage
@@ -135,6 +139,72 @@ The kit has one RC rule set, so one extraction stands for every corner, and
 the set names the same file three times. The kit has no layout for the SRAMs
 (``fakeram_256x128``, ``fakeram_256x64``). They are empty cells in both GDS
 files, and DRC and LVS took them as black boxes at their LEF pins.
+
+Constraints
+~~~~~~~~~~~
+
+The committed SDC counts every port budget from the mean clock arrival at
+the level's registers, which it measures on the layout when it is read
+(``at_mean_arrival`` of the sign-off installation, sourced from
+``/opt/signoff/sdc.tcl``). An integrator's tool has neither that file nor the
+database, so release 1.0's copies of the committed SDC stopped at the
+``source`` line in a plain OpenSTA session.
+
+The hand-off SDC is therefore resolved. For each level, mode and corner,
+``flow/sdc/reference.tcl`` reads the committed SDC through the installation
+in one OpenROAD session on the final database and SPEF, as sign-off does,
+with clocks propagated, and records the register clock pin that
+``at_mean_arrival`` picks for each clock. ``flow/sdc/write_sdc.py`` then
+writes the committed SDC with its comments, without the ``source`` line, with
+each budget given as ``-clock CLOCK -reference_pin PIN`` and with
+``set_propagated_clock [all_clocks]``. The pin differs from one corner to the
+next, so there is one file a mode and corner. In slice run 13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - corner
+     - reference pin of ``clk`` (``func``) and ``scan_clk`` (``shift``)
+     - mean arrival
+   * - SS
+     - ``gen_lane[4].u_lane/row1[4]$_SDFF_PP0_/CLK``
+     - 251.7 ps
+   * - TT
+     - ``gen_lane[6].u_lane/row1[18]$_SDFF_PP0_/CLK``
+     - 181.7 ps
+   * - FF
+     - ``gen_lane[6].u_lane/row1[13]$_SDFF_PP0_/CLK``
+     - 143.0 ps
+
+A file holds only for the netlist and SPEF of its own layout. It must be read
+with that corner's libraries alone, with recovery, removal and clock-gating
+checks on. The kit's sequential Liberty gives the clock gates' clock arcs a
+``when`` condition (``(ENA) + (!ENA * SE)``), which sign-off and the
+project's sessions drop from a run-time copy. A tool that keeps it stops the
+clock behind a gate, and with the slice's shift SDC it then times no port at
+all, because the reference pin sits behind such a gate.
+
+``make handoff`` resolves the files where their inputs changed, copies them
+into the set and checks them (``make handoff-sdc-check``). A plain ``sta``
+session for each level, mode and corner reads nothing but the hand-off set
+(the kit's cell Liberty of that corner, the level's netlist, SPEF and
+resolved SDC, and at the top the slice's Liberty) and stops on any warning
+in reading them or on any ``source``. Each port's worst setup and hold slack
+must match the reference session and sign-off's own figures
+(``timing/MODE/CORNER/`` of the run) within 0.01 ps. The three sessions run
+one timer on the same cells, extraction values and constraints, and
+sign-off's extraction of the final database differs from the final SPEF only
+in its hierarchy divider, so anything above the figures' rounding of
+0.001 ps is a difference in what was read. On slice run 13 all six files
+pass, with 437 of the 440 ports timed for setup and for hold and all 872
+port figures within 0.001 ps of the slice's release run
+(``runs/nae_slice/handoff_sdc.txt``). The top's files were tried only on
+its placed database with placement parasitics (both sessions equal at all
+six modes and corners, 1,832 ports); they have not been resolved on a final
+top layout. ``make handoff-sdc-fault`` (in CI) shows the check failing on a
+file with one port delay changed by 1 ps and on the unresolved copy, on the
+placed slice.
 
 Manifest
 ~~~~~~~~
@@ -851,12 +921,27 @@ Open items
   (NAE tile design review, L8), and a gated branch that the tree leaves
   early is delayed there too (L7). The tree stage balances neither.
 - Hold at FF is +5.9 ps, under top run 11's +10.2 ps. The ECO round's FF
-  session read +12.1 ps with its new nets unextracted.
-- The top's Liberty views carry no arc for the 106 AXI4-Lite ports,
+  session read +12.1 ps with its new nets unextracted. Hold margins of this
+  size move with the top's detailed route, which differs from one machine
+  to another at the same thread count: a clean-checkout run of 505d464 on
+  another machine read +3.7 ps at FF in sign-off and +2.7 ps read flat at
+  SS (NAE tile design review, H4). ``make eco-gap`` measures where the
+  round's view and the final extraction part; it has not yet run on a top
+  layout.
+- Release 1.0's top Liberty views carry no arc for the 106 AXI4-Lite ports,
   ``lite_rst_n``, ``scan_en``, ``scan_mode`` or the seven constant
   ``m_axi_araddr`` bits (top run 15), and no view models the ``shift`` mode.
-  The AXI4-Lite port must be timed at chip level on the netlist and SPEF.
+  The views of ``flow/views`` carry them (Timing views) but have not yet
+  been written from a final top layout, so with release 1.0 the AXI4-Lite
+  port must be timed at chip level on the netlist, SPEF and resolved SDC.
   The sign-off runs did not read the top's LEF or Liberty views.
+- The slice's hand-off Liberty views, which the top's build and sign-off
+  read, carry underated checks and the latest clock-to-output alone. Against
+  the final netlist their hold checks are 14.5 to 33 ps lower and their
+  clock-to-output up to 53 ps later than the earliest (Timing views), so the
+  top's own sign-off reads hold at the slice pins optimistically by up to
+  that much. ``make check-flat`` times the tile flat, without the views,
+  and passes.
 - In test mode 2,672 scan flops capture an unknown value behind the disabled
   SRAMs and must be masked by the pattern generator (see Masked flops).
 - The SRAMs are typical-only and have no layout (see Estimates and Views).
@@ -865,8 +950,10 @@ Open items
   figure, and the 0.37 mW over it is the switching of the nets that the
   macros' read data drives, which the power report books to the macros (NAE
   tile design review, L3).
-- The power figure is the mean over the whole workload run, reset and tag
-  initialization included. The all-hit window's own power is not reported.
+- Release 1.0's power and IR figures are means over the whole workload run,
+  reset and tag initialization included. Both sign-off configurations now
+  take the all-hit window; the slice's figures are renewed (slice run 13),
+  the top's and each instance's are not yet.
 - The top's own repeaters (scan enable tree, register and lite clock roots)
   and the ECO round's buffers are named as the nets they drive. The ECO round
   and the final stage rename them, but the stages that create them do not

@@ -143,11 +143,25 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   although its tag is valid (never the case by the specification) and two
   mutants of `hit_way` bit 1, which the top reads only to compare the slices
   with each other. The slice then meets its 85% bar with no mutant to spare.
-- The top's Liberty views carry no timing arc at 118 of their 1,834 pins
-  (top run 15): the 106 AXI4-Lite pins, `lite_rst_n`, `scan_en`,
-  `scan_mode`, the seven constant `m_axi_araddr` bits and the two supply
-  pins. The AXI4-Lite port must be timed at chip level on the netlist and
-  SPEF.
+- Release 1.0's top Liberty views carry no timing arc at 118 of their
+  1,834 pins (top run 15): the 106 AXI4-Lite pins, `lite_rst_n`,
+  `scan_en`, `scan_mode`, the seven constant `m_axi_araddr` bits and the
+  two supply pins, and no view models shift mode. The views of
+  `flow/views` carry every functional port and both modes, but have been
+  written only from the slice's final layout and the top's clock-tree
+  database (11 of 7,276 top arcs past their tolerance there), not from a
+  final top layout.
+- The slice's hand-off Liberty views, which the top's build and sign-off
+  read, carry underated checks and only the latest clock-to-output, so the
+  top's sign-off reads hold at the slice pins optimistically (`make
+  views-check-slice`, integration notes, Timing views). Flat timing does
+  not read the views and passes.
+- The hand-off SDC is resolved and standalone per mode and corner, and its
+  check passes on the slice of slice run 13 (`runs/nae_slice/handoff_sdc.txt`);
+  the top's has not yet been resolved on a final top layout.
+- The tile holds 34,091 hold buffers (15,115 at the top, 6,004 of them from
+  the shift hold stage). Their count is left for the release that rebuilds
+  the clock tree.
 - In test mode, 2,672 of the 29,552 scan flops capture a value that an SRAM
   output reaches while `scan_mode` holds the SRAMs disabled (the list that
   `make scan-masked-flops` writes from the netlists, for the pattern
@@ -172,13 +186,16 @@ the Debian and PyPI packages.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: reference model tests, the four-state reset simulation with its fault case, the hand-off manifest's fault cases (`make handoff-fault`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its floorplan, scan and constraint checks, and `signoff run --early` on both levels |
+| `make test` | the CI checks: reference model tests, the four-state reset simulation with its fault case, the hand-off manifest's fault cases (`make handoff-fault`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its floorplan, scan and constraint checks, `signoff run --early` on both levels, and the fault cases of the standalone SDC's check and of the views' check on the placed slice (`make handoff-sdc-fault views-fault`) |
 | `make sim` | every bench run in Verilator, outside the sign-off command |
 | `make model` | both Murphi models (about three minutes, outside CI) |
 | `make slice-placed`, `make tile-placed` | a level through detailed placement; each stage's database is saved in `build/LEVEL/` and is redone only when the content of its inputs changes |
 | `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, a hold stage at FF alone after global route, `make tile-hold`, and one ECO round on the extracted route, `make tile-eco`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make tile-eco-report` | the top after the ECO round timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
-| `make handoff HANDOFF_RUN=...` | collects both levels' hand-off set (databases, GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, scan order views, masked flops) under `build/handoff/` and writes its manifest (size, SHA-256, commit, run, the verdicts of the reports in `HANDOFF_REPORTS`); release 1.0's is `runs/handoff_manifest.txt` |
+| `make handoff HANDOFF_RUN=...` | collects both levels' hand-off set (databases, GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, scan order views, masked flops) under `build/handoff/`, times the standalone SDC from the set alone against sign-off (`make handoff-sdc-check`), and writes its manifest (size, SHA-256, commit, run, the verdicts of the reports in `HANDOFF_REPORTS`); release 1.0's is `runs/handoff_manifest.txt` |
+| `make slice-sdc`, `make tile-sdc` | each level's SDC resolved on its final database and SPEF, one file a mode and corner, with no `source` line (NAE tile integration notes, Constraints) |
+| `make views-slice`, `make views-tile`, `make views-check` | Liberty views of each level per mode and corner with early views, and their comparison with the final netlist and SPEF at every pin (integration notes, Timing views) |
+| `make eco-gap` | hold at FF in the ECO round's view of the final layout against the final extraction, and the round's flat-mean estimate against `make check-flat` (`runs/nae_tile/eco_gap.txt`) |
 | `make tile-size`, `make tile-interfaces`, `make tile-port-slew` | the top's cells by unit and the tile's instances as placed; the worst in-tile delay of each interface at SS; the slew at every output pin at SS (`runs/nae_tile/interfaces.txt`, `port_slew.txt`) |
 | `make tile-scan-view`, `make scan-masked-flops` | the tile's 20-chain order view from the stitching stages' lists, and the flops that capture an unknown value in test mode |
 | `make slice-congestion`, `make tile-congestion`, `make layout-images` | the routing demand map of each level's global route and the pictures of both routed layouts, under `runs/` |
