@@ -12,26 +12,37 @@ HANDOFF_REPORTS ?= $(HANDOFF_SIGNOFF)/nae_slice/report.json $(HANDOFF_SIGNOFF)/n
 # only with the sign-off installation.
 handoff_set = $(1)/final.odb=$(2)/final.odb $(1)/final.gds=$(2)/final.gds \
   $(1)/$(1).lef=$(2)/handoff/$(1).lef $(1)/$(1).v=$(2)/handoff/$(1).v \
-  $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).lib=$(2)/handoff/$(1)_$(corner).lib) \
   $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).spef=$(2)/handoff/$(1).spef) \
   $(foreach run,$(SDC_RUNS),$(1)/$(1)_$(run).sdc=$(SDC_BUILD)/$(1)/$(1)_$(run).sdc)
+
+# Liberty views of flow/views, each with its early view for the fast side
+# The top was built and signed off with the slice's views of make slice-handoff, which keep their
+# names; the slice's functional views of flow/views go beside them as nae_slice_func_*.
+handoff_views = $(foreach corner,SS TT FF,$(foreach view,$(2),$(1)/$(view)_$(corner).lib=$(3)/$(view)_$(corner).lib \
+  $(1)/$(view)_$(corner)_early.lib=$(3)/$(view)_$(corner)_early.lib))
+HANDOFF_LIBERTY = $(call handoff_views,nae_tile,nae_tile nae_tile_shift,$(VIEWS_TILE_OUT)) \
+  $(call handoff_views,nae_slice,nae_slice_func nae_slice_shift,$(VIEWS_SLICE_OUT)) \
+  $(foreach corner,SS TT FF,nae_slice/nae_slice_$(corner).lib=$(HANDOFF_SLICE)/handoff/nae_slice_$(corner).lib)
 
 # scan: the chain order of each level as the stitching stages wrote it (the tile's 20 chains composed
 # by make tile-scan-view), and the flops that capture an unknown value in test mode, for the pattern
 # generator to mask (make scan-masked-flops, from the final netlists); make check-scan writes both
 HANDOFF_SCAN = build/sim_checks/scan
-HANDOFF_FILES = $(call handoff_set,nae_slice,$(HANDOFF_SLICE)) $(call handoff_set,nae_tile,$(HANDOFF_TILE)) \
+HANDOFF_FILES = $(call handoff_set,nae_slice,$(HANDOFF_SLICE)) $(call handoff_set,nae_tile,$(HANDOFF_TILE)) $(HANDOFF_LIBERTY) \
   nae_slice/nae_slice_scan_chains.txt=$(HANDOFF_SLICE)/scan_chains.txt \
   nae_tile/nae_tile_scan_chains.txt=$(HANDOFF_TILE)/scan_chains_tile.txt \
   nae_tile/nae_tile_masked_flops.txt=$(HANDOFF_SCAN)/masked_flops.txt
 
-# the views are taken as slice-handoff and tile-handoff left them. They are not named as
-# prerequisites, because their rules would start the flow again on any changed input. The
-# standalone SDC files are resolved on the final databases where their inputs changed, and the
-# set is timed from its own files against the reference sessions before the manifest is written.
+# The slice's views of make slice-handoff are taken as slice-handoff left them, and are not named as
+# prerequisites, because their rules would start the flow again on any changed input. The views of
+# flow/views are written and compared with the final netlists, and the standalone SDC files resolved,
+# where their inputs changed. The set is timed from its own files against the reference sessions
+# before the manifest is written.
 .PHONY: handoff
 handoff:
 	@test -n "$(HANDOFF_RUN)" || { echo "FAIL handoff: name the run in HANDOFF_RUN"; exit 1; }
+	$(MAKE) --no-print-directory SLICE=$(HANDOFF_SLICE) TILE=$(HANDOFF_TILE) VIEWS_SLICE_OUT=$(VIEWS_SLICE_OUT) \
+	  VIEWS_TILE_OUT=$(VIEWS_TILE_OUT) views-tile views-slice views-check
 	$(MAKE) --no-print-directory slice-sdc tile-sdc
 	@missing=0; \
 	for file in $(HANDOFF_FILES); do \

@@ -29,10 +29,12 @@ views_propagated = $(if $(filter nae_tile,$(1)),$(VIEWS_TILE_PROPAGATED),$(VIEWS
 # AXI4-Lite port is clocked by the divided clock, which write_timing_model cannot relate to a pin
 views_resets = $(if $(filter nae_tile,$(1)),rst_n lite_rst_n)
 views_measured = $(if $(filter nae_tile_func,$(1)_$(2)),s_axil_*)
+# the top was built and signed off with the slice's functional views of make slice-handoff, so it
+# is timed with them here too; the slice's own functional views are written beside them under
+# another name
 views_lib = $(if $(filter nae_tile,$(1)),$(VIEWS_TILE_OUT)/nae_tile$(if $(filter shift,$(2)),_shift)_$(3).lib,$(if \
   $(filter shift,$(2)),$(VIEWS_SLICE_OUT)/nae_slice_shift_$(3).lib,$(VIEWS_SLICE_FUNC)/nae_slice_$(3).lib))
-# the views written here; the slice's functional views of make slice-handoff are checked as they are
-views_own_lib = $(if $(filter nae_slice_func,$(1)_$(2)),$(VIEWS_SLICE_OUT)/nae_slice_$(3).lib,$(call views_lib,$(1),$(2),$(3)))
+views_own_lib = $(if $(filter nae_slice_func,$(1)_$(2)),$(VIEWS_SLICE_OUT)/nae_slice_func_$(3).lib,$(call views_lib,$(1),$(2),$(3)))
 # the top is timed with the slice's views of the same mode and corner, and with the slice's early
 # view written here for the fast side
 views_macros = $(if $(filter nae_tile,$(1)),$(call views_lib,nae_slice,$(2),$(3)),$(VIEWS_KIT)/fakeram_256x128.lib $(VIEWS_KIT)/fakeram_256x64.lib)
@@ -61,7 +63,7 @@ endef
 # ideal clocks takes them off every clock-to-output arc, so they are dropped.
 define views_write
 	mkdir -p $(7) $(dir $(8)) && VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DB=$(4) VIEW_SPEF=$(5) \
-	  VIEW_PROPAGATED=$(6) VIEW_MACRO_LIBS="$(call views_macros,$(1),$(2),$(3))" VIEW_MACRO_EARLY="$(call views_macro_early,$(1),$(2),$(3))" \
+	  VIEW_PROPAGATED=$(6) VIEW_LIBRARY=$(notdir $(basename $(8))) VIEW_MACRO_LIBS="$(call views_macros,$(1),$(2),$(3))" VIEW_MACRO_EARLY="$(call views_macro_early,$(1),$(2),$(3))" \
 	  VIEW_RESETS="$(call views_resets,$(1))" \
 	  VIEW_MEASURED="$(call views_measured,$(1),$(2))" VIEW_SLEWS=$(7)/$(1)_$(2)_$(3).slews VIEW_WORK=$(7) \
 	  VIEW_RAW=$(7)/$(1)_$(2)_$(3).raw.lib VIEW_ARCS=$(7)/$(1)_$(2)_$(3).arcs.tsv VIEW_SPREAD=$(7)/$(1)_$(2)_$(3).spread.tsv \
@@ -72,13 +74,14 @@ define views_write
 	  --comment "written by flow/views/write_view.tcl and flow/views/views.py merge, $(2) mode, $(3), from $(4)"
 endef
 
-# $(call views_view,LEVEL,MODE,CORNER,LIB,WORK,PROPAGATED,EARLY): the view timed at its pins as a chip
-# uses it, with its early view for the fast side where there is one
+# $(call views_view,LEVEL,MODE,CORNER,LIB,WORK,PROPAGATED,EARLY[,NAME]): the view timed at its pins as a
+# chip uses it, with its early view for the fast side where there is one
+views_view_name = $(if $(8),$(8),$(1)_$(2)_$(3))
 define views_view
-	mkdir -p $(5) && python3 flow/views/views.py wrapper $(4) $(1) $(5)/$(1)_$(2)_$(3).wrapper.v && \
-	PORTS_MODE=$(2) PORTS_CORNER=$(3) PORTS_VIEW=$(4) PORTS_VIEW_EARLY=$(7) PORTS_WRAPPER=$(5)/$(1)_$(2)_$(3).wrapper.v PORTS_PROPAGATED=$(6) \
-	  PORTS_OUT=$(5)/$(1)_$(2)_$(3).view.tsv $(STA) -no_splash -threads 1 -exit flow/views/view_ports.tcl \
-	  > $(5)/$(1)_$(2)_$(3).view.log 2>&1 || { tail -n 20 $(5)/$(1)_$(2)_$(3).view.log; false; }
+	mkdir -p $(5) && python3 flow/views/views.py wrapper $(4) $(1) $(5)/$(views_view_name).wrapper.v && \
+	PORTS_MODE=$(2) PORTS_CORNER=$(3) PORTS_VIEW=$(4) PORTS_VIEW_EARLY=$(7) PORTS_WRAPPER=$(5)/$(views_view_name).wrapper.v PORTS_PROPAGATED=$(6) \
+	  PORTS_OUT=$(5)/$(views_view_name).view.tsv $(STA) -no_splash -threads 1 -exit flow/views/view_ports.tcl \
+	  > $(5)/$(views_view_name).view.log 2>&1 || { tail -n 20 $(5)/$(views_view_name).view.log; false; }
 endef
 
 # $(call views_run_arg,LEVEL,MODE,CORNER,WORK,LIB,WRITTEN): one --run of the comparison; a view written
@@ -92,53 +95,69 @@ $(call views_work,$(1))/$(1)_$(2)_$(3).netlist.tsv: $(call views_own,$(call view
 	    $(call views_macros,$(1),$(2),$(3)) $(call views_macro_early,$(1),$(2),$(3)),\
 	  $$(call views_netlist,$(1),$(2),$(3),$(call views_db,$(1)),$(call views_spef,$(1)),$(call views_propagated,$(1)),$(call views_work,$(1))))
 
-$(call views_work,$(1))/$(1)_$(2)_$(3).view.tsv: $(call views_own,$(call views_lib,$(1),$(2),$(3))) FORCE
-	$$(call hashed,$$@,$(call views_lib,$(1),$(2),$(3)) $(call views_early,$(call views_lib,$(1),$(2),$(3))) $(VIEWS_SCRIPTS),\
-	  $$(call views_view,$(1),$(2),$(3),$(call views_lib,$(1),$(2),$(3)),$(call views_work,$(1)),$(call views_propagated,$(1)),$(call views_early,$(call views_lib,$(1),$(2),$(3)))))
+$(call views_work,$(1))/$(1)_$(2)_$(3).view.tsv: $(call views_own_lib,$(1),$(2),$(3)) FORCE
+	$$(call hashed,$$@,$(call views_own_lib,$(1),$(2),$(3)) $(call views_early,$(call views_own_lib,$(1),$(2),$(3))) $(VIEWS_SCRIPTS),\
+	  $$(call views_view,$(1),$(2),$(3),$(call views_own_lib,$(1),$(2),$(3)),$(call views_work,$(1)),$(call views_propagated,$(1)),$(call views_early,$(call views_own_lib,$(1),$(2),$(3)))))
 endef
 
-# the slice's functional views are make slice-handoff's; every other view is written here
+# the slice's functional views of make slice-handoff, as they are, without an early view
+define views_release_rules
+$(call views_work,nae_slice)/nae_slice_release_$(1).view.tsv: FORCE
+	$$(call hashed,$$@,$(VIEWS_SLICE_FUNC)/nae_slice_$(1).lib $(VIEWS_SCRIPTS),\
+	  $$(call views_view,nae_slice,func,$(1),$(VIEWS_SLICE_FUNC)/nae_slice_$(1).lib,$(call views_work,nae_slice),$(VIEWS_SLICE_PROPAGATED),,nae_slice_release_$(1)))
+endef
+
+# the views written here, each with its early view
 define views_write_rules
 $(call views_own_lib,$(1),$(2),$(3)): $(call views_work,$(1))/$(1)_$(2)_$(3).netlist.tsv \
   $(call views_own,$(call views_macros,$(1),$(2),$(3)) $(call views_macro_early,$(1),$(2),$(3))) FORCE
 	$$(call hashed,$$@,$$< $(call views_db,$(1)) $(call views_spef,$(1)) $(VIEWS_SCRIPTS) \
 	    constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc $(call views_macros,$(1),$(2),$(3)) $(call views_macro_early,$(1),$(2),$(3)),\
 	  $$(call views_write,$(1),$(2),$(3),$(call views_db,$(1)),$(call views_spef,$(1)),$(call views_propagated,$(1)),$(call views_work,$(1)),$$@))
+
+$(patsubst %.lib,%_early.lib,$(call views_own_lib,$(1),$(2),$(3))): $(call views_own_lib,$(1),$(2),$(3)) ;
 endef
 
 $(foreach level,nae_tile nae_slice,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(eval $(call views_rules,$(level),$(mode),$(corner))))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_write_rules,nae_tile,$(mode),$(corner)))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_write_rules,nae_slice,$(mode),$(corner)))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_release_rules,$(corner))))
 
 VIEWS_SLICE = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_own_lib,nae_slice,$(mode),$(corner))))
 VIEWS_TILE = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_lib,nae_tile,$(mode),$(corner))))
 views_tsvs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_work,$(1))/$(1)_$(mode)_$(corner).view.tsv))
-views_written = $(if $(call views_own,$(call views_lib,$(1),$(2),$(3))),$(call views_work,$(1))/$(1)_$(2)_$(3).slews)
+views_netlists = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_work,$(1))/$(1)_$(mode)_$(corner).netlist.tsv))
 
-.PHONY: views-slice views-tile views-check views-check-slice views-check-tile views-fault
+.PHONY: views-slice views-tile views-check views-check-slice views-check-tile views-check-slice-release views-fault
 views-slice: $(VIEWS_SLICE)
 views-tile: $(VIEWS_TILE)
 
 views-check: views-check-slice views-check-tile
 
-# $(call views_compare,LEVEL): one table of every interface, mode and corner
+# $(call views_compare,LEVEL,NAME,RUNS): one table of every interface, mode and corner
 define views_compare
-	python3 flow/views/views.py compare --level $(1) --floor $(VIEWS_FLOOR) \
-	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
-	    $(call views_run_arg,$(1),$(mode),$(corner),$(call views_work,$(1)),$(call views_lib,$(1),$(mode),$(corner)),$(call views_written,$(1),$(mode),$(corner))))) \
+	python3 flow/views/views.py compare --level $(1) --floor $(VIEWS_FLOOR) $(3) \
 	  $(foreach corner,$(VIEWS_CORNERS),--kit-lib $(corner)=$(call views_kit_libs,$(corner))) \
-	  --results $(call views_work,$(1))/$(1)_compare.tsv | tee $(call views_work,$(1))/$(1)_compare.txt; \
+	  --results $(call views_work,$(1))/$(2)_compare.tsv | tee $(call views_work,$(1))/$(2)_compare.txt; \
 	  exit $${PIPESTATUS[0]}
 endef
+views_own_runs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_run_arg,$(1),$(mode),$(corner),$(call \
+  views_work,$(1)),$(call views_own_lib,$(1),$(mode),$(corner)),$(call views_work,$(1))/$(1)_$(mode)_$(corner).slews)))
+views_release_runs = $(foreach corner,$(VIEWS_CORNERS),--run func,$(corner),$(call views_work,nae_slice)/nae_slice_func_$(corner).netlist.tsv,$(call \
+  views_work,nae_slice)/nae_slice_release_$(corner).view.tsv,$(VIEWS_SLICE_FUNC)/nae_slice_$(corner).lib,,0)
 
-views-check-slice: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_work,nae_slice)/nae_slice_$(mode)_$(corner).netlist.tsv)) \
-  $(call views_tsvs,nae_slice)
-	@bash -c '$(call views_compare,nae_slice)'
+views-check-slice: $(call views_netlists,nae_slice) $(call views_tsvs,nae_slice)
+	@bash -c '$(call views_compare,nae_slice,nae_slice,$(call views_own_runs,nae_slice))'
 
-views-check-tile: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_work,nae_tile)/nae_tile_$(mode)_$(corner).netlist.tsv)) \
-  $(call views_tsvs,nae_tile)
-	@bash -c '$(call views_compare,nae_tile)'
+views-check-tile: $(call views_netlists,nae_tile) $(call views_tsvs,nae_tile)
+	@bash -c '$(call views_compare,nae_tile,nae_tile,$(call views_own_runs,nae_tile))'
+
+# the slice's functional views of make slice-handoff against the same netlist figures; their checks
+# carry no derate and they were written with an ideal clock
+views-check-slice-release: $(foreach corner,$(VIEWS_CORNERS),$(call views_work,nae_slice)/nae_slice_func_$(corner).netlist.tsv \
+  $(call views_work,nae_slice)/nae_slice_release_$(corner).view.tsv)
+	@bash -c '$(call views_compare,nae_slice,nae_slice_release,$(views_release_runs))'
 
 # the comparison must fail on a view with one arc removed and on one with an arc shifted past its
 # tolerance: a functional SS view of the placed slice (ideal clocks, placement parasitics), written

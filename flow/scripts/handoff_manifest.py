@@ -45,6 +45,10 @@ def view(level, name):
     found = re.fullmatch(rf"{level}_(SS|TT|FF)\.(lib|spef)", name)
     if found:
         return f"{'Liberty' if found.group(2) == 'lib' else 'SPEF'} {found.group(1)}"
+    found = re.fullmatch(rf"{level}(_func|_shift)?_(SS|TT|FF)(_early)?\.lib", name)
+    if found:
+        mode = found.group(1).replace("_", " ") if found.group(1) else ""
+        return f"Liberty{mode} {found.group(2)}{' early' if found.group(3) else ''}"
     found = re.fullmatch(rf"{level}_(func|shift)_(SS|TT|FF)\.sdc", name)
     if found:
         return f"SDC {found.group(1)} {found.group(2)}"
@@ -130,9 +134,9 @@ with open(manifest, "w") as file:
     file.write(f"commit    {commit}{' with local changes to tracked files' if changes else ''}\n")
     for verdict in verdicts:
         file.write(f"sign-off  {verdict}\n")
-    file.write(f"\n{'level':10} {'file':22} {'view':12} {'bytes':>11}  {'sha256':64}  {'signed off':10}  source\n")
+    file.write(f"\n{'level':10} {'file':29} {'view':24} {'bytes':>11}  {'sha256':64}  {'signed off':10}  source\n")
     for level, name, kind, size, digest, signed, source in rows:
-        file.write(f"{level:10} {name:22} {kind:12} {size:11d}  {digest}  {signed:10}  {source}\n")
+        file.write(f"{level:10} {name:29} {kind:24} {size:11d}  {digest}  {signed:10}  {source}\n")
     file.write("\n")
     file.write("A file marked same has the SHA-256 that a sign-off run recorded for its source.\n")
     if resolved:
@@ -145,4 +149,11 @@ with open(manifest, "w") as file:
                    "as the reference of the port delays, so it reads without the installation.\n")
     for note in notes:
         file.write(note + "\n")
+    if any(row[2].endswith("early") for row in rows):
+        file.write("A Liberty view marked early holds the earliest clock-to-output of every pin and is read for the "
+                   "fast side of the analysis (read_liberty -min) beside the view of the same mode and corner.\n")
+    if any(row[1].startswith("nae_slice_func_") for row in rows):
+        file.write("The slice's views nae_slice_SS.lib, nae_slice_TT.lib and nae_slice_FF.lib are the ones that the top "
+                   "was built and signed off with. The slice's views of flow/views are handed off beside them as "
+                   "nae_slice_func_*.lib and nae_slice_shift_*.lib.\n")
 print(f"manifest of {len(rows)} files in {manifest}")

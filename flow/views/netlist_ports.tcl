@@ -51,6 +51,8 @@ if {$::env(PORTS_PROPAGATED)} {
 read_sdc $sdc
 if {$::env(PORTS_SPEF) ne ""} {
   read_spef $::env(PORTS_SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

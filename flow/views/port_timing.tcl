@@ -79,8 +79,9 @@ namespace eval port_timing {
             set clock 0.0
             set related [list - -]
           }
-          if {![dict exists $worst $key] || [lindex [dict get $worst $key] 0] < $value
-              || ([string match through_early* [lindex $key 0]] && [lindex [dict get $worst $key] 0] > $value)} {
+          set earliest [expr {[lindex $key 0] eq "through_early"}]
+          if {![dict exists $worst $key] || ($earliest ? [lindex [dict get $worst $key] 0] > $value
+                                                        : [lindex [dict get $worst $key] 0] < $value)} {
             dict set worst $key [list $value $data $clock {*}$related]
           }
         }

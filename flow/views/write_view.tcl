@@ -41,6 +41,11 @@ set sdc [expr {$mode eq "func" ? "constraints/$level.sdc" : "constraints/${level
 set file [open $sdc]
 set text [read $file]
 close $file
+if {![regexp -line {^\s*set_driving_cell (.*) \[all_inputs\]\s*$} $text -> driver]} {
+  error "no driving cell for all inputs in $sdc"
+}
+set static [regexp -all -inline -line {^\s*set_case_analysis [01] \[get_ports (\S+)\]} $text]
+set static [lmap {line name} $static {set name}]
 regsub -all -line {^\s*set_(driving_cell|load) .*$} $text "" text
 regsub -all -line {^\s*set_(input|output)_delay .*$} $text "" text
 set sdc $::env(VIEW_WORK)/${level}_${mode}_${corner}_model.sdc
@@ -60,14 +65,25 @@ set file [open $::env(VIEW_SLEWS)]
 gets $file
 while {[gets $file line] >= 0} {
   lassign [split $line \t] name rf slew slew_min
+  if {$name in $static} continue
   set_input_transition -$rf -max $slew [get_ports $name]
   set_input_transition -$rf -min $slew_min [get_ports $name]
 }
 close $file
 
+# pins held by case analysis keep the SDC's driver
+# A held pin has no arc, but the timer still merges its slew into the outputs of the gates that it
+# feeds. scan_mode drives a long unbuffered net to the clock mux and the reset synchronizers, where
+# an ideal ramp at the pin gave a slew 0.4 to 0.6 ns larger than the driver does, and the AXI4-Lite
+# outputs came out 4 to 6 ps late at SS.
+set_driving_cell {*}$driver [get_ports $static]
+
+# a database with global routes is timed with them, as the flow times it after global routing
 proc read_parasitics {} {
   if {$::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
@@ -76,7 +92,7 @@ read_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_timing_model -library_name $level[expr {$mode eq "shift" ? "_shift" : ""}]_$corner -cell_name $level $::env(VIEW_RAW)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $level $::env(VIEW_RAW)
 
 # checks of every input with the SDC's derates, late data against the early clock for setup and
 # the reverse for hold, because a chip derates the model's delays but not its checks
