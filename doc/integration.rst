@@ -93,9 +93,14 @@ flat timing need its netlist, Liberty and SPEF.
      - the same script in the SS run, ``write_verilog`` without taps and
        fillers
    * - Liberty
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - the same script, ``write_timing_model``, one OpenROAD run per corner on
-       one thread
+     - ``nae_tile_CORNER.lib`` and ``nae_tile_shift_CORNER.lib``,
+       ``nae_slice_func_CORNER.lib`` and ``nae_slice_shift_CORNER.lib``, each
+       with an ``_early.lib`` beside it; ``nae_slice_CORNER.lib``, the views
+       that the top was built and signed off with
+     - ``make views-tile``, ``make views-slice`` (``flow/views``, Timing
+       views); ``nae_slice_CORNER.lib`` by ``make slice-handoff``
+       (``write_timing_model``, one OpenROAD run per corner on one thread),
+       as were the top's views of release 1.0
    * - SPEF
      - ``LEVEL.spef``, named ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and
        ``LEVEL_FF.spef`` in the set
@@ -120,25 +125,122 @@ flat timing need its netlist, Liberty and SPEF.
 
 Each Liberty view is written by an OpenROAD run that loads only that corner's
 cell libraries. With several corners loaded, the fast model took the slow
-clock-to-output and hid hold misses at the level above. The run reads the
-final database, the final SPEF and the level's functional SDC with its
-``set_driving_cell`` line removed, because ``write_timing_model`` would count
-the input driver into every arc. At the slice that driver made hold at the
-top look 25 ps better than it was. The top's views are written against the
-slice's view of the same corner. The views model the ``func`` mode only, and
-no view is written for ``shift``.
-
-In the views of top run 15, ``lite_phase`` carries setup and hold arcs
-against ``clk`` and ``rst_n`` a setup arc, and 118 of the 1,834 pins carry no
-arc. These are the 106 AXI4-Lite ports, ``lite_rst_n``, ``scan_en``,
-``scan_mode``, the seven constant bits ``m_axi_araddr[6:0]`` and the two
-supply pins. Until the views carry the AXI4-Lite port, it must be timed at
-chip level on the netlist and SPEF, or held to its budgets in the SDC.
+clock-to-output and hid hold misses at the level above. The slice's views of
+``make slice-handoff`` and release 1.0's top views were written by
+``write_timing_model`` from the final database, the final SPEF and the
+level's functional SDC with its ``set_driving_cell`` line removed, because
+``write_timing_model`` would count the input driver into every arc. At the
+slice that driver made hold at the top look 25 ps better than it was. Those
+views model the ``func`` mode only. In the views of top run 15, 118 of the
+1,834 pins carry no arc: the 106 AXI4-Lite ports, ``lite_rst_n``,
+``scan_en``, ``scan_mode``, the seven constant bits ``m_axi_araddr[6:0]`` and
+the two supply pins. The views of ``flow/views`` replace them (Timing views).
 
 The kit has one RC rule set, so one extraction stands for every corner, and
 the set names the same file three times. The kit has no layout for the SRAMs
 (``fakeram_256x128``, ``fakeram_256x64``). They are empty cells in both GDS
 files, and DRC and LVS took them as black boxes at their LEF pins.
+
+Timing views
+~~~~~~~~~~~~
+
+Each level hands off one Liberty view per mode and corner, and beside each
+an early view (``_early.lib``): ``nae_tile_CORNER.lib`` and
+``nae_tile_shift_CORNER.lib`` for the top, ``nae_slice_func_CORNER.lib`` and
+``nae_slice_shift_CORNER.lib`` for the slice. A Liberty arc holds one delay,
+so the early view is the same model with the earliest clock-to-output of
+every pin, and a chip reads it for the fast side (``read_liberty -min``) and
+the view for the slow side. The delays carry no derate, because a chip
+derates a model's delays. The setup, hold, recovery and removal values are
+measured at the pins with the SDC's 5% derates, because a chip does not
+derate a model's checks. ``flow/views/write_view.tcl`` starts from
+``write_timing_model`` without the SDC's driver, load and port delays and
+replaces its checks with the measured ones. ``write_timing_model`` writes an
+arc only against a clock defined on a port of the block, so it drops every
+``s_axil_*`` arc (``lite_clk`` is created at the clock mux output), writes
+recovery and removal as setup and hold, and gives the latest clock-to-output
+alone. Those are the causes of release 1.0's 118 pins without arcs.
+
+``lite_clk`` rises at the rising edge of ``clk`` that ends the core cycle in
+which ``lite_phase`` is high, and falls at the next rising edge of ``clk``.
+The views relate every ``s_axil_*`` arc to the rising edge of ``clk``, with
+the divider, the clock mux and the lite tree inside the arc. A chip must
+therefore time the paths to and from those pins over two cycles of ``clk``
+(``set_multicycle_path 2 -setup`` and ``1 -hold``). ``rst_n`` and
+``lite_rst_n`` carry recovery and removal arcs at their synchronizers.
+
+``scan_mode`` has no arc. The functional views hold it at 0 and the shift
+views at 1, so the chip must hold it at the mode's value with the same case
+analysis. ``scan_en`` has no arc in the functional views and is timed
+against ``scan_clk`` on ``clk`` in the shift views. The constant outputs
+``m_axi_araddr[6:0]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` have no
+arc.
+
+``make views-check`` times each view as a chip uses it, one instance behind
+a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output, with the
+SDC's derates and no port delays, and the final netlist with its SPEF the
+same way. For every pin, edge and kind (setup, hold, recovery, removal,
+latest and earliest clock-to-output) the two must agree within the sum of
+four terms and a floor of 1 ps at data pins:
+
+- 5% of the data and clock paths, for a view whose checks carry no derate
+  (zero for the views of ``flow/views``);
+- the kit's steepest delay-to-slew slope of a buffer or inverter at its
+  lightest load (0.394, 0.377 and 0.351 ps/ps at SS, TT and FF) times the
+  difference between the slew that the view was written at and the slew at
+  the pin, for the data pin and for ``clk``;
+- the interpolation bound of a clock-to-output table at 10 fF, its second
+  divided difference times the product of the distances to the two
+  neighbouring axis points;
+- the largest difference in the clock's arrival at the first cells that
+  ``clk`` drives, between the extracted net in the netlist and the lumped
+  pin in the view (1.9 ps at SS at the top, 4.5 ps at the slice).
+
+A missing arc or a difference past its tolerance fails the check, and
+``make views-fault`` (in CI) shows both failing on the placed slice. The
+results (``runs/nae_slice/views_check.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - views
+     - layout
+     - result
+   * - ``nae_slice_func_*``, ``nae_slice_shift_*``
+     - slice run 13, final database and SPEF
+     - pass, 8,916 arcs, at most 4.5 ps apart (tolerance 5.5 ps)
+   * - ``nae_slice_CORNER.lib`` (``make slice-handoff``)
+     - slice run 13
+     - fail, 229 earliest clock-to-output arcs (4 at SS, 7 at TT, 218 at FF)
+   * - ``nae_tile`` functional SS and FF
+     - top run 16's ``9_hold.odb``, global-route parasitics
+     - pass, 7,276 arcs each
+   * - ``nae_tile_shift`` SS
+     - the same
+     - fail, 2 of 7,240 arcs: hold of ``scan_en`` 4.5 and 3.7 ps below the
+       netlist's, against 2.9 ps
+   * - ``nae_tile`` TT, shift TT and FF
+     - not written
+     -
+
+The ``scan_en`` misses are in the data side. The view takes the driver into
+the pin's lumped capacitance, while in the netlist that driver sees the
+extracted net that reaches every scan flop, and the 1 ps floor for data pins
+is not derived for such a net. The fix is a driver term measured per pin, as
+for the clock. The check also shows that the slice's views of ``make
+slice-handoff``, which the top's build and sign-off read, are optimistic
+against slice run 13's netlist: their hold checks are 24.8 to 36.1 ps below
+it at SS, 14.6 to 22.2 ps at TT and 9.9 to 15.2 ps at FF, their earliest
+clock-to-output 16.1 to 53.1 ps later, and their setup checks 5.2 to 18.9 ps
+below at SS. In the slice's shift sessions ``scan_in[1]`` and
+``scan_out[1:0]`` have no timed path on either side, so the shift views
+carry no arc there, and neither do the top's ``scan_out`` and odd
+``scan_in`` pins; the cause has not been found. Sign-off's ``constrained``
+check of the shift mode passes at both levels, and it drops the ``when``
+condition of the clock gates' clock arcs (Constraints). The views' sessions
+read the kit's sequential Liberty as it is, with that condition, which is
+the likely cause; this has not been tried.
 
 Constraints
 ~~~~~~~~~~~
@@ -284,7 +386,7 @@ Estimates).
      - synchronizers bypassed, timed as inputs
    * - Liberty views
      - SS, TT, FF
-     - none
+     - SS, TT, FF (``flow/views``; release 1.0 had none)
 
 The release run of top run 15 reads, with extracted parasitics:
 
