@@ -33,9 +33,13 @@ sign-off configurations do so since commit 65c418e. Release 1.0.1 is not
 complete. The slice is renewed: slice run 13 rebuilt slice run 12's layout
 bit for bit, and its release run passes at the window's power (15.93 mW,
 18.1% above the whole run's mean, with the same worst IR drop). The top's
-figures below are still top run 15's, so its power, its IR drop and the IR
-drop of each slice instance are whole-run means until the top's next
-sign-off run. What is still open is listed under Status.
+rebuild for it, top run 16, reached the detailed route
+(`runs/nae_tile/run16.rst`), so the top's figures below are still top run
+15's, and its power, its IR drop and the IR drop of each slice instance are
+whole-run means until the top's next sign-off run. The hand-off gains
+standalone SDC files and timing views of both modes that an integrator's
+tools can read, each with a check of its own (NAE tile integration notes,
+Timing views and Constraints). What is still open is listed under Status.
 
 ## Targets and measured results
 
@@ -147,10 +151,13 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   1,834 pins (top run 15): the 106 AXI4-Lite pins, `lite_rst_n`,
   `scan_en`, `scan_mode`, the seven constant `m_axi_araddr` bits and the
   two supply pins, and no view models shift mode. The views of
-  `flow/views` carry every functional port and both modes, but have been
-  written only from the slice's final layout and the top's clock-tree
-  database (11 of 7,276 top arcs past their tolerance there), not from a
-  final top layout.
+  `flow/views` carry every functional port and both modes. They pass
+  their check on the slice's final layout (8,916 arcs, slice run 13) and,
+  at the top, have been written only from the hold stage's database with
+  global-route parasitics: functional SS and FF pass, shift SS misses on
+  two `scan_en` hold arcs (4.5 ps against 2.9 ps), and TT and the other
+  shift corners were not run. `make handoff` runs that check, so it fails
+  until the top's views pass on a final layout.
 - The slice's hand-off Liberty views, which the top's build and sign-off
   read, carry underated checks and only the latest clock-to-output, so the
   top's sign-off reads hold at the slice pins optimistically (`make
