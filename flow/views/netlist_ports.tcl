@@ -13,7 +13,7 @@ foreach vt {LVT RVT SLVT} {
     set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
     read_liberty $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
   }
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_sequential_cells $nldm $vt $corner $::env(PORTS_WORK)
 }
 # a macro's early view, where it has one, serves the fast side
 set early $::env(PORTS_MACRO_EARLY)

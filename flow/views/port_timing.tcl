@@ -156,3 +156,18 @@ namespace eval port_timing {
     close $out
   }
 }
+
+# The clock gates' clock arcs carry the condition (ENA) + (!ENA * SE), under which the timer stops
+# the clock at the gates in shift mode. Sign-off reads the sequential cells without it, and so do
+# these sessions, from a run-time copy of their own, since sessions run side by side in one folder.
+proc read_sequential_cells {nldm vt corner work} {
+  set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set file [open $nldm/$name]
+  set text [read $file]
+  close $file
+  set copy $work/[pid]_$name
+  set file [open $copy w]
+  puts -nonewline $file [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+  close $file
+  read_liberty $copy
+}
