@@ -209,7 +209,7 @@ results (``runs/nae_slice/views_check.txt``):
      - result
    * - ``nae_slice_func_*``, ``nae_slice_shift_*``
      - slice run 13, final database and SPEF
-     - pass, 8,916 arcs, at most 4.5 ps apart (tolerance 5.5 ps)
+     - pass, 10,488 arcs, at most 4.5 ps apart (tolerance 5.5 ps)
    * - ``nae_slice_CORNER.lib`` (``make slice-handoff``)
      - slice run 13
      - fail, 229 earliest clock-to-output arcs (4 at SS, 7 at TT, 218 at FF)
@@ -233,14 +233,15 @@ slice-handoff``, which the top's build and sign-off read, are optimistic
 against slice run 13's netlist: their hold checks are 24.8 to 36.1 ps below
 it at SS, 14.6 to 22.2 ps at TT and 9.9 to 15.2 ps at FF, their earliest
 clock-to-output 16.1 to 53.1 ps later, and their setup checks 5.2 to 18.9 ps
-below at SS. In the slice's shift sessions ``scan_in[1]`` and
-``scan_out[1:0]`` have no timed path on either side, so the shift views
-carry no arc there, and neither do the top's ``scan_out`` and odd
-``scan_in`` pins; the cause has not been found. Sign-off's ``constrained``
-check of the shift mode passes at both levels, and it drops the ``when``
-condition of the clock gates' clock arcs (Constraints). The views' sessions
-read the kit's sequential Liberty as it is, with that condition, which is
-the likely cause; this has not been tried.
+below at SS.
+
+The views' sessions read the kit's sequential cells without the ``when``
+condition of the clock gates' clock arcs, as sign-off does (Constraints).
+Until commit b7533de they kept it, the timer stopped the gated clocks in shift
+mode, and the slice's shift views had no arc at ``scan_in[1]``,
+``scan_out[1:0]`` and ``fill_data``; the slice's figures above are from
+after the change. The top's were written before it, and its shift view then
+had no arc at the ``scan_out`` and odd ``scan_in`` pins.
 
 Constraints
 ~~~~~~~~~~~

@@ -152,7 +152,7 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   `scan_en`, `scan_mode`, the seven constant `m_axi_araddr` bits and the
   two supply pins, and no view models shift mode. The views of
   `flow/views` carry every functional port and both modes. They pass
-  their check on the slice's final layout (8,916 arcs, slice run 13) and,
+  their check on the slice's final layout (10,488 arcs, slice run 13) and,
   at the top, have been written only from the hold stage's database with
   global-route parasitics: functional SS and FF pass, shift SS misses on
   two `scan_en` hold arcs (4.5 ps against 2.9 ps), and TT and the other
