@@ -72,7 +72,8 @@ before a final layout existed, outside the run's build folder:
   (func SS: setup +10.7 ps at ``m_axi_rvalid``, hold +22.9 ps at
   ``edge_data[62]``, both estimates).
 - ``make views-tile`` and ``views-check-tile`` on a copy of ``9_hold.odb``
-  with global-route parasitics: functional SS and FF pass on 7,276 arcs
+  with global-route parasitics, at commit 8f4957e (before the views'
+  sessions dropped the clock gates' ``when`` condition): functional SS and FF pass on 7,276 arcs
   each; shift SS fails on two of 7,240 arcs, the hold of ``scan_en``, whose
   view lies 4.5 and 3.7 ps below the netlist against a tolerance of 2.9 ps
   (NAE tile integration notes, Timing views)::
