@@ -1,6 +1,6 @@
 source flow/nae_tile/setup.tcl
 
-read_db $build/9_grt.odb
+read_db $build/9_hold.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
 
