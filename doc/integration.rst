@@ -180,21 +180,32 @@ arc.
 a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output, with the
 SDC's derates and no port delays, and the final netlist with its SPEF the
 same way. For every pin, edge and kind (setup, hold, recovery, removal,
-latest and earliest clock-to-output) the two must agree within the sum of
-four terms and a floor of 1 ps at data pins:
+latest and earliest clock-to-output, and a path through the block from an
+input to an output) the two must agree within a tolerance built from these
+terms:
 
 - 5% of the data and clock paths, for a view whose checks carry no derate
-  (zero for the views of ``flow/views``);
+  (zero for the views of ``flow/views``); checks only;
 - the kit's steepest delay-to-slew slope of a buffer or inverter at its
   lightest load (0.394, 0.377 and 0.351 ps/ps at SS, TT and FF) times the
   difference between the slew that the view was written at and the slew at
-  the pin, for the data pin and for ``clk``;
-- the interpolation bound of a clock-to-output table at 10 fF, its second
+  the pin, for the data pin (checks and paths through) and for ``clk``
+  (checks and clock-to-output);
+- the interpolation bound of an output's table at 10 fF, its second
   divided difference times the product of the distances to the two
-  neighbouring axis points;
-- the largest difference in the clock's arrival at the first cells that
-  ``clk`` drives, between the extracted net in the netlist and the lumped
-  pin in the view (1.9 ps at SS at the top, 4.5 ps at the slice).
+  neighbouring axis points (clock-to-output and paths through);
+- the clock's driver term: the largest difference in the clock's arrival
+  at the first cells that ``clk`` drives, between the extracted net in the
+  netlist and the lumped pin in the view (1.9 ps at SS at the top, 4.5 ps
+  at the slice); checks and clock-to-output;
+- the data pin's driver term, measured the same way at the first cells
+  that the pin drives: at most 0.45 ps at the slice's pins, 0.96 ps at the
+  top's but 4.2 ps at ``scan_en``, whose net reaches the scan-enable tree
+  (top run 16's hold-stage database); checks and paths through;
+- an allowance of 1 ps on every arc, which is set, not derived: the largest
+  difference left once the terms above are taken off was 0.51 ps (the path
+  from ``lite_rst_n`` to ``s_axil_*`` at FF in shift mode, on that
+  database) and -0.16 ps at the slice.
 
 A missing arc or a difference past its tolerance fails the check, and
 ``make views-fault`` (in CI) shows both failing on the placed slice. The
@@ -213,27 +224,38 @@ results (``runs/nae_slice/views_check.txt``):
    * - ``nae_slice_CORNER.lib`` (``make slice-handoff``)
      - slice run 13
      - fail, 229 earliest clock-to-output arcs (4 at SS, 7 at TT, 218 at FF)
-   * - ``nae_tile`` functional SS and FF
+   * - ``nae_tile`` functional SS and FF (scripts of commit 8f4957e)
      - top run 16's ``9_hold.odb``, global-route parasitics
      - pass, 7,276 arcs each
-   * - ``nae_tile_shift`` SS
+   * - ``nae_tile_shift`` SS (scripts of commit 8f4957e)
      - the same
      - fail, 2 of 7,240 arcs: hold of ``scan_en`` 4.5 and 3.7 ps below the
        netlist's, against 2.9 ps
-   * - ``nae_tile`` TT, shift TT and FF
-     - not written
-     -
+   * - ``nae_tile_shift`` SS and FF (the scripts as they stand)
+     - the same
+     - pass, 7,336 arcs each; 0.51 ps of the 1 ps allowance in use at most
 
-The ``scan_en`` misses are in the data side. The view takes the driver into
-the pin's lumped capacitance, while in the netlist that driver sees the
-extracted net that reaches every scan flop, and the 1 ps floor for data pins
-is not derived for such a net. The fix is a driver term measured per pin, as
-for the clock. The check also shows that the slice's views of ``make
+The ``scan_en`` misses were in the data side. The view takes the pin's
+driver into the pin's lumped capacitance, while in the netlist that driver
+sees the extracted net into the scan-enable tree, 4.2 ps apart at SS; the
+data pin's driver term now measures it. With the clock's terms left off the
+paths through the block, where no clock is, the same run then showed the
+early view's paths from ``rst_n`` and ``lite_rst_n`` to ``s_axil_*ready``
+1.7 ps too early at FF: the early view had shifted both output edges of a
+path by the earlier of its two input edges' offsets. A unate path now takes
+the offset of the input edge that gives the output edge, and those arcs
+agree within 0.7 ps.
+
+The check also shows that the slice's views of ``make
 slice-handoff``, which the top's build and sign-off read, are optimistic
 against slice run 13's netlist: their hold checks are 24.8 to 36.1 ps below
 it at SS, 14.6 to 22.2 ps at TT and 9.9 to 15.2 ps at FF, their earliest
 clock-to-output 16.1 to 53.1 ps later, and their setup checks 5.2 to 18.9 ps
-below at SS.
+below at SS. They were written with an ideal clock (no slew at ``clk``)
+and without the early clock-to-output; flat timing, which reads the
+slice's netlist and extraction instead, stands in for them at the
+boundary (``make check-flat``). The top's next rebuild from synthesis is to
+read the views of ``flow/views``.
 
 The views' sessions read the kit's sequential cells without the ``when``
 condition of the clock gates' clock arcs, as sign-off does (Constraints).

@@ -17,8 +17,8 @@ VIEWS_THREADS ?= 1
 VIEWS_KIT = $(PLATFORM_DIR)/lib/NLDM
 VIEWS_SCRIPTS = flow/views/port_timing.tcl flow/views/netlist_ports.tcl flow/views/view_ports.tcl \
   flow/views/write_view.tcl flow/views/views.py flow/views/liberty.py
-# the difference that neither derate, slew, table nor the clock's driver accounts for: a data pin's
-# driver sees the extracted net in the netlist and the pin's lumped capacitance in the view
+# an allowance on every arc for what the derate, slew, table and driver terms leave out; set, not
+# derived (the largest residual seen was 0.51 ps: integration notes, Timing views)
 VIEWS_FLOOR = 1.0
 
 views_work = $(if $(filter nae_tile,$(1)),$(VIEWS_TILE_OUT),$(VIEWS_SLICE_OUT))/work

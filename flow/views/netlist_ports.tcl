@@ -108,5 +108,6 @@ foreach name [lsort [list clk {*}$inputs {*}$resets]] {
 }
 close $file
 port_timing::clock_drive clk $clock
+port_timing::data_drive [lsort [list {*}$inputs {*}$resets]] $clock
 port_timing::end
 puts "port timing of $level $mode $corner: [get_full_name $clock], [llength $inputs] inputs, [llength $outputs] outputs"

@@ -143,6 +143,35 @@ namespace eval port_timing {
     }
   }
 
+  # the data's arrival at each pin that an input port drives, its driver's delay included, from the
+  # clock's rising edge at which its input delay starts; in the netlist these are the port net's
+  # loads, in a view the model's own pin. A load without an arrival (a constant net) is recorded
+  # as nan, and the comparison fails on it where the port has a check.
+  proc data_drive {names clock} {
+    set edge [$clock time rise]
+    foreach name $names {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        error "port_timing: no net $name at its port"
+      }
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set vertex [lindex [$load vertices] 0]
+        foreach rf {rise fall} {
+          set times {}
+          foreach side {max min} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+            if {$path eq "NULL"} {
+              lappend times nan
+            } else {
+              lappend times [ps [expr {[$path arrival] - $edge}]]
+            }
+          }
+          record $name drive $rf [lindex $times 0] [lindex $times 1] 0.000 - - [get_full_name $load] 0.000
+        }
+      }
+    }
+  }
+
   proc begin {file {access w}} {
     variable out
     set out [open $file $access]

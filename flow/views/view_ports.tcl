@@ -53,5 +53,6 @@ port_timing::outputs $outputs
 set_input_delay 0 -clock $clock [get_ports $inputs]
 port_timing::inputs [lsort $inputs]
 port_timing::clock_drive clk $clock
+port_timing::data_drive [lsort $inputs] $clock
 port_timing::end
 puts "port timing of the view $::env(PORTS_VIEW): [llength $inputs] inputs, [llength $outputs] outputs"

@@ -1,6 +1,7 @@
 import argparse
 import copy
 import csv
+import math
 import fnmatch
 import os
 import re
@@ -200,12 +201,20 @@ def write_early(library, arguments):
                         raise SystemExit(f"FAIL views: {arguments.spread} has no early and late arrival of {port} {table.name[5:]}")
                     offset = times["clock_early"] - times["clock_late"]
                 else:
-                    # per input transition only, so the earlier of the two serves both output transitions
+                    # measured per input transition: a unate arc takes the one that gives this output
+                    # transition, any other the earlier of the two
                     related = timing.attribute("related_pin").strip('"')
                     times = through.get((related, port), {})
                     if not times or any("through_late" not in item or "through_early" not in item for item in times.values()):
                         raise SystemExit(f"FAIL views: {arguments.spread} has no early and late delay from {related} to {port}")
-                    offset = min(item["through_early"] - item["through_late"] for item in times.values())
+                    sense = timing.attribute("timing_sense")
+                    output_rf = table.name[5:]
+                    input_rf = {"positive_unate": output_rf,
+                                "negative_unate": "fall" if output_rf == "rise" else "rise"}.get(sense)
+                    if input_rf in times:
+                        offset = times[input_rf]["through_early"] - times[input_rf]["through_late"]
+                    else:
+                        offset = min(item["through_early"] - item["through_late"] for item in times.values())
                 values = [value + offset for value in liberty.numbers(table.attribute("values"))]
                 for item in table.items:
                     if isinstance(item, liberty.Attribute) and item.key == "values":
@@ -237,16 +246,19 @@ def slew_slope(paths):
     return slope
 
 
-def drive_term(netlist, view):
-    """Largest difference of the clock's arrival at the pins that clk drives, driver included: the
-    netlist's driver sees the extracted net and its tree's first cells, the view's the pin's lumped
-    capacitance."""
+def drive_term(netlist, view, port="clk"):
+    """Largest difference of a port's arrival at the pins that it drives, driver included: the
+    netlist's driver sees the extracted net and its first cells (for clk, its tree's), the view's
+    the pin's lumped capacitance."""
     term = 0.0
     for rf in ("rise", "fall"):
-        ours = [row for key, row in view.items() if key[1] == "drive" and key[2] == rf]
-        theirs = [row for key, row in netlist.items() if key[1] == "drive" and key[2] == rf]
+        ours = [row for key, row in view.items() if key[0] == port and key[1] == "drive" and key[2] == rf]
+        theirs = [row for key, row in netlist.items() if key[0] == port and key[1] == "drive" and key[2] == rf]
         if len(ours) != 1 or not theirs:
-            raise SystemExit("FAIL views: the clock's arrival at its pins is missing")
+            raise SystemExit(f"FAIL views: the arrival of {port} at its pins is missing")
+        for row in [ours[0]] + theirs:
+            if math.isnan(row["value"]) or math.isnan(row["data"]):
+                raise SystemExit(f"FAIL views: {port} {rf} has no arrival at {row['detail']}")
         for row in theirs:
             term = max(term, abs(ours[0]["value"] - row["value"]), abs(ours[0]["data"] - row["data"]))
     return term
@@ -258,11 +270,17 @@ def output_tables(path, cell_name):
     found = {}
     for port, (pin, _) in liberty.pins(cell).items():
         for timing in pin.groups("timing"):
-            if timing.attribute("timing_type") not in ("rising_edge", "falling_edge"):
+            timing_type = timing.attribute("timing_type")
+            if timing_type in ("rising_edge", "falling_edge"):
+                key = (port,)
+            elif timing_type in (None, "combinational"):
+                # a path through the block, by its input pin
+                key = (port, timing.attribute("related_pin").strip('"'))
+            else:
                 continue
             for table in timing.groups():
                 if table.name in ("cell_rise", "cell_fall") and table.attribute("index_1"):
-                    found[(port, table.name[5:])] = (liberty.numbers(table.attribute("index_1")), liberty.numbers(table.attribute("values")))
+                    found[key + (table.name[5:],)] = (liberty.numbers(table.attribute("index_1")), liberty.numbers(table.attribute("values")))
     return found
 
 
@@ -335,9 +353,20 @@ def command_compare(arguments):
                 failures.append(f"FAIL views: {level} {mode} {corner} {port} {kind} {rf} {detail}: missing in the view (netlist {expected['value']:.1f} ps)")
                 results.append((mode, corner, name, port, kind, rf, expected["value"], None, 0.0, "missing"))
                 continue
-            data_term = slope * abs(expected["slew"] - written.get((port, rf), 0.0)) if kind in CHECKS else 0.0
+            # a data pin's driver, like the clock's, sees the extracted net in the netlist and the
+            # pin's lumped capacitance in the view
+            through = kind.startswith("through")
+            data_term = 0.0
+            if kind in CHECKS or through:
+                data_term = slope * abs(expected["slew"] - written.get((port, rf), 0.0)) + drive_term(netlist, view, port)
             if kind in CHECKS:
                 tolerance = derate_term * (abs(expected["data"]) + abs(expected["clock"])) + data_term + clock_term
+            elif through:
+                # no clock on the path; the output's table at the load, either output edge
+                tables = [outputs[key] for key in ((detail, port, "rise"), (detail, port, "fall")) if key in outputs]
+                if not tables:
+                    failures.append(f"FAIL views: {level} {mode} {corner} {port} {kind} {rf} {detail}: the view has no table from {port} to {detail}")
+                tolerance = data_term + max([interpolation_bound(table, LOAD) for table in tables], default=0.0)
             else:
                 tolerance = clock_term
                 if kind.startswith("clock") and (port, rf) in outputs:
