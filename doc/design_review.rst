@@ -530,3 +530,18 @@ and no target or margin of the specification is relaxed.
      - README, the run records and the integration notes name each release
        by its commit.
      - README
+   * - H6
+     - The top's detailed route read the global-route database
+       (``9_grt.odb``), while its rule is keyed on the hold stage's
+       (``9_hold.odb``). Since the hold stage was added, in top runs 13 to
+       15 and so in release 1.0, the hold stage's repair, legalization and
+       incremental global route never reached the route, and the ECO round
+       mended what the hold stage had found. Failing case: a hold buffer
+       that the hold stage inserts is not in ``10_route.odb``. In top runs 13
+       and 16 the stage inserted none (run 16: 62 register inputs, -1.4 ps
+       before and +9.6 ps after on its estimates; its legalization moved
+       cells by at most 2.4 um), so those routes lost only the
+       legalization and the incremental global route.
+     - medium
+     - The route reads ``9_hold.odb`` (commit 6159a99).
+     - top run 16
