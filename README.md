@@ -124,9 +124,12 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   and +7.4 ps (NAE tile design review, H4). Both still pass.
 - The hold stage at FF alone (`make tile-hold`) stops short of its 15 ps
   margin (RSZ-0064: -0.9 ps in top run 13, whose repair put in no buffer on
-  its 55 endpoints); the ECO round mends what is left. Hold at FF ends at
-  +5.9 ps in sign-off, under run 11's +10.2 ps: the ECO round's FF session
-  read +12.1 ps with its new nets unextracted.
+  its 55 endpoints); the ECO round mends what is left. Until commit 6159a99
+  the detailed route read the global-route database instead of the hold
+  stage's, so in release 1.0 the stage reached the layout not at all (NAE
+  tile design review, H6; in top runs 13 and 16 it inserted no buffer). Hold at FF ends
+  at +5.9 ps in sign-off, under run 11's +10.2 ps: the ECO round's FF
+  session read +12.1 ps with its new nets unextracted.
 - `runs/signoff.csv` holds the slice's figures of slice runs 12 and 13
   (power over the window, renewed by `--only power,ir --record`) and top
   run 14's, which the release run of top run 15 matched within the record
