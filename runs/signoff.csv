@@ -27,7 +27,7 @@ nae_tile,exceptions,5
 nae_tile,hold_slack_ns,0.005386
 nae_tile,max_delays_ns,1.25
 nae_tile,period_ns,1.25
-nae_tile,power_mw,126.893
+nae_tile,power_mw,147.83
 nae_tile,setup_slack_ns,0.060412
 nae_tile,synth_cells,32398
 nae_tile,timed_endpoints,48720

@@ -1,5 +1,5 @@
-Top run 16: the release 1.0.1 rebuild, through the detailed route
-=================================================================
+Top run 16: the release 1.0.1 rebuild
+=====================================
 
 Top run 16 rebuilds the top from RTL for release 1.0.1 in a fresh clone of
 commit 505d464 on a new machine, with an empty build folder and
@@ -10,10 +10,13 @@ written. The clone was later moved on to the commits that change only the
 sign-off configurations, the records and new hand-off scripts; no input of
 a top stage changed, so the stages below are keyed as at 505d464.
 
-The run ends during the detailed route, when the machine is given up, and
-whether its build folder is kept is not known. Its stages through the global
-route and the hold stage are below. A pass that finds the folder resumes at
-the detailed route; one that does not starts again from an empty folder.
+The first working period on this machine ended during the detailed route.
+The build folder was kept, and the next one resumed the run in the same
+clone and build folder at commit 6159a99, which makes the detailed route
+read the hold stage's database (NAE tile design review, H6). That changed
+the route's inputs, so the route started again from the hold stage's
+database (``make tile-gds NUM_CORES=14``, 23:31 UTC); every earlier stage
+was found up to date by its inputs' content.
 
 Stages
 ------
@@ -34,6 +37,13 @@ Elapsed time and peak memory of each stage
     8_lite          7       1.0 min   1.3 GB
     9_grt           7      71.7 min   3.2 GB
     9_hold          7       4.3 min   2.7 GB
+    10_route       14     102.7 min  21.1 GB
+    11_named       14       0.1 min   0.3 GB
+    11_extract     14       1.0 min   1.0 GB
+    11_eco_slow    14       0.9 min   1.2 GB
+    11_eco_shift   14       1.6 min   1.2 GB  (SS and TT)
+    11_eco         14     102.2 min  25.0 GB
+    11_final       10       3.6 min   3.8 GB
 
 The stages took 1.07 to 1.6 times as long as those of top run 13 on its
 machine (placement 14.7 min against 11.0, the shift hold stage 16.3 min
@@ -59,6 +69,51 @@ Global route
 The global route has no overflow. Its setup slack after the stage's repair
 is +28.1 ps and its hold slack -26.7 ps (placement and global-route
 estimates); the hold stage at FF alone then reads +9.6 ps.
+
+Detailed route
+--------------
+
+``logs/10_route.log``: 0 violations after six passes (21,785, 4,635,
+3,168, 125, 8, 0), 678,333 vias (top run 13: nine passes, 683,806 vias).
+The stage ran beside the view trials below and one CI-like ``make test``
+(up to 6 more threads), and took 102.7 minutes against run 13's 68.0.
+
+ECO round
+---------
+
+Shift sessions (``logs/11_eco_shift_SS.log``, ``_TT.log``), before the
+edits::
+
+    ECO: clock scan_clk at SS: top mean 593.4 ps over 8775 registers,
+         flat mean 572.0 ps over 29559, offset -21.3 ps
+    ECO: 8 register inputs and 0 other endpoints under 10 ps of shift hold at SS
+    ECO: clock scan_clk at TT: top mean 445.0 ps over 8775 registers,
+         flat mean 435.3 ps over 29559, offset -9.7 ps
+    ECO: 1 register inputs and 0 other endpoints under 10 ps of shift hold at TT
+
+All eight at SS are input paths read against the flat mean: seven
+``edge_data`` bits into the edge intake's skid register and ``rst_n`` into
+the core reset synchronizer's first stage. Each got one buffer.
+
+SS session (``logs/11_eco_slow.log``): setup -24.1 ps before the edits on
+``m_axi_rready`` (the path from the core reset synchronizer, as in run
+15), nine RVT cells on it swapped to LVT; no slew repair needed; four clock
+gates delayed by three or four buffers ahead of their clock pins, against
+one in run 15: ``u_pass_through/u_second_gate`` (512 registers, 547.0 to
+632.6 ps on average), two beat gates of the fourth fill buffer (128
+registers each, about 561 to 612 ps) and the park buffer's slot 28 (43
+registers, 550.7 to 603.5 ps), against the core's mean of 632.8 ps.
+
+FF session (``logs/11_eco.log``): hold -20.5 ps before the edits (TNS
+-99.0 ps; run 15: -18.6 and -99.4 ps); flat offset at FF -6.7 ps; 55
+endpoints under the 12 ps margin, three of them slice inputs
+(``u_slice5/fill_data``, 10.4 to 11.9 ps), which the round does not buffer;
+52, 24, 1 and 0 buffers in its four rounds, 85 hold buffers on 59 register
+inputs (run 15: 93 on 67), none held back for setup; hold +10.4 ps after,
+new nets without parasitics. 98 cells added, 9 resized or swapped, 161
+nets changed; the guides of 65,516 unchanged nets put back and the block
+routed again in detail on them: 0 violations after eight passes (22,409,
+4,561, 3,364, 160, 26, 4, 4, 0), 680,051 vias, 1,190,291 um of wire.
 
 Hand-off scripts on this run's databases
 ----------------------------------------
