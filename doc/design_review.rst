@@ -480,10 +480,13 @@ and no target or margin of the specification is relaxed.
        two figures (``from_ns``, ``to_ns``), and the specification (IR drop)
        takes power and IR over it. The slice's worst drop stays 0.535% on
        VSS and 0.47% on VDD, because it lies at the SRAM clock buffer, whose
-       current does not change in the window. The top's and each
-       instance's figures at the window's power wait for the top's next
-       sign-off run.
-     - slice run 13 (``--only power,ir --record`` and the release run)
+       current does not change in the window. At the top (top run 16)
+       the window's power is 147.83 mW against 126.93 mW over the whole
+       run, the top's drop 1.574% (VSS) and 1.362% (VDD) of 1.8%, and the
+       worst instance ``u_slice3`` VSS 2.737% of 3%; no rail or instance is
+       over its share, and the grid is unchanged.
+     - slice run 13 (``--only power,ir --record`` and the release run); top
+       run 16 (``--only power,ir --record``, ``make check-ir``)
    * - H2
      - The top's Liberty views had no timing arc at 118 of 1,834 pins (the
        106 AXI4-Lite ports, ``lite_rst_n``, ``scan_en``, ``scan_mode``), no

@@ -876,8 +876,12 @@ slice's sign-off takes its activity from the same testbench run.
 
 Release 1.0 took the mean over the whole run instead (the energy of the
 whole run over its length, about 340.2 nJ over 2,680.875 ns for the tile).
-The top's figures below are still that mean, from top run 15, until the
-top's next sign-off run.
+On top run 16's final layout the window's power was taken by ``signoff run
+--only power,ir --record`` and the whole run's by the same check from a
+copy of the configuration without ``from_ns`` and ``to_ns``
+(``--only power``, outside the project's files). In both, each slice
+instance counts with its own run's window figure, 15.93 mW; the whole-run
+tile figure below adds the slice's own whole-run mean instead.
 
 .. list-table::
    :header-rows: 1
@@ -888,18 +892,18 @@ top's next sign-off run.
      - whole run
      - run
    * - tile
-     - not yet run
-     - 126.89 mW
-     - top run 15
+     - 147.83 mW (+16.5%)
+     - 126.93 mW (release 1.0, top run 15: 126.89 mW)
+     - top run 16, slice runs 13 and 12
    * - eight slice instances
      - 127.45 mW (8 x 15.93)
      - 107.93 mW (8 x 13.49)
      - slice runs 13 and 12
-   * - top's own cells (internal 8.76, switching 10.00, leakage 0.20 mW
-       over the whole run)
-     - not yet run
-     - 18.96 mW
-     - top run 15 (sign-off's per-instance power table)
+   * - top's own cells (internal 9.34, switching 10.82, leakage 0.21 mW in
+       the window, clock 3.76 mW of it; whole run 8.81, 9.99 and 0.20 mW)
+     - 20.38 mW (+7.3%)
+     - 19.00 mW (top run 15: 18.96 mW)
+     - top run 16
    * - slice (internal 5.41, switching 4.31, leakage 0.02 mW in the window,
        clock 1.85 mW of it)
      - 15.93 mW
@@ -936,23 +940,21 @@ power. The top takes 2.25% of it (bumps to the slice pins) and a slice 0.75%
 (its pins to its cells). Static drop is linear in current, so sign-off checks
 1.8% and 0.6% at the workload's power (NAE tile specification, IR drop).
 
-At the whole run's mean power, sign-off reads 1.34% on VSS (9.35 mV at the
-pins of ``u_slice3``) and 1.16% on VDD (8.09 mV at ``u_slice2``) in the top
-(top run 15). At the window's power, the slice fed at its 27 M6 pin shapes
-a rail reads 0.535% on VSS and 0.47% on VDD (slice run 13), the same as at
-the whole run's mean (slice run 12), because the worst node of both rails is
+At the window's power, sign-off reads 1.574% on VSS (11.0 mV at the pins of
+``u_slice3``) and 1.362% on VDD (9.53 mV at ``u_slice2``) in the top (top
+run 16, ``--only power,ir --record``; release 1.0, top run 15, read 1.34% and
+1.16% at the whole run's mean). The slice fed at its 27 M6 pin shapes a
+rail reads 0.535% on VSS and 0.47% on VDD (slice run 13), the same as at the
+whole run's mean (slice run 12), because the worst node of both rails is
 the SRAM clock buffer ``sram_clock_buffer_0``, whose current does not change
-in the window. The top's drop and the table below scale with the tile's
-current, about 18% higher in the window if the top's own cells rise like the
-slice's; this is an estimate, and the top's next sign-off run measures it.
+in the window.
 
 ``make check-ir`` (``scripts/ir_instances.py``) adds, for each instance and
 rail at 1.25 times the workload's power, the top's drop at the instance's
-pins to the slice's own worst drop, 0.589% on VDD and 0.669% on VSS. It read
-the final databases of top run 15 and slice run 12, at 1.25 times the whole
-run's mean power, and wrote
-``runs/nae_tile/ir_instances.txt`` (one report an instance and rail under
-``build/checks/ir/reports``):
+pins to the slice's own worst drop, 0.587% on VDD and 0.668% on VSS. It read
+the final databases of top run 16 and slice run 13, at 1.25 times the
+window's power, and wrote ``runs/nae_tile/ir_instances.txt`` and the drop
+map (one report an instance and rail under ``build/checks/ir/reports``):
 
 .. list-table::
    :header-rows: 1
@@ -964,49 +966,53 @@ run's mean power, and wrote
      - VSS top
      - VSS total
    * - ``u_slice0``
-     - 1.339%
-     - 1.928%
-     - 1.345%
-     - 2.013%
+     - 1.579%
+     - 2.166%
+     - 1.584%
+     - 2.252%
    * - ``u_slice1``
-     - 1.381%
-     - 1.970%
-     - 1.466%
-     - 2.134%
+     - 1.626%
+     - 2.213%
+     - 1.720%
+     - 2.388%
    * - ``u_slice2``
-     - 1.476%
-     - 2.065%
-     - 1.517%
-     - 2.185%
+     - 1.738%
+     - 2.326%
+     - 1.782%
+     - 2.451%
    * - ``u_slice3``
-     - 1.454%
-     - 2.043%
-     - 1.756%
-     - 2.425%
+     - 1.715%
+     - 2.303%
+     - 2.069%
+     - 2.737%
    * - ``u_slice4``
-     - 1.217%
-     - 1.806%
-     - 1.158%
-     - 1.827%
+     - 1.435%
+     - 2.022%
+     - 1.365%
+     - 2.033%
    * - ``u_slice5``
-     - 1.213%
-     - 1.802%
-     - 1.362%
-     - 2.031%
+     - 1.432%
+     - 2.019%
+     - 1.606%
+     - 2.275%
    * - ``u_slice6``
-     - 1.341%
-     - 1.930%
-     - 1.373%
-     - 2.041%
+     - 1.585%
+     - 2.173%
+     - 1.624%
+     - 2.292%
    * - ``u_slice7``
-     - 1.314%
-     - 1.903%
-     - 1.602%
-     - 2.270%
+     - 1.551%
+     - 2.138%
+     - 1.890%
+     - 2.558%
 
-Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.425%
-against 3% (16.98 mV), with the top's share 1.756% of 2.25% (top run 11:
-2.416%). The top's own cells drop at most 0.981% on VDD and 1.397% on VSS.
+Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.737%
+against 3% (19.16 mV), with the top's share 2.069% of 2.25% (release 1.0 at
+the whole run's mean: 2.425%, top share 1.756%). The top's own cells drop
+at most 1.154% on VDD and 1.645% on VSS. Top run 16's layout misses hold
+(README, Status) and is not signed off. A hold patch adds buffers and
+leaves the grid as it is; power and drop are to be read again on the
+patched layout.
 Fed at one bump a rail (``make check-ir-fault``) the check fails on 34
 items, as it must (top runs 8 and 9).
 
@@ -1025,7 +1031,7 @@ that view and are estimates:
 - the SRAM power. The run-time copies of the views (``make slice-views``)
   have no power groups, and each SRAM counts the specification's 1.2 mW
   (``fakeram_256x128``) or 0.7 mW (``fakeram_256x64``) at full access rate.
-  The slice's 13.49 mW, the tile's 126.89 mW and every IR drop figure above
+  The slice's 15.93 mW, the tile's 147.83 mW and every IR drop figure above
   are therefore estimates.
 
 Every slice port is registered, so the Liberty views of both levels contain

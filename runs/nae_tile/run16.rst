@@ -136,6 +136,105 @@ before a final layout existed, outside the run's build folder:
     FAIL views: nae_tile shift SS scan_en hold fall rise: view 282.6 ps, netlist 287.1 ps, difference -4.5 ps past the tolerance of 2.9 ps
     FAIL views: nae_tile shift SS scan_en hold rise rise: view 258.4 ps, netlist 262.1 ps, difference -3.7 ps past the tolerance of 2.9 ps
 
+Final layout
+------------
+
+The final stage (``logs/11_final.log``) and the GDS followed at 03:01 and
+03:05 UTC. The clone was then moved to commit c4db2fc, which changes only
+the view scripts, records and documents, and the following ran on the
+final layout, side by side (sign-off's folders outside the project's
+default ``build/signoff``, since a release run follows):
+
+- ``signoff run signoff/nae_tile.toml --only power,ir --record -j 5 --out
+  build/signoff_record/nae_tile``: ``power`` and ``ir`` pass; the record
+  went to ``runs/signoff.csv`` (commit 666cc91).
+- ``signoff run signoff/nae_tile.toml --only timing -j 5 --out
+  build/signoff_timing/nae_tile``: ``parasitics``, ``electrical`` and
+  ``corners`` pass and ``slack`` fails (below). The run was then stopped by
+  mistake, together with a process group it shared, before ``clocks``,
+  ``sdc``, ``constrained`` and ``exceptions`` had reported; its reports and
+  extraction stayed, and the figures below are read from its reports
+  (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+- The power check alone from a copy of the configuration without the
+  window (``--only power``, in the build folder), for the whole run's mean.
+- ``make tile-port-slew tile-interfaces tile-size`` and the layout picture
+  (``runs/nae_tile/run16/``), ``make check-ir-record``, ``make check-flat``
+  against the timing run's extraction, ``make eco-gap``, ``make tile-sdc``,
+  ``make views-tile views-check-tile``.
+
+Sign-off timing (worst slack; ``setup.rpt``, ``hold.rpt``)::
+
+    mode   corner  setup        hold
+    func   SS       +40.2 ps    +22.6 ps
+    func   TT      +192.8 ps     +6.3 ps
+    func   FF      +269.7 ps     -6.8 ps   10 of 19,031 endpoints miss, 19.4 ps in all
+    shift  SS    +1,180.4 ps    +31.1 ps
+    shift  TT    +1,402.2 ps     +6.3 ps
+    shift  FF    +1,525.8 ps     -6.8 ps   10 of 27,890 endpoints miss, 19.4 ps in all
+
+The five misses that the reports list (-6.8, -3.0, -2.5, -1.6 and -1.4
+ps) are scan links into registers of the park buffer's slot 28
+(``u_miss_side/u_park_buffer/gen_slot[28]``, ``SI`` of ``entry[3]``,
+``source[10]``, ``entry[1]``, ``source[14]`` and ``source[25]``), and so is
+every register input under 4 ps in the trial session below; the other
+five misses are not listed by name. The ECO round's SS session delayed that slot's clock
+gate by three BUFx12 ahead of its clock pin (550.7 to 603.5 ps at SS), since
+its 43 registers were 82 ps early against the core's mean; the slot's
+registers are the capture side of these links. In sign-off the first of
+those buffers takes 46.0 ps at FF, with the wire from
+``u_miss_side/delaybuf_7_clk`` that the old net to the gate had. The
+round's FF session, which read the extraction made before its edits, read
+hold +10.4 ps after its buffers with the new nets unextracted, and so did
+not see these misses (``make eco-gap``, below). The flow's own FF
+session on the ECO database with its own extraction, in a trial outside
+the flow, read the same slot's worst link at -5.9 ps.
+
+The worst setup path at SS is ``m_axi_rvalid`` into
+``u_miss_side/u_read_master/reads_waiting[4]``, +40.2 ps, 460.8 ps in the
+tile against 501.1 ps of budget (``run16/interfaces.txt``). Release 1.0
+read +63.1 ps (``lite_phase`` into the clock divider), and its worst AXI4
+read input had +73.4 ps. Of this path's 460.8 ps, 192 ps are the input
+buffer and four repeaters between the pin and the read master; the share
+that the new route and ECO round added was not separated from run 15's,
+whose path is not on this machine.
+
+Flat timing (``make check-flat``, one session per mode and corner, both
+netlists and each slice instance's extraction):
+
+- func SS: setup +57.6 ps (``m_axi_arvalid``), hold +11.9 ps
+  (``edge_data[58]`` into the edge intake's skid register; run 15: +7.4 ps);
+- func FF: hold -6.8 ps, 10 violators, the same slot-28 links;
+- mean clock arrival at SS: the top's 8,677 registers 601.2 ps, all 29,461
+  579.4 ps; ``u_slice3`` 552.0 ps, 49.2 ps before the top's (limit 62.5 ps;
+  run 15: 53.4 ps).
+
+Power at the all-hit window (sign-off ``power``, TT, ``test=workload``)::
+
+    item              window      whole run   change
+    tile              147.83 mW   126.93 mW   +16.5%
+    top's own cells    20.38 mW    19.00 mW    +7.3%
+    each slice         15.93 mW    13.49 mW   +18.1%   (slice runs 13 and 12)
+
+The top's own cells take 9.34 mW internal, 10.82 mW switching and 0.21 mW
+leakage in the window (3.76 mW of it in the clock tree). The whole run's
+tile figure adds the slice's whole-run mean to the top's own; the power
+check itself counts each slice with its window figure in both runs.
+
+IR drop at the window's power (sign-off ``ir``): VSS 1.574% (11.0 mV at
+``u_slice3``), VDD 1.362% (9.53 mV at ``u_slice2``), limit 1.8% (release 1.0
+at the whole run's mean: 1.34% and 1.16%). ``make check-ir-record
+IR_RUN="top run 16, slice run 13"`` at 1.25 times the window's power
+(``runs/nae_tile/ir_instances.txt``, ``ir_drop_map.png``): every instance and
+rail passes; the worst is ``u_slice3`` VSS, 2.737% of 3% (top part 2.069%
+of 2.25%, slice part 0.668% of 0.75%); the top's own cells 1.154% (VDD)
+and 1.645% (VSS). The scaled estimate made before this run was 2.74%. No
+grid change is needed.
+
+Size (``make tile-size``): the top's 63,414 cells (15,432 hold buffers) and
+15,098 taps and end caps, eight slices of 27,181 instances, 48 SRAMs;
+295,960 instances in the tile (run 15: 295,633). Output pins: worst slew
+68.2 ps, median 44.0 ps (``run16/port_slew.txt``).
+
 Not run
 -------
 

@@ -14,4 +14,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 13,"the clean run: make signoff from a fresh clone at d8c585e (ECO stage at a519a96) on a new machine; shift hold fixed at its cause (40 ps more margin at the AXI4-Lite inputs in the shift hold stage; shift-mode sessions at SS and TT in the ECO round, 6 buffers); ECO round 84 hold buffers, 9 LVT swaps, one driver upsized","routed (whole sign-off run: clocks fails, port skew 98.2 ps at SS; every other check passes)","62.5 (sign-off, SS)",0.0,"+9.4 (sign-off, functional FF; shift +26.4 SS, +19.4 TT, +10.3 FF)",0 (global route),0 (router); DRC passes,8433.6 (sign-off)
 14,"the clean run of run 13 continued: its ECO round again with the clock gate of the pass-through output registers delayed by three tree buffers (commit f95d510), 86 hold buffers on 61 inputs, reroute 0 violations in seven passes","routed (whole sign-off run: SIGNOFF PASS, 28 checks)","60.4 (sign-off, SS)",0.0,"+5.4 (sign-off, functional and shift FF)","0 (global route, run 13)",0 (router); DRC passes,8434.5 (sign-off)
 15,"the clean run of runs 13 and 14 continued: the ECO round reads input hold against the tile's flat mean clock arrival too (commit fbfa04d), 12 shift-mode and 93 functional hold buffers, reroute 0 violations in six passes; make signoff RELEASE=1","routed (release sign-off run: SIGNOFF PASS, 29 checks; make check-all check-scan check-reset-x pass)","63.1 (sign-off, SS)",0.0,"+5.9 (sign-off, functional and shift FF)","0 (global route, run 13)",0 (router); DRC passes,8435.0 (sign-off)
-16,"release 1.0.1 rebuild from a fresh clone of 505d464 on a new machine with slice run 13 (slice run 12's layout bit for bit); stopped in the detailed route when the machine was given up",global route and hold stage (detailed route not finished),"+28.1 (global-route estimate, 9_grt)",0.0 (9_grt),"+9.6 (hold stage at FF, estimate)",0 (global route),not routed,not measured
+16,"release 1.0.1 rebuild from a fresh clone of 505d464 on a new machine with slice run 13 (slice run 12's layout bit for bit); resumed after a stop at the detailed route, which was started again from the hold stage's database (commit 6159a99); ECO round with four clock gates delayed and 85 hold buffers, reroute 0 violations in eight passes","routed (sign-off --only timing: slack fails, hold at FF -6.8 ps on 10 scan links into the park buffer's slot 28; --only power,ir --record passes)","+40.2 (sign-off, SS)",0.0,"-6.8 (sign-off, functional and shift FF)","0 (global route)",0 (router); DRC not run,not measured

@@ -33,13 +33,18 @@ sign-off configurations do so since commit 65c418e. Release 1.0.1 is not
 complete. The slice is renewed: slice run 13 rebuilt slice run 12's layout
 bit for bit, and its release run passes at the window's power (15.93 mW,
 18.1% above the whole run's mean, with the same worst IR drop). The top's
-rebuild for it, top run 16, reached the detailed route
-(`runs/nae_tile/run16.rst`), so the top's figures below are still top run
-15's, and its power, its IR drop and the IR drop of each slice instance are
-whole-run means until the top's next sign-off run. The hand-off gains
-standalone SDC files and timing views of both modes that an integrator's
-tools can read, each with a check of its own (NAE tile integration notes,
-Timing views and Constraints). What is still open is listed under Status.
+rebuild for it, top run 16 (`runs/nae_tile/run16.rst`), reached a final
+layout at commit c4db2fc. At the window its power is 147.83 mW (126.93 mW
+over the whole run) and its IR drop 1.574% on VSS and 1.362% on VDD against
+1.8%, but its sign-off timing misses hold at FF by 6.8 ps on 10 register
+inputs in each mode: scan links into the park buffer's slot 28, whose
+clock gate the ECO round delayed at SS, while the round's FF session read
+the new clock buffers without their wires. That layout is therefore not
+signed off, and the top's figures in the table below stay top run 15's
+where run 16 has none. The hand-off gains standalone SDC files and timing
+views of both modes that an integrator's tools can read, each with a check
+of its own (NAE tile integration notes, Timing views and Constraints). What
+is still open is listed under Status.
 
 ## Targets and measured results
 
@@ -63,8 +68,8 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
 | SLVT share | at most 32% of cells | slice 0.45%, top 16.66% (final layouts, `make check-targets`) | slice run 12, top run 15 |
 | static IR drop, slice | 0.6% at the peak workload's power | VDD 0.47%, VSS 0.535% at the window's power (sign-off `ir`); the worst node of both rails is the SRAM clock buffer, so the drop did not move from the whole run's mean | slice run 13 |
-| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the whole run's mean power, not yet at the window's: worst `u_slice3` VSS 2.425% (top part 1.756% of 2.25%, slice part 0.669% of 0.75%); every instance and rail passes; the top's own cells 0.981% (VDD) and 1.397% (VSS) (`runs/nae_tile/ir_instances.txt`; top run 11: 2.416%, at 0.2% less power) | `make check-ir`, top run 15, slice run 12 |
-| static IR drop, top, and power at the workload | 1.8% | at the whole run's mean power, not yet at the window's: VSS 1.34% (9.35 mV at `u_slice3`), VDD 1.16% (8.09 mV at `u_slice2`) with the bumps as sources; 126.89 mW (sign-off `ir`, `power`) | top run 15 |
+| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the window's power: worst `u_slice3` VSS 2.737% (top part 2.069% of 2.25%, slice part 0.668% of 0.75%); every instance and rail passes; the top's own cells 1.154% (VDD) and 1.645% (VSS) (`runs/nae_tile/ir_instances.txt`; release 1.0 at the whole run's mean: 2.425%) | `make check-ir`, top run 16, slice run 13 |
+| static IR drop, top, and power at the workload | 1.8% | at the window's power: VSS 1.574% (11.0 mV at `u_slice3`), VDD 1.362% (9.53 mV at `u_slice2`) with the bumps as sources; 147.83 mW (126.93 mW over the whole run; release 1.0: VSS 1.34%, VDD 1.16%, 126.89 mW, whole-run means) (sign-off `ir`, `power`, `--only power,ir --record`) | top run 16, c4db2fc (its layout misses hold, see above) |
 | flat timing across the hierarchy | slack >= 0 | func SS setup +64.0 ps, hold +7.4 ps; func FF hold +5.9 ps; shift SS setup +1,177.8 ps, hold +7.6 ps; shift FF hold +5.9 ps (`make check-flat`; top run 14 read shift SS hold -1.5 ps, NAE tile design review L8) | top run 15, fbfa04d |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
@@ -130,13 +135,22 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   tile design review, H6; in top runs 13 and 16 it inserted no buffer). Hold at FF ends
   at +5.9 ps in sign-off, under run 11's +10.2 ps: the ECO round's FF
   session read +12.1 ps with its new nets unextracted.
+- Top run 16's final layout (release 1.0.1's candidate) misses hold at FF
+  by up to 6.8 ps on 10 register inputs in each mode, scan links into the
+  park buffer's slot 28 (`runs/nae_tile/run16.rst`). The ECO round's SS
+  session delayed that slot's clock gate by three buffers, and its FF
+  session timed the new clock nets without their wires, so its hold repair
+  did not see the later capture clock. The round's FF session must read the
+  delayed gates' clock with parasitics (or the patched layout must be timed
+  again and mended by a scripted patch stage) before the top is signed off;
+  until then release 1.0 (top run 15) is the signed-off top.
 - `runs/signoff.csv` holds the slice's figures of slice runs 12 and 13
-  (power over the window, renewed by `--only power,ir --record`) and top
-  run 14's, which the release run of top run 15 matched within the record
-  check's 2% (a release cannot record). The top's power figure there is a
-  whole-run mean, so the top's next release run must follow a
-  `--only power,ir --record` run on its layout. The lock check is not applicable in a clone outside the
-  project's own folder; `signoff lock` passes in the project.
+  (power over the window, renewed by `--only power,ir --record`), the
+  tile's power over the window from top run 16 (147.83 mW, renewed the same
+  way) and top run 14's other figures, which the release run of top run 15
+  matched within the record check's 2% (a release cannot record). The lock
+  check is not applicable in a clone outside the project's own folder;
+  `signoff lock` passes in the project.
 - Instances: 295,633 as placed against the requirements' about 209,000
   (1.41 times): the top synthesizes to 32,398 cells against the 17,000 first
   planned (NAE tile specification, Top size), and hold buffers (34,091 in
