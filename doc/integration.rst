@@ -231,9 +231,17 @@ results (``runs/nae_slice/views_check.txt``):
      - the same
      - fail, 2 of 7,240 arcs: hold of ``scan_en`` 4.5 and 3.7 ps below the
        netlist's, against 2.9 ps
-   * - ``nae_tile_shift`` SS and FF (the scripts as they stand)
+   * - ``nae_tile_shift`` SS and FF (the scripts of commit e1552b0)
      - the same
      - pass, 7,336 arcs each; 0.51 ps of the 1 ps allowance in use at most
+   * - ``nae_tile``, ``nae_tile_shift``, all three corners (commit c4db2fc)
+     - top run 16, final database and SPEF (a layout that misses hold at
+       FF, README Status)
+     - fail, 6 of 43,836 arcs: the earliest clock-to-output of
+       ``s_axil_bvalid`` and ``s_axil_rdata[4]``, ``[21]``, ``[22]`` and
+       ``[26]`` at SS in functional mode, 2.9 to 3.2 ps later in the view
+       than in the netlist against 2.9 ps (``runs/nae_tile/views_check.txt``);
+       every other arc passes
 
 The ``scan_en`` misses were in the data side. The view takes the pin's
 driver into the pin's lumped capacitance, while in the netlist that driver
@@ -245,6 +253,14 @@ early view's paths from ``rst_n`` and ``lite_rst_n`` to ``s_axil_*ready``
 path by the earlier of its two input edges' offsets. A unate path now takes
 the offset of the input edge that gives the output edge, and those arcs
 agree within 0.7 ps.
+
+On top run 16's final layout the six misses are measured arcs: the
+``s_axil_*`` outputs of the functional views, which write_timing_model
+cannot relate to ``clk`` and which are written from a session of their own.
+Their earliest clock-to-output lies 2.1 to 3.2 ps after the netlist's at
+all three corners (within tolerance at TT and FF), so the view makes hold
+at the chip's side of those pins up to 0.3 ps more optimistic than the
+tolerance allows. The cause was not found; it is listed as open.
 
 The check also shows that the slice's views of ``make
 slice-handoff``, which the top's build and sign-off read, are optimistic
@@ -324,10 +340,15 @@ in its hierarchy divider, so anything above the figures' rounding of
 0.001 ps is a difference in what was read. On slice run 13 all six files
 pass, with 437 of the 440 ports timed for setup and for hold and all 872
 port figures within 0.001 ps of the slice's release run
-(``runs/nae_slice/handoff_sdc.txt``). The top's files were tried only on
-its placed database with placement parasitics (both sessions equal at all
-six modes and corners, 1,832 ports); they have not been resolved on a final
-top layout. ``make handoff-sdc-fault`` (in CI) shows the check failing on a
+(``runs/nae_slice/handoff_sdc.txt``). On top run 16's final layout
+(``make tile-sdc``, and the check on the netlist and SPEF of ``make
+tile-handoff`` with ``SDC_LEVELS=nae_tile``) all six files pass: 1,820 of
+the 1,832 ports timed for setup and 1,818 for hold in functional mode
+(1,821 and 1,821 in shift mode), and 3,509 to 3,532 port figures within
+0.001 ps of that layout's sign-off timing run
+(``runs/nae_tile/handoff_sdc.txt``). That layout misses hold and is not
+signed off, so the files of release 1.0.1 are to be resolved again on the
+patched top. ``make handoff-sdc-fault`` (in CI) shows the check failing on a
 file with one port delay changed by 1 ps and on the unresolved copy, on the
 placed slice.
 

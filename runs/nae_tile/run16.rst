@@ -204,6 +204,7 @@ netlists and each slice instance's extraction):
 - func SS: setup +57.6 ps (``m_axi_arvalid``), hold +11.9 ps
   (``edge_data[58]`` into the edge intake's skid register; run 15: +7.4 ps);
 - func FF: hold -6.8 ps, 10 violators, the same slot-28 links;
+- shift SS: setup +1,180.5 ps (``rst_n`` to ``res_valid``), hold +11.1 ps;
 - mean clock arrival at SS: the top's 8,677 registers 601.2 ps, all 29,461
   579.4 ps; ``u_slice3`` 552.0 ps, 49.2 ps before the top's (limit 62.5 ps;
   run 15: 53.4 ps).
@@ -235,14 +236,59 @@ Size (``make tile-size``): the top's 63,414 cells (15,432 hold buffers) and
 295,960 instances in the tile (run 15: 295,633). Output pins: worst slew
 68.2 ps, median 44.0 ps (``run16/port_slew.txt``).
 
+The ECO round's blind spot (``make eco-gap``)
+---------------------------------------------
+
+``make eco-gap`` (``runs/nae_tile/eco_gap.txt``) times hold at FF on the
+final database twice: as the round's FF session saw it (the extraction
+before the edits, new nets without parasitics, moved pins without their
+capacitance) and with the final extraction. The round's view reads
++10.4 ps, as the round's own log did; the final extraction -6.8 ps, as
+sign-off did. On the worst 50 endpoints the gap is +24.2 ps on average and
++32.9 ps at most, and on every slot-28 link it lies in the capture clock
+(+31.1 to +32.9 ps). The nets that account for it:
+
+- ``u_miss_side/delaynet_7_clk``, +22.4 ps on 74 paths: the clock net that
+  fed the slot-28 gate, split by the round's three buffers. In the round's
+  view it keeps its old resistors and loses the gate's pin, so the first
+  new buffer hangs on it without wire; rerouted, it has 66 segments against
+  15 and 21.8 fF;
+- the three nets that the round created between its buffers, +7.2, +1.0
+  and less, without parasitics in the round's view;
+- ``clknet_leaf_16_clk``, +5.4 ps on 80 paths, split the same way one
+  level up;
+- the pass-through gate's chain of run 15 (``u_pass_through/u_second_gate``),
+  +2.2 ps on its first created net; its links read +6.5 to +8.7 ps of gap
+  and stay above +8 ps.
+
+Input paths: the round estimated the flat mean at FF 6.7 ps before the
+top's, and flat timing measured 5.7 ps (1.0 ps apart); in shift mode at SS
+21.3 against 22.2 ps. The worst input hold at FF in the signoff view is
++24.6 ps (``m_axi_rdata[126]``), +17.9 ps read flat by the estimate; flat
+timing's worst input paths are at SS, +11.9 ps (``edge_data[58]``).
+
+So the round's hold repair at FF must time a clock net that its SS session
+splits with that net's new wiring, not the old extraction. That is the fix
+for the next pass of this run; the layout is not patched here.
+
+A trial outside the flow (a script in the build folder, not committed)
+read ``11_eco.odb`` with its own extraction at FF (worst -5.9 ps, slot 28),
+put a BUFx2 ahead of each of the 21 register inputs under 4 ps, took off
+the wires of the 21 nets whose pins changed and routed incrementally
+(``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). After 22 minutes at 8 threads and 24 GB the router was
+still processing all 584,790 guides of the block, and the trial was stopped to
+keep memory for the runs beside it. A patch stage on the routed top is
+therefore no cheaper than the round's own reroute on this machine.
+
 Not run
 -------
 
-The detailed route (``10_route``, started at 21:22 UTC; its first pass ended
-at about 22:30 UTC with 18,279 violations, and it was still running when this
-record was written), the ECO round, the final stage, the GDS, the hand-off
-views, the top's sign-off runs (a ``--only power,ir --record`` run to renew the
-top's power figure at the window, then the release run), ``make check-all
-check-scan check-reset-x``, ``make check-ir`` at 1.25 times the window's
-power, ``make eco-gap``, ``make views-tile views-check-tile``, ``make
-tile-sdc`` and ``make handoff``. Release 1.0.1 waits for them.
+On this layout: a whole sign-off run of the top and its release run (so
+``drc``, ``lvs``, ``routing``, the function and logic checks, and
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of the stopped
+timing run), ``make check-scan check-reset-x check-targets``, the
+comparison of the resolved top SDC files with sign-off (``make
+handoff-sdc-check``, which works on the hand-off set) and ``make handoff``
+with a release 1.0.1 manifest. The layout misses hold, so release 1.0.1
+waits for a patched top.

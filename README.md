@@ -168,21 +168,23 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   1,834 pins (top run 15): the 106 AXI4-Lite pins, `lite_rst_n`,
   `scan_en`, `scan_mode`, the seven constant `m_axi_araddr` bits and the
   two supply pins, and no view models shift mode. The views of
-  `flow/views` carry every functional port and both modes. They pass
-  their check on the slice's final layout (10,488 arcs, slice run 13) and,
-  at the top, have been written only from the hold stage's database with
-  global-route parasitics: functional SS and FF pass, shift SS misses on
-  two `scan_en` hold arcs (4.5 ps against 2.9 ps), and TT and the other
-  shift corners were not run. `make handoff` runs that check, so it fails
-  until the top's views pass on a final layout.
+  `flow/views` carry every functional port and both modes, and their check
+  now takes a driver term for each data pin (which cleared the `scan_en`
+  miss) and times paths through the block by their own terms. They pass on
+  the slice (10,488 arcs, slice run 13). On top run 16's final layout 6 of
+  43,836 arcs miss: the earliest clock-to-output of five `s_axil_*` outputs
+  at SS in functional mode, 2.9 to 3.2 ps against 2.9 ps
+  (`runs/nae_tile/views_check.txt`); the cause was not found. `make
+  handoff` runs that check, so it fails until they pass.
 - The slice's hand-off Liberty views, which the top's build and sign-off
   read, carry underated checks and only the latest clock-to-output, so the
   top's sign-off reads hold at the slice pins optimistically (`make
   views-check-slice`, integration notes, Timing views). Flat timing does
   not read the views and passes.
 - The hand-off SDC is resolved and standalone per mode and corner, and its
-  check passes on the slice of slice run 13 (`runs/nae_slice/handoff_sdc.txt`);
-  the top's has not yet been resolved on a final top layout.
+  check passes on the slice of slice run 13 (`runs/nae_slice/handoff_sdc.txt`)
+  and on top run 16's final layout (`runs/nae_tile/handoff_sdc.txt`), which
+  is not signed off.
 - The tile holds 34,091 hold buffers (15,115 at the top, 6,004 of them from
   the shift hold stage). Their count is left for the release that rebuilds
   the clock tree.
