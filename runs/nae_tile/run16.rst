@@ -281,14 +281,28 @@ still processing all 584,790 guides of the block, and the trial was stopped to
 keep memory for the runs beside it. A patch stage on the routed top is
 therefore no cheaper than the round's own reroute on this machine.
 
+Hand-off views and SDC on the final layout
+------------------------------------------
+
+- ``make views-tile views-check-tile`` (``runs/nae_tile/views_check.txt``):
+  7,276 arcs in each functional view and 7,336 in each shift view; all
+  pass but six, the earliest clock-to-output of ``s_axil_bvalid`` and
+  ``s_axil_rdata[4]``, ``[21]``, ``[22]`` and ``[26]`` at SS in functional
+  mode, 2.9 to 3.2 ps after the netlist's against 2.9 ps. ``scan_en``
+  passes in every shift view. The slice's views were written again with
+  the same scripts for the top's sessions.
+- ``make tile-sdc``, then ``make handoff-sdc-check SDC_LEVELS=nae_tile`` on
+  a hand-off folder of links to this layout's files (the netlist and SPEF
+  of ``make tile-handoff``), against the timing run's reports
+  (``runs/nae_tile/handoff_sdc.txt``): all six files pass, 3,509 to 3,532
+  port figures within 0.001 ps of sign-off's.
+
 Not run
 -------
 
 On this layout: a whole sign-off run of the top and its release run (so
 ``drc``, ``lvs``, ``routing``, the function and logic checks, and
 ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of the stopped
-timing run), ``make check-scan check-reset-x check-targets``, the
-comparison of the resolved top SDC files with sign-off (``make
-handoff-sdc-check``, which works on the hand-off set) and ``make handoff``
+timing run), ``make check-scan check-reset-x check-targets`` and ``make handoff``
 with a release 1.0.1 manifest. The layout misses hold, so release 1.0.1
 waits for a patched top.
