@@ -34,7 +34,7 @@ complete. The slice is renewed: slice run 13 rebuilt slice run 12's layout
 bit for bit, and its release run passes at the window's power (15.93 mW,
 18.1% above the whole run's mean, with the same worst IR drop). The top's
 rebuild for it, top run 16 (`runs/nae_tile/run16.rst`), reached a final
-layout at commit c4db2fc. At the window its power is 147.83 mW (126.93 mW
+layout at commit 6159a99 (its checks ran at c4db2fc). At the window its power is 147.83 mW (126.93 mW
 over the whole run) and its IR drop 1.574% on VSS and 1.362% on VDD against
 1.8%, but its sign-off timing misses hold at FF by 6.8 ps on 10 register
 inputs in each mode: scan links into the park buffer's slot 28, whose
@@ -69,7 +69,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | SLVT share | at most 32% of cells | slice 0.45%, top 16.66% (final layouts, `make check-targets`) | slice run 12, top run 15 |
 | static IR drop, slice | 0.6% at the peak workload's power | VDD 0.47%, VSS 0.535% at the window's power (sign-off `ir`); the worst node of both rails is the SRAM clock buffer, so the drop did not move from the whole run's mean | slice run 13 |
 | static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the window's power: worst `u_slice3` VSS 2.737% (top part 2.069% of 2.25%, slice part 0.668% of 0.75%); every instance and rail passes; the top's own cells 1.154% (VDD) and 1.645% (VSS) (`runs/nae_tile/ir_instances.txt`; release 1.0 at the whole run's mean: 2.425%) | `make check-ir`, top run 16, slice run 13 |
-| static IR drop, top, and power at the workload | 1.8% | at the window's power: VSS 1.574% (11.0 mV at `u_slice3`), VDD 1.362% (9.53 mV at `u_slice2`) with the bumps as sources; 147.83 mW (126.93 mW over the whole run; release 1.0: VSS 1.34%, VDD 1.16%, 126.89 mW, whole-run means) (sign-off `ir`, `power`, `--only power,ir --record`) | top run 16, c4db2fc (its layout misses hold, see above) |
+| static IR drop, top, and power at the workload | 1.8% | at the window's power: VSS 1.574% (11.0 mV at `u_slice3`), VDD 1.362% (9.53 mV at `u_slice2`) with the bumps as sources; 147.83 mW (126.93 mW over the whole run; release 1.0: VSS 1.34%, VDD 1.16%, 126.89 mW, whole-run means) (sign-off `ir`, `power`, `--only power,ir --record`) | top run 16, layout at 6159a99, checks at c4db2fc (its layout misses hold, see above) |
 | flat timing across the hierarchy | slack >= 0 | func SS setup +64.0 ps, hold +7.4 ps; func FF hold +5.9 ps; shift SS setup +1,177.8 ps, hold +7.6 ps; shift FF hold +5.9 ps (`make check-flat`; top run 14 read shift SS hold -1.5 ps, NAE tile design review L8) | top run 15, fbfa04d |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
