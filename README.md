@@ -34,12 +34,14 @@ complete. The slice is renewed: slice run 13 rebuilt slice run 12's layout
 bit for bit, and its release run passes at the window's power (15.93 mW,
 18.1% above the whole run's mean, with the same worst IR drop). The top's
 rebuild for it, top run 16 (`runs/nae_tile/run16.rst`), reached a final
-layout at commit 6159a99 (its checks ran at c4db2fc). At the window its power is 147.83 mW (126.93 mW
-over the whole run) and its IR drop 1.574% on VSS and 1.362% on VDD against
-1.8%, but its sign-off timing misses hold at FF by 6.8 ps on 10 register
-inputs in each mode: scan links into the park buffer's slot 28, whose
-clock gate the ECO round delayed at SS, while the round's FF session read
-the new clock buffers without their wires. That layout is therefore not
+layout at commit 6159a99 (its checks ran at c4db2fc). At the window its
+power is 147.83 mW (126.93 mW over the whole run) and its IR drop 1.574% on
+VSS and 1.362% on VDD against 1.8%, but its sign-off timing misses hold at
+FF by 6.8 ps on 10 register inputs in each mode: scan links into the park
+buffer's slot 28, whose clock gate the ECO round delayed at SS, while the
+round's FF session timed the clock net that its delay buffers split with
+that net's old extraction, 32.5 ps early (`make eco-gap`,
+`runs/nae_tile/eco_gap.txt`). That layout is therefore not
 signed off, and the top's figures in the table below stay top run 15's
 where run 16 has none. The hand-off gains standalone SDC files and timing
 views of both modes that an integrator's tools can read, each with a check
