@@ -335,11 +335,18 @@ edges are accepted at one edge per cycle, and their results leave without an
 idle cycle between the last beat of one destination and the first beat of the
 next whenever that next result is complete.
 
+While every lookup hits, the first beat of a result is offered 12 cycles after
+the destination's last edge is accepted, or in the cycle after the previous
+result's last beat if that is later. A complete result follows the previous
+one without an idle cycle, also after ``res_ready`` has been low.
+
 Pass-through
 ------------
 
-``pt_out_data`` and ``pt_out_valid`` in cycle ``n + 2`` equal ``pt_in_data``
-and ``pt_in_valid`` in cycle ``n``. The two stages have no reset and run
+``pt_out_valid`` in cycle ``n + 2`` equals ``pt_in_valid`` in cycle ``n``,
+and ``pt_out_data`` in cycle ``n + 2`` equals ``pt_in_data`` in cycle ``n``
+whenever ``pt_in_valid`` was 1. ``pt_out_data`` changes only in a cycle in
+which ``pt_out_valid`` is 1. The two stages have no reset and run
 through both resets, so a core reset loses no word. After power-up
 ``pt_out_valid`` is undefined until two cycles of ``clk`` have passed with a
 defined ``pt_in_valid``. In the ``shift`` mode the stages are part of the
@@ -353,7 +360,10 @@ The slave handles one access at a time. A write is accepted when both
 ``s_axil_wready`` are then high together for one cycle. A read is accepted by
 ``s_axil_arready`` high for one cycle. If a read address and a write address
 and data are valid in the same cycle while the slave is idle, the read is
-accepted first and the write after the read response has been taken. A master
+accepted first and the write after the read response has been taken. The
+slave chooses at a rising edge of ``lite_clk`` at which it is idle, from the
+valids present at that edge, so a read that becomes valid after a write has
+been chosen waits for that write's response. A master
 that keeps ``s_axil_arvalid`` high without a break can delay a waiting write
 for as long as it does so.
 
@@ -420,7 +430,8 @@ writes.
      - bit 0 INIT: the tag initialization is running. Bit 1 FLUSH: a flush is
        pending or running. Bit 2 IDLE: no destination is open or waiting to
        send, no result beat is waiting, and no miss-status entry or parked
-       edge is in use.
+       edge is in use. IDLE is also 1 during a tag initialization, and a read
+       accepted after the last result beat has been taken sees it at 1.
    * - 0x00C
      - ERROR
      - R/W1C
@@ -477,10 +488,14 @@ order:
 #. The intake reopens and STATUS.FLUSH returns to 0 in the same cycle. The
    held edges are then processed first.
 
+On a tile with nothing pending, the intake reopens at most 272 cycles after
+the write address is accepted.
+
 The flush divides the stream between two consecutive destinations. Every edge
 of a destination before the division is computed with the old table, and
 every edge of a destination after it with the new one. A destination whose
-first edge is accepted after the write response is after the division. A
+first edge is accepted after the write response is after the division, unless
+a destination change without a last flag opened it (see below). A
 destination whose first edge was accepted before the write address, and did
 not wait at the intake for a free row or for miss resources, is before it.
 For the destinations in between, the side is free.
