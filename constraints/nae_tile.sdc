@@ -77,7 +77,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$lite 0 [get_ports lite_rst_n]
-# both resets are asynchronous at the pins and reach only the synchronizers, bounded to one core cycle
+# both resets are asynchronous at the pins and reach only the synchronizers' asynchronous clears, bounded
+# to one core cycle; the AXI4-Lite slave reads the core reset only after two more register stages on
+# lite_clk, and so in step with that clock (the path from rst_n through the clear to the first stage's
+# input falls under this bound as well)
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # no hold check, because the synchronizers take a release at any phase
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

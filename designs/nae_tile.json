@@ -19,6 +19,7 @@
     "rtl/nae_read_master.sv",
     "rtl/nae_registers.sv",
     "rtl/nae_reset_sync.sv",
+    "rtl/nae_reset_step.sv",
     "rtl/nae_row_tracker.sv",
     "rtl/nae_serializer.sv",
     "rtl/nae_slice.sv",

@@ -43,6 +43,8 @@ module nae_edge_intake (
   logic        main_breaks;
   logic        skid_opens;
   logic        skid_breaks;
+  logic        main_early;
+  logic        skid_early;
   logic [25:0] previous_destination;
   logic        previous_last;
   logic        previous_seen;
@@ -86,10 +88,13 @@ module nae_edge_intake (
   end
 
   // while the intake is closed, edges of an open destination are still taken, and at most one
-  // edge of a new destination is taken and held until the intake opens
+  // edge of a new destination is taken and held until the intake opens. Each edge keeps whether it
+  // was accepted while the intake was open (early): an early edge is never held, however long it
+  // waits for its slot, a row or miss resources, so its destination stays before a flush's division
+  // and the flush waits for it
   assign port_clean = port_opens & !port_breaks;
   assign continuing_next = accept ? (!edge_data[63] & (intake_open | !port_clean)) : continuing;
-  assign main_held = main_valid & main_opens & !main_breaks & !intake_open;
+  assign main_held = main_valid & main_opens & !main_breaks & !main_early & !intake_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,10 +164,12 @@ module nae_edge_intake (
       main_edge <= skid_edge;
       main_opens <= skid_opens;
       main_breaks <= skid_breaks;
+      main_early <= skid_early;
     end else begin
       main_edge <= edge_data;
       main_opens <= port_opens;
       main_breaks <= port_breaks;
+      main_early <= intake_open;
     end
   end
 
@@ -177,6 +184,7 @@ module nae_edge_intake (
     skid_edge <= edge_data;
     skid_opens <= port_opens;
     skid_breaks <= port_breaks;
+    skid_early <= intake_open;
   end
 
   // events

@@ -1,7 +1,7 @@
 module nae_lite_slave (
   input  logic        lite_clk,
   input  logic        lite_reset_n,
-  input  logic        core_reset_n,
+  input  logic        core_ready,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -45,17 +45,24 @@ module nae_lite_slave (
   logic        awready;
   logic        rvalid;
   logic        bvalid;
-  logic        slave_ready;
+  logic        read_error;
+  logic        write_error;
   logic        read_taken;
   logic        write_taken;
 
-  // no address is taken while either domain is in reset
-  assign slave_ready = lite_reset_n & core_reset_n;
-  assign s_axil_arready = arready & slave_ready;
-  assign s_axil_awready = awready & slave_ready;
-  assign s_axil_wready = awready & slave_ready;
+  // core_ready is the core reset seen in step with lite_clk, in assertion and release alike, so
+  // every register here and the master read it at the same edge: a ready that a register raised
+  // stays high for its whole cycle, and an address taken as the core reset arrives is answered
+  // with SLVERR. The lite reset, which also resets the master, still masks the outputs at once.
+  assign s_axil_arready = arready & lite_reset_n;
+  assign s_axil_awready = awready & lite_reset_n;
+  assign s_axil_wready = awready & lite_reset_n;
   assign s_axil_rvalid = rvalid & lite_reset_n;
   assign s_axil_bvalid = bvalid & lite_reset_n;
+
+  // OKAY and SLVERR differ in bit 1 only, so bit 0 of both responses is a constant
+  assign s_axil_rresp = {read_error, 1'b0};
+  assign s_axil_bresp = {write_error, 1'b0};
 
   assign read_taken = s_axil_arvalid & s_axil_arready;
   assign write_taken = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
@@ -68,14 +75,14 @@ module nae_lite_slave (
       rvalid <= 1'b0;
       bvalid <= 1'b0;
       request <= 1'b0;
-      s_axil_rresp <= 2'b00;
-      s_axil_bresp <= 2'b00;
+      read_error <= 1'b0;
+      write_error <= 1'b0;
       s_axil_rdata <= 32'd0;
     end else begin
       case (state)
         // a new request waits for the previous acknowledge to fall
         IDLE: begin
-          if (core_reset_n && !acknowledge) begin
+          if (core_ready && !acknowledge) begin
             if (s_axil_arvalid) begin
               arready <= 1'b1;
               state <= READ_ADDRESS;
@@ -89,7 +96,7 @@ module nae_lite_slave (
         READ_ADDRESS: begin
           arready <= 1'b0;
           if (read_taken) begin
-            request <= 1'b1;
+            request <= core_ready;
             state <= WAIT_ACKNOWLEDGE;
           end else begin
             state <= IDLE;
@@ -99,7 +106,7 @@ module nae_lite_slave (
         WRITE_ADDRESS: begin
           awready <= 1'b0;
           if (write_taken) begin
-            request <= 1'b1;
+            request <= core_ready;
             state <= WAIT_ACKNOWLEDGE;
           end else begin
             state <= IDLE;
@@ -108,16 +115,17 @@ module nae_lite_slave (
 
         // a core reset ends the access with SLVERR and read data 0
         WAIT_ACKNOWLEDGE: begin
-          if (acknowledge || !core_reset_n) begin
+          // (request is low here only when the core reset was seen as the address was taken)
+          if (acknowledge || !core_ready || !request) begin
             request <= 1'b0;
             if (request_write) begin
               bvalid <= 1'b1;
-              s_axil_bresp <= (response_error || !core_reset_n) ? 2'b10 : 2'b00;
+              write_error <= response_error || !core_ready || !request;
               state <= WRITE_RESPONSE;
             end else begin
               rvalid <= 1'b1;
-              s_axil_rresp <= (response_error || !core_reset_n) ? 2'b10 : 2'b00;
-              s_axil_rdata <= core_reset_n ? response_data : 32'd0;
+              read_error <= response_error || !core_ready || !request;
+              s_axil_rdata <= (core_ready && request) ? response_data : 32'd0;
               state <= READ_RESPONSE;
             end
           end

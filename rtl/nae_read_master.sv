@@ -45,6 +45,7 @@ module nae_read_master #(
   // address
   logic address_load;
   logic address_clock;
+  logic [39:7] address_high;
 
   assign address_load = queue_valid && (!m_axi_arvalid || m_axi_arready);
   assign queue_pop = address_load;
@@ -70,9 +71,12 @@ module nae_read_master #(
     .gated_clock (address_clock)
   );
 
+  // a record is 128-byte aligned, so the low seven address bits are a constant, not register bits
   always_ff @(posedge address_clock) begin
-    m_axi_araddr <= {active_base + 33'(queue_source), 7'b0};
+    address_high <= active_base + 33'(queue_source);
   end
+
+  assign m_axi_araddr = {address_high, 7'b0};
 
   // beat acceptance, counted at the port
   logic       accept;

@@ -58,6 +58,7 @@ module nae_tile #(
   logic          core_reset_n;
   logic          lite_reset_n;
   logic          core_lite_reset_n;
+  logic          core_lite_ready;
 
   logic          new_valid;
   logic [25:0]   new_source;
@@ -153,12 +154,20 @@ module nae_tile #(
     .reset_n_out (core_reset_n)
   );
 
-  // core reset for the lite side, released on a lite_clk edge so that the slave outputs it gates stay in budget
+  // the core reset for the lite side: synchronized on lite_clk, then two stages that make its
+  // assertion synchronous too, so that the slave and the AXI4-Lite master see it at one edge
   nae_reset_sync u_core_lite_reset_sync (
     .clock       (lite_clk),
     .reset_n_in  (rst_n),
     .test_mode   (scan_mode),
     .reset_n_out (core_lite_reset_n)
+  );
+
+  nae_reset_step u_core_lite_reset_step (
+    .clock       (lite_clk),
+    .reset_n_in  (core_lite_reset_n),
+    .test_mode   (scan_mode),
+    .reset_n_out (core_lite_ready)
   );
 
   nae_reset_sync u_lite_reset_sync (
@@ -484,7 +493,7 @@ module nae_tile #(
   nae_lite_slave u_lite_slave (
     .lite_clk        (lite_clk),
     .lite_reset_n    (lite_reset_n),
-    .core_reset_n    (core_lite_reset_n),
+    .core_ready      (core_lite_ready),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

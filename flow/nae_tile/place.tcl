@@ -91,7 +91,7 @@ region center_south [expr {$middle - 93}] [expr {$spine_bottom + $band + 1}] [ex
 set lite_channel [expr {($column_right(4) + $column_left(5)) / 2.0}]
 region lite [expr {$lite_channel - 25}] [expr {$spine_bottom + $band + 1}] [expr {$lite_channel + 25}] \
   [expr {$spine_top - $band - 1}] \
-  [cells_matching {u_lite_slave/* u_registers/* u_lite_reset_sync/* u_core_lite_reset_sync/*}]
+  [cells_matching {u_lite_slave/* u_registers/* u_lite_reset_sync/* u_core_lite_reset_sync/* u_core_lite_reset_step/*}]
 
 # fill buffer part of each slice beside it, and the column's broadcast register beside the north slice
 foreach inst [cells_matching u_broadcast/g_column*] {
