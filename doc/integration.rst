@@ -885,8 +885,9 @@ Power
 
 Power is taken at TT in the ``func`` mode, with the activity of the tile
 testbench's run ``test=workload``. That run is a sustained all-hit gather of
-destinations with exactly 12 edges, whose feature and weight values invert
-from one cycle to the next (NAE tile specification, Verification). It lasts
+destinations with exactly 12 edges, in which every edge's features and
+weight are the bitwise complement of the edge's before it (NAE tile
+specification, Verification). It lasts
 2,680.875 ns (2,145 cycles of ``clk``), reset and tag initialization
 included, and its all-hit window runs from 763.125 to 2,561.875 ns with
 1,440 hit edges in 1,440 cycles. The peak workload's power is the energy of

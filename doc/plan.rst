@@ -1305,9 +1305,11 @@ off) and ``test=workload``. In every run the SRAM models check that each
 macro's chip enable is low while ``scan_mode`` is high, from the fifth cycle
 of a core reset, and for the data banks during a tag initialization and from
 128 cycles after the traffic of a segment has settled. The workload is a sustained all-hit gather of
-destinations with exactly 12 edges, whose feature and weight values are
-maximum-distance complement pairs from multiple controlled antirandom
-testing, so that they invert from one cycle to the next. It prints
+destinations with exactly 12 edges, in which each edge's features and weight
+are the bitwise complement of the edge's before it. The edges alternate one
+complement pair of features and one of weights, the last pair of the two
+stacked short sequences of multiple controlled antirandom testing (1,024 bits
+and 8 bits wide). It prints
 ``FIGURE hit_edges_per_kcycle N``, the hit edges taken per 1,000 cycles in
 the all-hit window, which must be 1,000, and the window's bounds as
 ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. Power and IR drop are

@@ -466,16 +466,21 @@ def mcat_sequence(width, short_sequences):
     return patterns
 
 
+# Every edge of the stream inverts the features and the weight of the edge
+# before it, so the stream alternates one complement pair of each sequence,
+# the last pair of the stacked sequence. Even sources hold the pair's first
+# pattern and odd sources its second, and the edges alternate between them.
 def workload_case(destinations=120):
-    features = mcat_sequence(8 * FEATURES, 2)
-    weights = mcat_sequence(8, 2)
-    sources = [vertex(index, 0x2A5) for index in range(len(features))]
+    features = mcat_sequence(8 * FEATURES, 2)[-2:]
+    weights = mcat_sequence(8, 2)[-2:]
+    sources = [vertex(index, 0x2A5) for index in range(44)]
     patterns = []
     overrides = {}
-    for source, pattern in zip(sources, features):
+    for index, source in enumerate(sources):
+        pattern = features[index % 2]
         address = vertex_address(0, source)
         patterns.append((address, pattern))
-        overrides[address] = [(pattern >> (8 * index)) & 0xFF for index in range(FEATURES)]
+        overrides[address] = [(pattern >> (8 * feature)) & 0xFF for feature in range(FEATURES)]
 
     rng = random.Random(3)
     warm = []
@@ -485,7 +490,7 @@ def workload_case(destinations=120):
     for destination in range(destinations):
         picked = [12 * destination + index for index in range(12)]
         stream += destination_edges(0xE0000 + destination, [sources[i % len(sources)] for i in picked], rng,
-                                    degree=7, weights=[weights[i % len(weights)] for i in picked])
+                                    degree=7, weights=[weights[i % 2] for i in picked])
     segments = [Segment(warm, latency=(4, 4), flags=EXACT_READS),
                 Segment(stream, flags=EXACT_READS | CHECK_LATENCY | WORKLOAD)]
     return segments, Memory(overrides), patterns

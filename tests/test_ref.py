@@ -125,6 +125,21 @@ def test_antirandom_pairs_complement():
     assert gen_cases.tree_traversal_seed([0b0000, 0b1111], 4) == 0b1100
 
 
+def test_workload_window_inverts_every_cycle():
+    segments, memory, _ = gen_cases.workload_case()
+    warm, stream = segments
+    assert stream.flags & gen_cases.WORKLOAD
+    resident = {edge.source for _, edge in warm.edges}
+    edges = [edge for _, edge in stream.edges]
+    assert all(gap == 0 for gap, _ in stream.edges)
+    assert {edge.source for edge in edges} <= resident
+    for before, after in zip(edges, edges[1:]):
+        features_before = memory.vertex_bytes(vertex_address(0, before.source))
+        features_after = memory.vertex_bytes(vertex_address(0, after.source))
+        assert all(old ^ new == 0xFF for old, new in zip(features_before, features_after))
+        assert before.weight ^ after.weight == 0xFF
+
+
 def test_deep_case_sets_never_overflow():
     # At most four sources per set, so no fill evicts and the reads follow from the edges alone.
     # The two segments before the last evict on purpose, one edge at a time.
