@@ -244,7 +244,7 @@ ROUND_CLOCK = re.compile(
 FLAT_CLOCK = re.compile(r"^clock (\S+) ([\d.]+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 FLAT_PATH = re.compile(r"^path (setup|hold) (\d+)\s+(-?[\d.]+) ns (\S+) -> (\S+)$")
 WORST_MIN = re.compile(r"^worst slack min (-?[\d.]+)$")
-AFTER_HOLD = "fast corner, after the hold buffers (new nets without parasitics)"
+AFTER_HOLD = "fast corner, after the hold buffers (their own nets without parasitics)"
 
 
 def round_offsets(path, mode):

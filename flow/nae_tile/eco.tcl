@@ -22,6 +22,13 @@
 #
 # Cells that stood before are LOCKED around detailed_placement, so that only new and resized cells
 # move.
+#
+# Parasitics: the slow corner's edits are applied and legalized before any timing, and every net that
+# they changed takes a placement estimate in place of its extraction (flow/scripts/spef_merge.py
+# writes eco_round.spef). Read from eco_before.spef alone, a net that lost a pin keeps its old
+# resistors and a new net has no wire at all: in top run 16 the clock net split by the delay buffers
+# of the park buffer's slot-28 gate read the capture clock 32.5 ps early at FF, and sign-off then
+# missed hold by 6.8 ps there. The hold buffers' own short nets stay without parasitics.
 source flow/scripts/checks.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
@@ -54,11 +61,6 @@ set_dont_use $::env(DONT_USE)
 file mkdir $build/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# parasitics before constraints, since the port budgets read the clock arrivals
-read_spef $build/eco_before.spef
-set ::clock_tree_built 1
-read_constraints constraints/nae_tile.sdc
-unconstrained_endpoints
 
 proc report_state {title} {
   puts "ECO $title"
@@ -66,7 +68,6 @@ proc report_state {title} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 }
-report_state "fast corner, before the edits"
 
 # pins of every net, place of every cell and guides of every net before the edits
 proc net_pins {block} {
@@ -105,9 +106,96 @@ if {$guide_count == 0} {
   error "ECO: the routed database holds no guides"
 }
 
-# 1 and 2. the slow corner's edits
+# new and resized cells are placed with every other cell LOCKED where it stands
+proc legalize_new {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq [lindex [dict get $places $name] 1] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# nets whose pins changed, or one of whose cells moved or is new, against a snapshot
+proc nets_changed {block pins_then places_then} {
+  set changed [dict create]
+  set pins_now [net_pins $block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    set is_changed [expr {![dict exists $pins_then $name] || [dict get $pins_then $name] ne [dict get $pins_now $name]}]
+    if {!$is_changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [$inst getName]
+        if {![dict exists $places_then $cell] || [lindex [dict get $places_then $cell] 0] ne [$inst getLocation]} {
+          set is_changed 1
+          break
+        }
+      }
+    }
+    if {$is_changed} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# 1 and 2. the slow corner's edits, legalized, and their nets estimated
 source flow/nae_tile/eco_edits.tcl
 source $build/eco_edits.tcl
+legalize_new $places_before
+global_connect
+set edited [nets_changed $block $pins_before $places_before]
+set places_edited [dict create]
+foreach inst [$block getInsts] {
+  dict set places_edited [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+if {[dict size $edited] > 0} {
+  estimate_parasitics -placement -spef_file $build/eco_estimate.spef
+  set file [open $build/eco_estimate_nets.txt w]
+  puts $file [join [lsort [dict keys $edited]] "\n"]
+  close $file
+  exec python3 flow/scripts/spef_merge.py --base $build/eco_before.spef --update $build/eco_estimate.spef \
+    --nets $build/eco_estimate_nets.txt --out $build/eco_round.spef >@ stdout
+  set round_spef $build/eco_round.spef
+} else {
+  set round_spef $build/eco_before.spef
+}
+puts "ECO: [dict size $edited] nets changed by the slow corner's edits take placement estimates"
+
+# parasitics before constraints, since the port budgets read the clock arrivals
+read_spef $round_spef
+set ::clock_tree_built 1
+read_constraints constraints/nae_tile.sdc
+unconstrained_endpoints
+# the report lists driver pins, wholly or partly without parasitics
+set edited_drivers [dict create]
+foreach name [dict keys $edited] {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set edited_drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $name
+  }
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+foreach line [split $annotation "\n"] {
+  set pin [string map {"\\" ""} [string trim $line]]
+  if {[dict exists $edited_drivers $pin]} {
+    error "ECO: edited net [dict get $edited_drivers $pin] lacks parasitics in $round_spef"
+  }
+}
 report_state "fast corner, after the slow corner's edits"
 
 # a buffer of its own ahead of a register input, placed at its register
@@ -237,54 +325,21 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 }
 puts "ECO: $hold_buffers hold buffers on [dict size $spent] register inputs; [llength $held_back] left for setup"
 global_connect
-report_state "fast corner, after the hold buffers (new nets without parasitics)"
+report_state "fast corner, after the hold buffers (their own nets without parasitics)"
 
-# new and resized cells are placed; the rest is LOCKED where it was
+# the hold buffers are placed; the rest, the slow corner's legalized edits included, is LOCKED
 set moved_cells {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places_before $name]} {
-    continue
-  }
-  lassign [dict get $places_before $name] location master
-  if {[[$inst getMaster] getName] ne $master} {
+  if {[dict exists $places_before $name] && [[$inst getMaster] getName] ne [lindex [dict get $places_before $name] 1]} {
     lappend moved_cells $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new $places_edited
 global_connect
 
-# nets whose pins changed or moved
-set changed [dict create]
-set pins_after [net_pins $block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  set is_changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  if {!$is_changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell [$inst getName]
-      if {![dict exists $places_before $cell] || [lindex [dict get $places_before $cell] 0] ne [$inst getLocation]} {
-        set is_changed 1
-        break
-      }
-    }
-  }
-  if {$is_changed} {
-    dict set changed $name 1
-  }
-}
+# nets whose pins changed or moved since the routed database
+set changed [nets_changed $block $pins_before $places_before]
 set added [expr {[llength [$block getInsts]] - [dict size $places_before]}]
 puts "ECO: $added cells added, [llength $moved_cells] resized or swapped, [dict size $changed] nets changed"
 

@@ -57,7 +57,9 @@ proc eco_swap {inst_name master_name} {
 }
 
 # a chain of count buffers between a clock pin and its net, at the pin's cell; the names follow
-# the cell's, with every character that is not a letter or a digit made an underscore
+# the cell's, with every character that is not a letter or a digit made an underscore. A buffer's
+# output net takes a name of its own, since a SPEF reader takes the nodes of a net named as an
+# instance for that instance's pins
 proc eco_clock_delay {inst_name pin_name count master_name} {
   set block [ord::get_db_block]
   set inst [eco_find_inst $inst_name]
@@ -74,11 +76,11 @@ proc eco_clock_delay {inst_name pin_name count master_name} {
   set net [$iterm getNet]
   for {set index 0} {$index < $count} {incr index} {
     set name clock_delay_${base}_$index
-    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
       error "ECO: $name exists already"
     }
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
