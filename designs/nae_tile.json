@@ -73,7 +73,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+33",
       "+test=registers",
       "+test=test_mode",
-      "+test=workload"
+      "+test=workload",
+      "+test=flush_division"
     ]
   },
   "spec": "doc/interface.rst",

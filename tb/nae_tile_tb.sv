@@ -1526,6 +1526,312 @@ module nae_tile_tb;
     lite_check(ADDRESS_READ_COUNT, 32'h0);
   endtask
 
+  // Flush division behind a replay burst. D1 is 24 edges of one source that
+  // misses, so its fill and 24 replays take the slots once the read returns.
+  // D2, 13 edges of resident sources, opens before or during the burst, and the
+  // flush is written a few cycles after D2's first edge. D3 is offered after
+  // the write response. The residents refilled by D3 from the new table are the
+  // old table of the next step.
+  localparam int DIVISION_LATENCY = 49;
+  localparam int DIVISION_RESIDENTS = 8;
+  localparam int DIVISION_LEAD = 2;
+  localparam int DIVISION_LATE_GAP = 48;
+  localparam logic [25:0] DIVISION_MISS = {18'h0D0, 8'h30};
+  localparam int DIVISION_GAPS [24] = '{30, 40, 46, 48, 50, 51, 52, 53, 54, 55, 56, 58, 60, 62, 64, 66, 68, 69, 70,
+                                         71, 72, 74, 80, 90};
+
+  bit division_watch = 1'b0;
+  bit division_read_reported = 1'b0;
+  int division_step = 0;
+  int division_gap = 0;
+  logic [39:0] division_old_base = '0;
+  logic [39:0] division_new_base = '0;
+  logic [25:0] division_destination [3];
+  logic [63:0] division_edges [3][32];
+  int division_edge_count [3];
+  logic [3071:0] division_old [3];
+  logic [3071:0] division_new [3];
+  logic [3071:0] division_seen [3];
+  int division_beats [3];
+  longint division_first_edge [3];
+  longint division_last_beat [3];
+  longint division_new_read = -1;
+  longint division_miss_read = -1;
+  longint division_miss_beat = -1;
+
+  function automatic logic [25:0] division_resident(int index);
+    return {18'h0D1 + 18'(index), 8'h31 + 8'(index)};
+  endfunction
+
+  function automatic logic [39:0] division_base(int step);
+    return step == 0 ? 40'h0 : {8'(step), 32'(step) * 32'h00013180};
+  endfunction
+
+  function automatic logic [39:0] record_address(logic [39:0] base, logic [25:0] source);
+    return base + {7'b0, source, 7'b0};
+  endfunction
+
+  function automatic string division_label();
+    return $sformatf("flush division step %0d (gap %0d)", division_step, division_gap);
+  endfunction
+
+  // result of destination index with every feature read from the table at base
+  function automatic logic [3071:0] division_table(int index, logic [39:0] base);
+    logic [3071:0] result;
+    logic [255:0] beat;
+    logic [63:0] word;
+    logic signed [15:0] product;
+    int feature;
+    result = '0;
+    for (int position = 0; position < division_edge_count[index]; position++) begin
+      word = division_edges[index][position];
+      for (int part = 0; part < 4; part++) begin
+        beat = memory_beat(record_address(base, word[51:26]) + 40'(32 * part));
+        for (int lane = 0; lane < 32; lane++) begin
+          feature = 32 * part + lane;
+          product = $signed(beat[8 * lane +: 8]) * $signed(word[59:52]);
+          result[24 * feature +: 24] = result[24 * feature +: 24] + {{8{product[15]}}, product};
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // segment written into the vector store in place of a case file
+  int built_lines = 0;
+
+  task automatic built_line(int kind, logic [31:0] aux, logic [255:0] data);
+    vectors[built_lines] = {data, aux, 8'(kind)};
+    built_lines++;
+  endtask
+
+  task automatic built_segment_start(logic [7:0] flags, int latency);
+    logic [255:0] header;
+    // every handshake at 100 percent
+    header = '0;
+    header[31:0] = {4{8'd100}};
+    header[47:32] = 16'(latency);
+    header[63:48] = 16'(latency);
+    header[71:64] = flags;
+    built_lines = 0;
+    built_line(KIND_SEGMENT, 0, header);
+  endtask
+
+  task automatic built_segment_end();
+    built_line(KIND_END, 0, '0);
+    vector_count = built_lines - 1;
+    segment_count = 1;
+    segment_first[0] = 0;
+    segment_last[0] = vector_count;
+  endtask
+
+  task automatic division_add(int index, logic [25:0] number, int count, bit miss, int first_gap,
+                              bit new_table);
+    logic [25:0] source;
+    logic [63:0] word;
+    logic [3071:0] expected;
+    division_destination[index] = number;
+    division_edge_count[index] = count;
+    for (int position = 0; position < count; position++) begin
+      source = miss ? DIVISION_MISS : division_resident(position % DIVISION_RESIDENTS);
+      word = {position == count - 1, 3'd3, 8'(mix32(32'(number) * 32'd64 + 32'(position))), source, number};
+      division_edges[index][position] = word;
+      built_line(KIND_EDGE, position == 0 ? 32'(first_gap) : 32'h0, 256'(word));
+    end
+    division_old[index] = division_table(index, division_old_base);
+    division_new[index] = division_table(index, division_new_base);
+    expected = new_table ? division_new[index] : division_old[index];
+    for (int beat = 0; beat < 12; beat++)
+      built_line(KIND_RESULT, 32'(number), expected[256 * beat +: 256]);
+  endtask
+
+  function automatic bit division_new_address(logic [39:0] address);
+    if (address == record_address(division_new_base, DIVISION_MISS))
+      return 1'b1;
+    for (int index = 0; index < DIVISION_RESIDENTS; index++)
+      if (address == record_address(division_new_base, division_resident(index)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string division_table_name(int index);
+    if (division_beats[index] < 12)
+      return "none";
+    if (division_seen[index] == division_old[index])
+      return "old";
+    if (division_seen[index] == division_new[index])
+      return "new";
+    return "neither";
+  endfunction
+
+  // D1 and D2 are before the division and use the old table, D3 the new one
+  task automatic division_judge(int index);
+    bit new_expected;
+    new_expected = index == 2;
+    if (division_seen[index] == (new_expected ? division_new[index] : division_old[index]))
+      return;
+    if (division_seen[index] == (new_expected ? division_old[index] : division_new[index]))
+      fail($sformatf("%s: D%0d (%h) has the result of the %s table, expected the %s table", division_label(),
+                     index + 1, division_destination[index], new_expected ? "old" : "new",
+                     new_expected ? "new" : "old"));
+    else
+      fail($sformatf("%s: D%0d (%h) has a result of neither table", division_label(), index + 1,
+                     division_destination[index]));
+  endtask
+
+  always @(posedge clk) if (division_watch && rst_n) begin
+    if (edge_valid && edge_ready)
+      for (int index = 0; index < 3; index++)
+        if (edge_data[25:0] == division_destination[index] && division_first_edge[index] < 0)
+          division_first_edge[index] = core_cycle;
+
+    // D1's read and its first beat, for the log
+    if (m_axi_arvalid && m_axi_arready && m_axi_araddr == record_address(division_old_base, DIVISION_MISS))
+      division_miss_read = core_cycle;
+    if (m_axi_rvalid && m_axi_rready && division_miss_read >= 0 && division_miss_beat < 0)
+      division_miss_beat = core_cycle;
+
+    // D2's sources are resident, so they are read again only for D3
+    if (m_axi_arvalid && m_axi_arready) begin
+      for (int index = 0; index < DIVISION_RESIDENTS; index++)
+        if (division_last_beat[1] < 0 && !division_read_reported
+            && (m_axi_araddr == record_address(division_new_base, division_resident(index))
+                || m_axi_araddr == record_address(division_old_base, division_resident(index)))) begin
+          division_read_reported = 1'b1;
+          fail($sformatf("%s: read of D2's source %h at the %s base in cycle %0d, before D2's last result beat",
+                         division_label(), division_resident(index),
+                         m_axi_araddr == record_address(division_new_base, division_resident(index)) ? "new" : "old",
+                         core_cycle - division_first_edge[0]));
+        end
+      if (division_new_read < 0 && division_new_address(m_axi_araddr)) begin
+        division_new_read = core_cycle;
+        for (int index = 0; index < 2; index++)
+          if (division_last_beat[index] < 0)
+            fail($sformatf("%s: first read at the new base in cycle %0d, before D%0d's last result beat",
+                           division_label(), core_cycle - division_first_edge[0], index + 1));
+      end
+    end
+
+    if (res_valid && res_ready)
+      for (int index = 0; index < 3; index++)
+        if (res_dest == division_destination[index] && division_beats[index] < 12) begin
+          division_seen[index][256 * division_beats[index] +: 256] = res_data;
+          division_beats[index]++;
+          if (division_beats[index] == 12) begin
+            division_last_beat[index] = core_cycle;
+            division_judge(index);
+          end
+        end
+  end
+
+  task automatic run_division_step(int gap);
+    logic [31:0] status;
+    longint origin;
+    longint write_address;
+    longint write_response;
+    longint init_seen;
+    int polls;
+
+    division_gap = gap;
+    division_old_base = division_base(division_step);
+    division_new_base = division_base(division_step + 1);
+    lite_write(ADDRESS_BASE_LOW, {division_new_base[31:7], 7'b0});
+    lite_write(ADDRESS_BASE_HIGH, {24'b0, division_new_base[39:32]});
+
+    built_segment_start(8'(1 << EXACT_READS), DIVISION_LATENCY);
+    division_add(0, 26'h2D100 + 26'(division_step), 24, 1'b1, 0, 1'b0);
+    division_add(1, 26'h2D200 + 26'(division_step), 13, 1'b0, gap, 1'b0);
+    division_add(2, 26'h2D300 + 26'(division_step), DIVISION_RESIDENTS, 1'b0, DIVISION_LATE_GAP, 1'b1);
+    built_line(KIND_READ, 0, 256'(record_address(division_old_base, DIVISION_MISS)));
+    for (int index = 0; index < DIVISION_RESIDENTS; index++)
+      built_line(KIND_READ, 0, 256'(record_address(division_new_base, division_resident(index))));
+    built_segment_end();
+
+    for (int index = 0; index < 3; index++) begin
+      division_beats[index] = 0;
+      division_first_edge[index] = -1;
+      division_last_beat[index] = -1;
+    end
+    division_new_read = -1;
+    division_miss_read = -1;
+    division_miss_beat = -1;
+    division_read_reported = 1'b0;
+    division_watch = 1'b1;
+
+    // The master takes about seven cycles from a request to its address, so the
+    // request goes in two cycles before D2's first edge is offered, and the
+    // address is accepted four or five cycles after that edge.
+    wait_fabric(1);
+    segment_start(0);
+    while (edges_in_segment < division_edge_count[0])
+      wait_core(1);
+    wait_core(gap - DIVISION_LEAD);
+    lite_write(ADDRESS_CONTROL, 32'h1);
+    write_address = lite_aw_cycle;
+    write_response = lite_b_cycle;
+    origin = division_first_edge[0];
+    if (division_first_edge[1] < 0 || division_first_edge[1] >= write_address)
+      fail($sformatf("%s: D2's first edge (cycle %0d) not accepted before the write address (cycle %0d)",
+                     division_label(), division_first_edge[1] - origin, write_address - origin));
+
+    // A read is performed before its response, so a read that returns INIT at 1
+    // must be answered after the last beats of D1 and D2.
+    init_seen = -1;
+    polls = 0;
+    do begin
+      lite_read(ADDRESS_STATUS, status);
+      if (polls == 0 && !status[1])
+        fail($sformatf("%s: STATUS.FLUSH low in the first read after the write response", division_label()));
+      if (status[0] && init_seen < 0) begin
+        init_seen = lite_r_cycle;
+        for (int index = 0; index < 2; index++)
+          if (division_last_beat[index] < 0 || division_last_beat[index] >= lite_r_cycle)
+            fail($sformatf("%s: STATUS.INIT read 1 (response in cycle %0d) before D%0d's last result beat",
+                           division_label(), lite_r_cycle - origin, index + 1));
+      end
+      polls++;
+    end while (status[1] && polls < 200);
+    if (status[1])
+      fail($sformatf("%s: flush never finished", division_label()));
+    if (init_seen < 0)
+      fail($sformatf("%s: STATUS.INIT never read 1 during the flush", division_label()));
+
+    segment_wait();
+    if (division_first_edge[2] >= 0 && division_first_edge[2] <= write_response)
+      fail($sformatf("%s: D3's first edge (cycle %0d) accepted before the write response (cycle %0d)",
+                     division_label(), division_first_edge[2] - origin, write_response - origin));
+    $display("%s: read of D1's source %0d, first beat %0d, D2's first edge %0d, write address %0d, response %0d",
+             division_label(), division_miss_read - origin, division_miss_beat - origin,
+             division_first_edge[1] - origin, write_address - origin, write_response - origin);
+    $display("%s: last beats D1 %0d, D2 %0d, INIT read at 1 by %0d, first read at the new base %0d, D3's first edge %0d, tables %s %s %s",
+             division_label(), division_last_beat[0] - origin, division_last_beat[1] - origin,
+             init_seen - origin, division_new_read - origin, division_first_edge[2] - origin,
+             division_table_name(0), division_table_name(1), division_table_name(2));
+    division_watch = 1'b0;
+    segment_check();
+    division_step++;
+  endtask
+
+  task automatic run_flush_division();
+    wait_intake_open();
+
+    // residents filled from the table at base 0
+    built_segment_start(8'(1 << EXACT_READS), DIVISION_LATENCY);
+    division_add(0, 26'h2D000, DIVISION_RESIDENTS, 1'b0, 0, 1'b0);
+    for (int index = 0; index < DIVISION_RESIDENTS; index++)
+      built_line(KIND_READ, 0, 256'(record_address(40'h0, division_resident(index))));
+    built_segment_end();
+    segment_start(0);
+    segment_wait();
+    segment_check();
+
+    if ($value$plusargs("division_gap=%d", division_gap))
+      run_division_step(division_gap);
+    else
+      foreach (DIVISION_GAPS[index])
+        run_division_step(DIVISION_GAPS[index]);
+  endtask
+
   // watchdog
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -1543,11 +1849,14 @@ module nae_tile_tb;
     case (test_name)
       "random": case_name = $sformatf("random_%0d", seed);
       "test_mode": case_name = "test_mode";
+      "flush_division": case_name = "";
       default: case_name = test_name;
     endcase
     scan_mode = test_name == "test_mode";
-    load_case();
-    $display("test %s, case %s, %0d segments, period %0.3f ns", test_name, case_name, segment_count, period_ns);
+    if (case_name.len() > 0)
+      load_case();
+    $display("test %s, case %s, %0d segments, period %0.3f ns", test_name,
+             case_name.len() > 0 ? case_name : "built in", segment_count, period_ns);
 
     power_on();
     case (test_name)
@@ -1558,6 +1867,7 @@ module nae_tile_tb;
       "reset_core": run_reset_test(1'b1, 1'b0);
       "reset_lite": run_reset_test(1'b0, 1'b1);
       "reset_both": run_reset_test(1'b1, 1'b1);
+      "flush_division": run_flush_division();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("pass-through words checked: %0d, lite phase checks: %0d", pt_words, lite_phase_checks);

@@ -19,7 +19,8 @@ BENCH_RUNS ?= \
 	+test=reset_both,+verilator+rand+reset+2,+verilator+seed+33 \
 	+test=registers \
 	+test=test_mode \
-	+test=workload
+	+test=workload \
+	+test=flush_division
 
 .PHONY: sim sim-build cases
 
