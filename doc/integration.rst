@@ -828,8 +828,9 @@ Constant outputs
      - 0
      - the slave answers only OKAY (00) or SLVERR (10)
 
-Sign-off allows these nine outputs as constant, and they carry no arc in the
-Liberty views. In top run 11 the seven address bits came from one tie cell
+Each of the nine is a constant in the RTL, so it reads 0 from power-up on,
+before either reset and before the first access. Sign-off allows these nine
+outputs as constant, and they carry no arc in the Liberty views. In top run 11 the seven address bits came from one tie cell
 and the two response bits from another, both in the spine, and each port's
 buffer (a BUFx6f) drove up to about 160 um of wire to its pin. The ports read
 up to 411 ps of slew at SS into the SDC's 10 fF. From top run 12 on, the

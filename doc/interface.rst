@@ -496,9 +496,8 @@ of a destination before the division is computed with the old table, and
 every edge of a destination after it with the new one. A destination whose
 first edge is accepted after the write response is after the division, unless
 a destination change without a last flag opened it (see below). A
-destination whose first edge was accepted before the write address, and did
-not wait at the intake for a free row or for miss resources, is before it.
-For the destinations in between, the side is free.
+destination whose first edge was accepted before the write address is before
+it. For the destinations in between, the side is free.
 
 A flush waits as long as an open destination lacks its last edge. An edge
 whose destination differs from the open one closes it by the protocol rule

@@ -608,9 +608,13 @@ interface (Flush).
 
 While ``intake_open`` is low the intake keeps taking the edges of a
 destination that is already open, because the flush waits for its last edge.
-An edge that would open a new destination is held in the edge input register
-and not offered to the slot arbiter, and so is an edge that was waiting there
-for a row or for miss resources when the intake closed. Because
+Each edge in the edge input register and the skid buffer carries a flag that
+records whether it was accepted while ``intake_open`` was high. An edge
+accepted after ``intake_open`` fell that would open a new destination is held
+in the edge input register and not offered to the slot arbiter. An edge
+accepted while the intake was open is never held, however long it waits
+behind replays and fills or for a row or miss resources, so it counts against
+``rows_idle`` and its destination is before the division. Because
 ``edge_ready`` is registered, the skid buffer behind it can still take one
 edge, and ``edge_ready`` is low at the latest once the skid buffer is full. Up
 to two edges are therefore held. Held edges do not count against
