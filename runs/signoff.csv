@@ -10,7 +10,7 @@ nae_slice,excepted_endpoints,0
 nae_slice,exceptions,4
 nae_slice,hold_slack_ns,0.008188
 nae_slice,period_ns,1.25
-nae_slice,power_mw,15.9316
+nae_slice,power_mw,16.19
 nae_slice,setup_slack_ns,0.062834
 nae_slice,synth_cells,21361
 nae_slice,timed_endpoints,12252
