@@ -462,6 +462,27 @@ module nae_tile_tb;
                           res_data};
   end
 
+  // constant outputs, from time 0 and through every reset
+  // A value is reported when it first appears, so a bit that stays wrong gives one error.
+  logic [8:0] constant_bits_reported = '0;
+
+  task automatic check_constant_bits();
+    logic [8:0] constant_bits;
+    constant_bits = {m_axi_araddr[6:0], s_axil_bresp[0], s_axil_rresp[0]};
+    if (constant_bits !== 9'b0 && constant_bits !== constant_bits_reported)
+      fail($sformatf("constant outputs not 0: m_axi_araddr[6:0] %h, s_axil_bresp[0] %b, s_axil_rresp[0] %b",
+                     m_axi_araddr[6:0], s_axil_bresp[0], s_axil_rresp[0]));
+    constant_bits_reported = constant_bits;
+  endtask
+
+  initial begin
+    #0;
+    check_constant_bits();
+  end
+
+  always @(clk)
+    check_constant_bits();
+
   // AXI4 read memory
   logic [39:0] read_address [$];
   longint read_due [$];
@@ -740,7 +761,21 @@ module nae_tile_tb;
   // lite edges since lite_rst_n rose
   int lite_edges_released = 0;
 
+  // With lite_ready_registered set, the master takes the readies as they were at the clk edge
+  // before each lite edge, as a master whose path from the ready pins uses the whole port budget.
+  bit lite_ready_registered = 1'b0;
+  logic [2:0] lite_ready_before = '0;
+
+  always @(posedge clk)
+    lite_ready_before <= {s_axil_awready, s_axil_wready, s_axil_arready};
+
+  function automatic logic [2:0] lite_readies_seen();
+    return lite_ready_registered ? lite_ready_before : {s_axil_awready, s_axil_wready, s_axil_arready};
+  endfunction
+
   always @(posedge clk) if (lite_edge()) begin
+    logic [2:0] readies;
+    readies = lite_readies_seen();
     lite_edges_released = lite_rst_n ? lite_edges_released + 1 : 0;
 
     // The synchronizer holds the lite logic in reset at the first two edges,
@@ -779,14 +814,14 @@ module nae_tile_tb;
       rready_next = 1'b0;
     end else begin
       if (lite_busy) begin
-        if (s_axil_awvalid && s_axil_awready) begin
+        if (s_axil_awvalid && readies[2]) begin
           awvalid_next = 1'b0;
           lite_aw_cycle = core_cycle;
           lite_wait_b = 0;
         end
-        if (s_axil_wvalid && s_axil_wready)
+        if (s_axil_wvalid && readies[1])
           wvalid_next = 1'b0;
-        if (s_axil_arvalid && s_axil_arready) begin
+        if (s_axil_arvalid && readies[0]) begin
           arvalid_next = 1'b0;
           lite_ar_cycle = core_cycle;
           lite_wait_r = 0;
@@ -865,6 +900,85 @@ module nae_tile_tb;
                        lite_outputs_before, outputs));
     end
     lite_outputs_before = outputs;
+  end
+
+  // core reset against the AXI4-Lite handshakes
+  bit handshake_checks = 1'b0;
+  int lite_reads_open = 0;
+  int lite_writes_open = 0;
+  logic rvalid_before = 1'b0;
+  logic bvalid_before = 1'b0;
+  logic core_reset_before = 1'b1;
+
+  // lite edges counted from the last fall and rise of rst_n, 1 at the first edge after it
+  int edges_after_fall = 0;
+  int edges_after_rise = 0;
+
+  // what one reset of the sweep did, in lite edges
+  int ready_last_edge = 0;
+  int response_edge = 0;
+  bit take_seen = 1'b0;
+  int take_fall_edge = 0;
+  int take_rise_edge = 0;
+  real take_ns = 0.0;
+
+  always @(posedge clk) if (lite_edge() && handshake_checks) begin
+    logic [2:0] readies;
+    logic [2:0] pins;
+    readies = lite_readies_seen();
+    pins = {s_axil_awready, s_axil_wready, s_axil_arready};
+
+    if (!rst_n && core_reset_before) begin
+      edges_after_fall = 1;
+      edges_after_rise = 0;
+    end else if (edges_after_fall > 0)
+      edges_after_fall++;
+    if (rst_n && !core_reset_before)
+      edges_after_rise = 1;
+    else if (edges_after_rise > 0)
+      edges_after_rise++;
+    core_reset_before = rst_n;
+
+    if (!lite_rst_n) begin
+      lite_reads_open = 0;
+      lite_writes_open = 0;
+    end else begin
+      // the readies come from registers, so the master's copy and the pins agree at the edge
+      if (readies != pins && lite_reset_high > 8)
+        fail($sformatf("s_axil_awready, wready, arready %b at the lite_clk edge but %b one clk edge before, %0s",
+                       pins, readies, rst_n ? "rst_n high" : $sformatf("lite edge %0d after rst_n fell",
+                                                                     edges_after_fall)));
+      if (pins != 3'b0 && ((!rst_n && edges_after_fall >= 4) || (rst_n && edges_after_rise inside {[1:2]})))
+        fail($sformatf("AXI4-Lite ready high at lite edge %0d after rst_n %0s", rst_n ? edges_after_rise
+                       : edges_after_fall, rst_n ? "rose" : "fell"));
+
+      // every address taken is answered once, and nothing else is answered
+      if (s_axil_rvalid && !rvalid_before && lite_reads_open == 0)
+        fail("s_axil_rvalid rose with no read address taken");
+      if (s_axil_bvalid && !bvalid_before && lite_writes_open == 0)
+        fail("s_axil_bvalid rose with no write address taken");
+      if (s_axil_rvalid && s_axil_rready && lite_reads_open > 0)
+        lite_reads_open--;
+      if (s_axil_bvalid && s_axil_bready && lite_writes_open > 0)
+        lite_writes_open--;
+      if (s_axil_arvalid && readies[0])
+        lite_reads_open++;
+      if (s_axil_awvalid && s_axil_wvalid && readies[2])
+        lite_writes_open++;
+
+      if (!rst_n && pins != 3'b0)
+        ready_last_edge = edges_after_fall;
+      if ((s_axil_rvalid || s_axil_bvalid) && response_edge == 0 && edges_after_fall > 0)
+        response_edge = edges_after_fall;
+      if (!take_seen && ((s_axil_arvalid && readies[0]) || (s_axil_awvalid && s_axil_wvalid && readies[2]))) begin
+        take_seen = 1'b1;
+        take_ns = $realtime;
+        take_fall_edge = edges_after_rise == 0 ? edges_after_fall : 0;
+        take_rise_edge = edges_after_rise;
+      end
+    end
+    rvalid_before = s_axil_rvalid;
+    bvalid_before = s_axil_bvalid;
   end
 
   // Request changes are made a drive delay after a fabric edge, so the master
@@ -1460,6 +1574,185 @@ module nae_tile_tb;
     lite_check(ADDRESS_STATUS, 32'h4, 32'h7);
   endtask
 
+  // core reset sweep over an AXI4-Lite handshake
+  localparam int HANDSHAKE_LEAD = 3;
+  localparam int HANDSHAKE_LIMIT = 40;
+  localparam int EDGE_READY = 0;
+  localparam int EDGE_ERROR = 1;
+  localparam int EDGE_RELEASE = 2;
+
+  real handshake_ns [2];
+  int handshake_points = 0;
+
+  // earliest and latest lite edge of each measure, for reads and writes
+  int edge_range [3][2][2];
+
+  function automatic void widen(int measure, bit do_write, int edge_number);
+    if (edge_range[measure][do_write][0] == 0 || edge_number < edge_range[measure][do_write][0])
+      edge_range[measure][do_write][0] = edge_number;
+    if (edge_number > edge_range[measure][do_write][1])
+      edge_range[measure][do_write][1] = edge_number;
+  endfunction
+
+  // One register access with a core reset alone of minimum length, whose fall comes lead_ns
+  // before the lite edge at which the master takes the address (after it if negative). Without
+  // the reset the access measures that edge from a lite edge, for the sweep that follows.
+  task automatic handshake_access(bit do_write, bit reset, real lead_ns);
+    string access;
+    string fall;
+    string taken;
+    string outcome;
+    real reference_ns;
+    real fall_ns;
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [31:0] data;
+    int waited;
+
+    access = do_write ? "write" : "read";
+    fall = $sformatf("rst_n falling %0.3f ns %0s the address edge", lead_ns < 0.0 ? -lead_ns : lead_ns,
+                     lead_ns < 0.0 ? "after" : "before");
+    handshake_points++;
+    value = 32'h00C00000 + 32'h80 * handshake_points;
+    ready_last_edge = 0;
+    response_edge = 0;
+    take_seen = 1'b0;
+    take_fall_edge = 0;
+    take_rise_edge = 0;
+    edges_after_fall = 0;
+    edges_after_rise = 0;
+
+    // the access and the reset, both timed from one lite edge
+    wait_fabric(1);
+    reference_ns = $realtime;
+    fall_ns = handshake_ns[do_write] - lead_ns;
+    if (reset && fall_ns < 0.0)
+      fail($sformatf("%s, %s: the fall lies before the access starts", access, fall));
+    fork
+      begin
+        wait_fabric(HANDSHAKE_LEAD);
+        lite_start(do_write, !do_write, ADDRESS_BASE_LOW, value, 4'hF, ADDRESS_ID);
+      end
+      if (reset) begin
+        #(fall_ns);
+        rst_n = 1'b0;
+        #(period_ns * 8.0);
+        rst_n = 1'b1;
+        edges_since_reset = 0;
+        reads_since_reset = 0;
+        reset_release_cycle = core_cycle;
+      end
+    join
+    waited = 0;
+    while (!lite_done && waited < HANDSHAKE_LIMIT) begin
+      wait_fabric(1);
+      waited++;
+    end
+
+    if (!reset) begin
+      handshake_ns[do_write] = take_ns - reference_ns;
+      $display("%s address taken %0.3f ns after the reference edge", access, handshake_ns[do_write]);
+    end
+    if (!take_seen)
+      taken = "address not taken";
+    else if (take_rise_edge > 0)
+      taken = $sformatf("address taken at lite edge %0d after rst_n rose", take_rise_edge);
+    else if (take_fall_edge > 0)
+      taken = $sformatf("address taken by the master at lite edge %0d after rst_n fell", take_fall_edge);
+    else
+      taken = reset ? "address taken before rst_n fell" : "address taken";
+
+    // answer
+    response = do_write ? lite_bresp : lite_rresp;
+    if (!lite_done) begin
+      fail($sformatf("%s, %s: %s, no response %0d lite_clk cycles after %0s", access, fall, taken,
+                     HANDSHAKE_LIMIT, reset ? "rst_n rose" : "the request"));
+      lite_busy = 1'b0;
+      lite_request = 1'b0;
+      awvalid_next = 1'b0;
+      wvalid_next = 1'b0;
+      arvalid_next = 1'b0;
+      lite_reads_open = 0;
+      lite_writes_open = 0;
+      outcome = "no response";
+    end else begin
+      outcome = response == OKAY ? "OKAY" : response == SLVERR ? "SLVERR" : $sformatf("response %0d", response);
+      if (lite_reads_open != 0 || lite_writes_open != 0)
+        fail($sformatf("%s, %s: %0d read and %0d write addresses taken and not answered", access, fall,
+                       lite_reads_open, lite_writes_open));
+      if (response != OKAY && response != SLVERR)
+        fail($sformatf("%s, %s: %s", access, fall, outcome));
+      if (!do_write && !((response == SLVERR && lite_rdata == 32'h0) || (response == OKAY && lite_rdata == ID_VALUE)))
+        fail($sformatf("read of ID, %s: %h with %s", fall, lite_rdata, outcome));
+      if (response != OKAY && (!reset || take_rise_edge > 0))
+        fail($sformatf("%s, %s: %s, answered %s", access, fall, taken, outcome));
+      if (do_write) begin
+        lite_read(ADDRESS_BASE_LOW, data);
+        if (data != ((!reset || take_rise_edge > 0) && response == OKAY ? value : 32'h0))
+          fail($sformatf("write, %s: %s, answered %s, FEATURE_BASE_LO then reads %h", fall, taken, outcome, data));
+      end
+    end
+
+    if (reset) begin
+      $display("%s, %s: %s, %s, %s %s", access, fall, taken,
+               ready_last_edge > 0 ? $sformatf("readies last high at lite edge %0d", ready_last_edge)
+               : "no ready while rst_n was low", outcome,
+               !lite_done ? "" : response_edge > 0
+               ? $sformatf("first high at lite edge %0d after rst_n fell", response_edge) : "before rst_n fell");
+      if (ready_last_edge > 0)
+        widen(EDGE_READY, do_write, ready_last_edge);
+      if (outcome == "SLVERR")
+        widen(EDGE_ERROR, do_write, response_edge);
+      if (take_rise_edge > 0)
+        widen(EDGE_RELEASE, do_write, take_rise_edge);
+    end
+
+    // the next accesses complete normally
+    lite_check(ADDRESS_ID, ID_VALUE);
+    value = 32'h00D00000 + 32'h80 * handshake_points;
+    lite_write(ADDRESS_BASE_LOW, value);
+    lite_check(ADDRESS_BASE_LOW, value);
+  endtask
+
+  // The fall is swept over the core cycle before the address edge and the cycles around it. A fall
+  // more than three lite_clk cycles before the edge reaches the slave before it raises its ready,
+  // and the access waits for the release. In the RTL simulation lite_clk rises a delta cycle after
+  // clk, so the slave sees a core register's update at the same edge, and an acknowledge cleared by
+  // the reset at a lite edge already reads 0 there.
+  task automatic handshake_sweep(bit do_write);
+    real fraction;
+    handshake_access(do_write, 1'b0, 0.0);
+    for (int cycle = -4; cycle <= 7; cycle++) begin
+      if (cycle == 0) begin
+        for (int step = 0; step < 10; step++) begin
+          fraction = 0.05 + 0.1 * step;
+          handshake_access(do_write, 1'b1, (1.0 - fraction) * period_ns);
+        end
+        handshake_access(do_write, 1'b1, 0.3);
+      end else begin
+        for (int step = 1; step <= 3; step++) begin
+          fraction = 0.25 * step;
+          handshake_access(do_write, 1'b1, (cycle + 1.0 - fraction) * period_ns);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_reset_handshake();
+    wait_intake_open();
+    lite_ready_registered = 1'b1;
+    handshake_checks = 1'b1;
+    handshake_sweep(1'b0);
+    handshake_sweep(1'b1);
+    for (int do_write = 0; do_write < 2; do_write++)
+      $display("%0s: readies last high at lite edge %0d to %0d after rst_n fell, SLVERR at edge %0d to %0d, first address taken at edge %0d to %0d after rst_n rose",
+               do_write ? "write" : "read", edge_range[EDGE_READY][do_write][0], edge_range[EDGE_READY][do_write][1],
+               edge_range[EDGE_ERROR][do_write][0], edge_range[EDGE_ERROR][do_write][1],
+               edge_range[EDGE_RELEASE][do_write][0], edge_range[EDGE_RELEASE][do_write][1]);
+    wait_intake_open();
+    lite_check(ADDRESS_STATUS, 32'h4, 32'h7);
+  endtask
+
   // Edges in test mode with scan_en low, as in a capture cycle. The SRAMs are
   // off, so tags and features read as noise, and only the handshakes of the
   // ports and the SRAM enables are checked until a core reset clears the tile.
@@ -1850,6 +2143,7 @@ module nae_tile_tb;
       "random": case_name = $sformatf("random_%0d", seed);
       "test_mode": case_name = "test_mode";
       "flush_division": case_name = "";
+      "reset_handshake": case_name = "reset_core";
       default: case_name = test_name;
     endcase
     scan_mode = test_name == "test_mode";
@@ -1868,6 +2162,7 @@ module nae_tile_tb;
       "reset_lite": run_reset_test(1'b0, 1'b1);
       "reset_both": run_reset_test(1'b1, 1'b1);
       "flush_division": run_flush_division();
+      "reset_handshake": run_reset_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("pass-through words checked: %0d, lite phase checks: %0d", pt_words, lite_phase_checks);
