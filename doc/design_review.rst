@@ -167,8 +167,9 @@ Second review
        the lite side waits forever for a cleared acknowledge, and after a
        lite reset a stale acknowledge completes the next access.
      - high
-     - A core reset answers an accepted access with SLVERR and no address is
-       taken during it. A lite reset cancels the access on both sides of a
+     - A core reset answers an accepted access with SLVERR, and no address is
+       taken from the third ``lite_clk`` edge after ``rst_n`` falls until the
+       sixth after it rises. A lite reset cancels the access on both sides of a
        four-phase request and acknowledge. Minimum lengths of 8 ``clk`` and 4
        ``lite_clk`` cycles.
      - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both`` (reset

@@ -648,10 +648,13 @@ holds both resets high.
        256 and 272 cycles after the first rising edge of ``clk`` with
        ``rst_n`` high. Reads in flight, open destinations and a result cut
        short are dropped, and the registers return to 0.
-       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
-       until the second rising edge of ``lite_clk`` after ``rst_n`` rises. An
-       access that the slave accepted and the core had not acknowledged is
-       answered with SLVERR and read data 0. The pass-through continues.
+       The AXI4-Lite slave sees the reset at the third rising edge of
+       ``lite_clk`` after ``rst_n`` falls and takes no address from then
+       until the sixth edge after ``rst_n`` rises. Its readies come from
+       registers, so the master and the slave agree on every handshake at any
+       phase of ``rst_n``. An access that the slave took and the core had not
+       acknowledged is answered with SLVERR and read data 0. The pass-through
+       continues.
    * - ``lite_rst_n`` alone
      - 4 cycles of ``lite_clk`` (10 ns)
      - Every ready and valid output of the AXI4-Lite slave is low. An access

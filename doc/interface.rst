@@ -568,12 +568,14 @@ its clock after the pin rises.
        from the first one after ``rst_n`` falls until the tag initialization
        ends. Reads in flight, parked edges, open destinations and a result
        cut short are dropped, and the registers return to 0.
-       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` also fall
-       with ``rst_n`` and stay low until the second rising edge of
-       ``lite_clk`` after ``rst_n`` rises. An access the slave accepted whose
-       acknowledge has not arrived is answered with SLVERR, with read data 0,
-       from the first rising edge of ``lite_clk`` after ``rst_n`` falls. The
-       pass-through continues.
+       The AXI4-Lite slave sees the core reset at the third rising edge of
+       ``lite_clk`` after ``rst_n`` falls (the fourth if ``rst_n`` falls
+       within the setup and hold window of a ``lite_clk`` edge). Its ready
+       outputs come from registers, so an address can be taken up to that
+       edge, and from then on no address is taken until the sixth rising
+       edge of ``lite_clk`` after ``rst_n`` rises. An access the slave took
+       whose acknowledge has not arrived is answered with SLVERR and read
+       data 0, offered from the next edge. The pass-through continues.
    * - ``lite_rst_n`` alone
      - 4 cycles of ``lite_clk`` (10 ns)
      - All ready and valid outputs of the AXI4-Lite slave are low. An access
@@ -589,9 +591,9 @@ core reset domain and must be reset together with ``rst_n`` (NAE tile
 integration notes, Interface resets). The tile does not recover a read in
 flight or a partial result across a core reset on one side only.
 
-After ``rst_n`` rises, the AXI4-Lite slave can accept an address again once
-the second rising edge of ``lite_clk`` has passed, which is after the core
-domain has left reset. An access presented in the first cycle after either reset ends waits
+After ``rst_n`` rises, the AXI4-Lite slave can accept an address again from
+the sixth rising edge of ``lite_clk``, which is after the core domain has left
+reset. An access presented in the first cycle after either reset ends waits
 with its ready low until the slave can take it, and then completes normally
 with OKAY.
 

@@ -681,7 +681,8 @@ releases two clock edges after its input rises. There are three:
    * - ``u_core_lite_reset_sync``
      - ``rst_n``
      - ``lite_clk``
-     - the AXI4-Lite slave's view of the core reset
+     - ``u_core_lite_reset_step``, the AXI4-Lite slave's view of the core
+       reset
    * - ``u_lite_reset_sync``
      - ``lite_rst_n``
      - ``lite_clk``
@@ -689,20 +690,28 @@ releases two clock edges after its input rises. There are three:
 
 All other registers reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The synchronized core reset is registered once more in
-every slice.
+every slice. ``u_core_lite_reset_step`` (``nae_reset_step``) is two plain
+flops on ``lite_clk`` behind ``u_core_lite_reset_sync``, so the slave's view
+of the core reset asserts as well as releases at a ``lite_clk`` edge.
+``scan_mode`` bypasses it as it bypasses the synchronizers.
 
 A synchronous reset acts only at the next clock edge, so the four handshake
 outputs of the core domain (``edge_ready``, ``res_valid``, ``m_axi_arvalid``
 and ``m_axi_rready``) are also gated directly by the output of
 ``u_core_reset_sync``. They are low from the first clock edge after ``rst_n``
-falls. In the same way the slave's ready outputs are gated by both of its
-synchronizers.
+falls. Their partners are reset with ``rst_n``, and every register that
+samples these outputs without being cleared by the reset holds data whose
+valid bit the reset clears. The slave's ready outputs are gated only by the
+lite reset, which resets the AXI4-Lite master as well.
 
-The slave takes its view of the core reset from a synchronizer of its own
-rather than from ``u_core_reset_sync``. Released on a ``lite_clk`` edge, the
-gate on its ready outputs stays inside the ``lite_clk`` output budget, and the
-release comes after that of the core domain, so the register file is out of
-reset before the slave can accept an address.
+The slave must not see the core reset in the middle of a ``lite_clk``
+cycle. A ready that fell with an asynchronous reset could be registered high
+by a master whose path from the pin is within its 1,250 ps budget while the
+slave saw no handshake, and the master would wait for its response for ever.
+The slave therefore reads the core reset only from ``u_core_lite_reset_step``,
+in its state, its readies and its responses alike, so it and the master see
+the reset at the same edge. The release comes after that of the core domain,
+so the register file is out of reset before the slave can accept an address.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -711,9 +720,10 @@ The whole core domain is reset, the register file included. The edge, AXI4
 read and result ports go quiet as given in the NAE tile interface (Resets),
 and their partners are reset with ``rst_n`` because a read in flight or a
 result cut short cannot be recovered from one side. The slave sees the core
-reset through ``u_core_lite_reset_sync``. It accepts no address while that
-reset is asserted, and at its next ``lite_clk`` edge it drops its request and
-answers an access that is still waiting for its acknowledge with SLVERR. The
+reset through ``u_core_lite_reset_step`` at the third ``lite_clk`` edge after
+``rst_n`` falls. From that edge it raises no ready, raises no request for an
+address taken at that edge, drops its request, and answers an access that is
+still waiting for its acknowledge with SLVERR. The
 pass-through stages have no reset and keep their two-cycle latency. After the
 release, the tag initialization runs.
 
@@ -741,27 +751,28 @@ rising edges of ``clk`` after ``rst_n`` falls, the worst case is:
    * - edge, AXI4 read and result handshake outputs, gated by the output of
        ``u_core_reset_sync``, which asserts at once
      - 1
-   * - AXI4-Lite ready outputs, gated by the output of
-       ``u_core_lite_reset_sync``, which asserts at once
-     - 1
    * - top registers
      - 1
    * - slice registers, one register further
      - 2
-   * - lite side at its first ``lite_clk`` edge, drops its request and
-       answers SLVERR
-     - 2
+   * - lite side at the third ``lite_clk`` edge, through
+       ``u_core_lite_reset_sync`` and ``u_core_lite_reset_step``, raises no
+       ready, drops its request and answers SLVERR (one ``lite_clk`` edge
+       later if the first stage resolves late)
+     - 6 (8)
    * - core side, its acknowledge held low, samples the dropped request
-     - 3
+     - 7 (9)
 
 With 8 cycles at the pin and two more edges of synchronizer release, the core
-domain is in reset for at least 9 edges, three times the longest of these. No
-pipeline needs more, because every register resets at once rather than being
-flushed through. ``u_core_lite_reset_sync`` holds the slave's view of the core
-reset for at least the 4 ``lite_clk`` edges within the pulse and 2 of release,
-and the slave needs one. It releases at the second ``lite_clk`` edge after
-``rst_n`` rises, which is the third or fourth edge of ``clk`` and so after the
-core domain's release at the second. The length is the same 10 ns that the
+domain is in reset for at least 9 edges of ``clk``, so it still is when it
+samples the lite side's dropped request, at edge 9 at the latest. No pipeline
+needs more, because every register resets at once rather than being flushed
+through. ``u_core_lite_reset_sync`` holds its output low for at least the 4
+``lite_clk`` edges within the pulse and 2 of release, so
+``u_core_lite_reset_step`` samples the reset however late its first stage
+resolves. The slave sees the release at the fifth ``lite_clk`` edge after
+``rst_n`` rises and takes an address from the sixth, after the core domain's
+release at the second edge of ``clk``. The length is the same 10 ns that the
 lite reset needs.
 
 ``lite_rst_n`` must be low for at least 4 cycles of ``lite_clk`` (10 ns). In
