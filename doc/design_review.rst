@@ -549,3 +549,65 @@ and no target or margin of the specification is relaxed.
      - medium
      - The route reads ``9_hold.odb`` (commit 6159a99).
      - top run 16
+
+Faults found after top run 16
+-----------------------------
+
+Four faults of the top and its workload, each with the failing case that
+showed it. The RTL changes of F1 to F3 start top run 17 from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - seen in
+   * - F1
+     - An edge that opened a destination and was still in the edge input
+       register when the intake closed was held, whatever had kept it there.
+       Failing case: D1 is 24 edges of one missing source, so its fill and
+       24 replays take the slots from cycle 61. D2 (13 resident edges)
+       opens at cycle 78 and the flush is written at cycle 82. D2's first
+       edge waits behind the replays, is held, the flush does not wait for
+       it, and D2 is computed from the new table.
+     - high
+     - Each edge records whether it was accepted while the intake was open,
+       in the edge input register and the skid buffer, and such an edge is
+       never held (commit 7268433).
+     - ``test=flush_division``
+   * - F2
+     - The AXI4-Lite slave gated its readies with a core reset that asserts
+       asynchronously, and its registers sampled it as data. Failing case: a
+       master that registers ``s_axil_arready`` through a path of more than
+       300 ps, within its 1,250 ps budget, and ``rst_n`` falling 300 ps
+       before the lite edge: the master takes the handshake, the slave does
+       not, and no response ever comes.
+     - high
+     - The slave reads the core reset through two more stages on
+       ``lite_clk`` (``u_core_lite_reset_step``) and its readies come from
+       registers; an address taken as the reset arrives is answered with
+       SLVERR (commit 7268433).
+     - ``test=reset_handshake``
+   * - F3
+     - ``m_axi_araddr[6:0]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``,
+       documented as constant 0, were register bits in the RTL. Failing case:
+       after power-up with both resets low, ``m_axi_araddr[6:0]`` carries its
+       start state (for example 0x2f) until the first read.
+     - low
+     - The nine bits are constants in the RTL (commit 7268433).
+     - the constant-bit check of every bench run
+   * - F4
+     - The peak workload's data walked the whole complement-pair sequence,
+       so only each pair inverted fully. Failing case: 720 of the window's
+       1,439 transitions inverted every bit, and the mean share of bits
+       that changed was 0.750, so the window's power and every IR figure
+       rested on three quarters of the required activity.
+     - medium
+     - The window alternates one complement pair of features and of weights
+       (commit c126bfe). The slice's window power rose from 15.93 to
+       16.19 mW (slice run 14).
+     - ``test_workload_window_inverts_every_cycle`` in the reference model's
+       tests
