@@ -13,6 +13,9 @@ GAP_SDC_func ?= constraints/nae_tile.sdc
 GAP_SDC_shift ?= constraints/nae_tile_shift.sdc
 # sign-off extracts afresh, and final.spef, the flow's own extraction of the final layout, stands in for it
 GAP_SIGNOFF_SPEF ?= $(TILE)/final.spef
+# the parasitics that the round's fast-corner session read: the extraction with the slow corner's
+# changed nets estimated, which flow/nae_tile/eco.tcl writes only when the edits changed a net
+GAP_ROUND_SPEF = $(if $(wildcard $(TILE)/eco_round.spef),$(TILE)/eco_round.spef,$(TILE)/eco_before.spef)
 GAP_FLAT ?= $(FLAT)
 GAP_FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 GAP_INPUTS = $(TILE)/final.odb $(GAP_SIGNOFF_SPEF) $(TILE)/final.spef $(TILE)/eco_before.spef $(TILE)/11_named.odb \
@@ -43,7 +46,7 @@ eco-gap:
 	python3 scripts/eco_gap.py logs $(GAP_LOGS)
 	mkdir -p $(GAP)
 	$(call gap_session,pins,GAP_ROLE=pins GAP_DB=$(TILE)/final.odb)
-	python3 scripts/eco_gap.py view --spef $(TILE)/eco_before.spef --pins $(GAP)/pins --out $(GAP)/round_view.spef \
+	python3 scripts/eco_gap.py view --spef $(GAP_ROUND_SPEF) --pins $(GAP)/pins --out $(GAP)/round_view.spef \
 	  > $(GAP)/view.log || { cat $(GAP)/view.log; exit 1; }
 	$(call gap_session,signoff_func,$(call gap_timing,func,signoff,$(GAP_SIGNOFF_SPEF),))
 	$(call gap_session,eco_func,$(call gap_timing,func,eco,$(GAP)/round_view.spef,$(GAP)/signoff_func.paths))
