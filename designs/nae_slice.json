@@ -41,6 +41,7 @@
       "rtl/nae_pass_through.sv",
       "rtl/nae_read_master.sv",
       "rtl/nae_registers.sv",
+      "rtl/nae_reset_step.sv",
       "rtl/nae_reset_sync.sv",
       "rtl/nae_row_tracker.sv",
       "rtl/nae_serializer.sv",
@@ -66,7 +67,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+33",
       "+test=registers",
       "+test=test_mode",
-      "+test=workload"
+      "+test=workload",
+      "+test=flush_division"
     ]
   },
   "spec": "doc/interface.rst",

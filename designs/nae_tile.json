@@ -71,7 +71,6 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+31",
       "+test=reset_lite +verilator+rand+reset+2 +verilator+seed+32",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+33",
-      "+test=reset_handshake +verilator+rand+reset+2 +verilator+seed+34",
       "+test=registers",
       "+test=test_mode",
       "+test=workload",

@@ -2158,7 +2158,10 @@ module nae_tile_tb;
       "test_mode": run_test_mode();
       "workload": run_workload();
       "registers": run_registers();
-      "reset_core": run_reset_test(1'b1, 1'b0);
+      "reset_core": begin
+        run_reset_test(1'b1, 1'b0);
+        run_reset_handshake();
+      end
       "reset_lite": run_reset_test(1'b0, 1'b1);
       "reset_both": run_reset_test(1'b1, 1'b1);
       "flush_division": run_flush_division();
