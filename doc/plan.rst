@@ -1341,8 +1341,17 @@ utilization, SLVT share, clock skew and insertion across the levels).
 RTL freeze
 ----------
 
-The RTL is frozen at commit f0c41d9. At that commit the eleven bench runs
-pass on both levels, the mutants reach 26 of 30 and 19 of 20 at the tile and
+The RTL was frozen at commit f0c41d9 and has changed once since, at commit
+7268433, for faults F1 to F3 of the NAE tile design review. The slice's RTL is
+unchanged. With the bench of commit 104b36e the twelve bench runs pass on both
+levels, the mutants reach 29 of 30 and 20 of 20 at the tile and 29 of 30 and
+20 of 20 at the slice, and the slice's line and branch coverage is 100%. The
+tile's is 99.5% of lines (837 of 841) and of branches (370 of 372): the lite
+slave's return from an address state to idle without a handshake is reached
+only by a master that withdraws its valid, which AXI4 forbids, and is kept so
+that such a master cannot hang the slave.
+
+At commit f0c41d9 the eleven bench runs then defined passed on both levels, the mutants reach 26 of 30 and 19 of 20 at the tile and
 26 of 30 and 18 of 20 at the slice, and line and branch coverage is 100% at
 both levels. The surviving tile mutant in a broadcast column's tag register is
 caught since by a segment of ``test=deep`` with source pairs whose tags differ
