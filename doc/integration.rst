@@ -900,6 +900,12 @@ so (``[power]`` ``from_ns`` and ``to_ns``, commit 65c418e). The activity
 comes from a simulation without cell delays, so glitch power is left out. The
 slice's sign-off takes its activity from the same testbench run.
 
+The table below was taken with the workload's earlier data, whose
+transitions inverted every bit on only half of the window's edges (NAE tile
+design review, F4). At the present data the slice takes 16.19 mW over the
+window (slice run 14) against the 15.93 mW below. The tile's figures are
+renewed with the top's next layout.
+
 Release 1.0 took the mean over the whole run instead (the energy of the
 whole run over its length, about 340.2 nJ over 2,680.875 ns for the tile).
 On top run 16's final layout the window's power was taken by ``signoff run
@@ -970,8 +976,9 @@ At the window's power, sign-off reads 1.574% on VSS (11.0 mV at the pins of
 ``u_slice3``) and 1.362% on VDD (9.53 mV at ``u_slice2``) in the top (top
 run 16, ``--only power,ir --record``; release 1.0, top run 15, read 1.34% and
 1.16% at the whole run's mean). The slice fed at its 27 M6 pin shapes a
-rail reads 0.535% on VSS and 0.47% on VDD (slice run 13), the same as at the
-whole run's mean (slice run 12), because the worst node of both rails is
+rail reads 0.535% on VSS and 0.470% on VDD at the present data (slice run
+14), the same as at the earlier data (slice run 13) and at the whole run's
+mean (slice run 12), because the worst node of both rails is
 the SRAM clock buffer ``sram_clock_buffer_0``, whose current does not change
 in the window.
 
@@ -979,7 +986,7 @@ in the window.
 rail at 1.25 times the workload's power, the top's drop at the instance's
 pins to the slice's own worst drop, 0.587% on VDD and 0.668% on VSS. It read
 the final databases of top run 16 and slice run 13, at 1.25 times the
-window's power, and wrote ``runs/nae_tile/ir_instances.txt`` and the drop
+window's power of the earlier data (NAE tile design review, F4), and wrote ``runs/nae_tile/ir_instances.txt`` and the drop
 map (one report an instance and rail under ``build/checks/ir/reports``):
 
 .. list-table::
@@ -1036,9 +1043,9 @@ Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.737%
 against 3% (19.16 mV), with the top's share 2.069% of 2.25% (release 1.0 at
 the whole run's mean: 2.425%, top share 1.756%). The top's own cells drop
 at most 1.154% on VDD and 1.645% on VSS. Top run 16's layout misses hold
-(README, Status) and is not signed off. A hold patch adds buffers and
-leaves the grid as it is; power and drop are to be read again on the
-patched layout.
+(README, Status) and is not signed off, and its RTL is the one before
+commit 7268433. Power and drop are to be read again on the top's next
+layout at the present data.
 Fed at one bump a rail (``make check-ir-fault``) the check fails on 34
 items, as it must (top runs 8 and 9).
 

@@ -26,27 +26,31 @@ records changed. Its hand-off manifest, written at 956c14a, is
 `runs/handoff_manifest.txt` (`runs/nae_tile/run15.rst`,
 `runs/nae_slice/signoff.rst`).
 
-Release 1.0's power and IR figures are means over the whole `test=workload`
-run, reset and tag initialization included. The specification takes them
-over the run's all-hit window (NAE tile specification, IR drop), and both
-sign-off configurations do so since commit 65c418e. Release 1.0.1 is not
-complete. The slice is renewed: slice run 13 rebuilt slice run 12's layout
-bit for bit, and its release run passes at the window's power (15.93 mW,
-18.1% above the whole run's mean, with the same worst IR drop). The top's
-rebuild for it, top run 16 (`runs/nae_tile/run16.rst`), reached a final
-layout at commit 6159a99 (its checks ran at c4db2fc). At the window its
-power is 147.83 mW (126.93 mW over the whole run) and its IR drop 1.574% on
-VSS and 1.362% on VDD against 1.8%, but its sign-off timing misses hold at
-FF by 6.8 ps on 10 register inputs in each mode: scan links into the park
-buffer's slot 28, whose clock gate the ECO round delayed at SS, while the
-round's FF session timed the clock net that its delay buffers split with
-that net's old extraction, 32.5 ps early (`make eco-gap`,
-`runs/nae_tile/eco_gap.txt`). That layout is therefore not
-signed off, and the top's figures in the table below stay top run 15's
-where run 16 has none. The hand-off gains standalone SDC files and timing
-views of both modes that an integrator's tools can read, each with a check
-of its own (NAE tile integration notes, Timing views and Constraints). What
-is still open is listed under Status.
+Four faults were found after release 1.0 and mended (NAE tile design
+review, F1 to F4): a destination that opened before a flush but waited
+behind replays could be computed with the new table, a core reset alone
+could split an AXI4-Lite handshake and leave the master without a response,
+three outputs documented as constant were register bits, and the peak
+workload's data inverted fully on only half of the window's transitions.
+The RTL changed at commit 7268433 and the workload's data at c126bfe, each
+with a bench or model test that fails before the change and passes after
+it. Release 1.0's layouts are therefore of the RTL before those fixes, and
+its power and IR figures of the earlier data and of the whole run's mean.
+
+The current RTL has no signed-off layout yet. The slice's RTL did not
+change: slice run 14 rebuilt its layout on a new machine with slice run 13's
+figures, and its whole sign-off run passes at the new data (`SIGNOFF PASS`,
+28 checks, window power 16.19 mW against 15.93 mW before). The top is
+rebuilt from synthesis as top run 17 (`runs/nae_tile/runs.csv`), whose
+ECO round now times the nets that its slow-corner edits change with
+placement estimates instead of their old extraction (the cause of top run
+16's hold miss at FF, `runs/nae_tile/run16.rst`, `runs/nae_tile/eco_gap.txt`).
+Until its sign-off run passes, the top's figures in the table below are
+those of top runs 15 and 16, both of the RTL before commit 7268433. The
+hand-off has standalone SDC files and timing views of both modes that an
+integrator's tools can read, each with a check of its own (NAE tile
+integration notes, Timing views and Constraints). What is still open is
+listed under Status.
 
 ## Targets and measured results
 
@@ -56,7 +60,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off, slice | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 28 checks, nothing open, with power over the all-hit window; slice run 12's layout rebuilt bit for bit on a new machine (release 1.0: slice run 12, the same at the whole run's power) | slice run 13, 1b50b3d (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
+| whole sign-off, slice | `SIGNOFF PASS` | whole run `SIGNOFF PASS`, 28 checks, with `--record`, at the peak workload's new data (slice run 13: release run `SIGNOFF PASS`, 28 checks, nothing open, at the earlier data; release 1.0: slice run 12, at the whole run's power) | slice run 14, a1a8c55 to 104b36e (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
 | whole sign-off, top | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR, levels and record among them), nothing open, in the clean run; top run 13 failed only `clocks` (port skew 97.8 ps), top run 14 passed its whole run (28 checks) but not the project's flat timing | top run 15, fbfa04d (`runs/nae_tile/run15.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
@@ -69,7 +73,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's release run; port skew 35.8 ps at most at SS (limit 62.5 ps; top run 13: 97.8 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 15, fbfa04d |
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
 | SLVT share | at most 32% of cells | slice 0.45%, top 16.66% (final layouts, `make check-targets`) | slice run 12, top run 15 |
-| static IR drop, slice | 0.6% at the peak workload's power | VDD 0.47%, VSS 0.535% at the window's power (sign-off `ir`); the worst node of both rails is the SRAM clock buffer, so the drop did not move from the whole run's mean | slice run 13 |
+| static IR drop, slice | 0.6% at the peak workload's power | VDD 0.470%, VSS 0.535% at the window's power (sign-off `ir`); the worst node of both rails is the SRAM clock buffer, so the drop moved neither from the whole run's mean nor with the new data | slice run 14 |
 | static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the window's power: worst `u_slice3` VSS 2.737% (top part 2.069% of 2.25%, slice part 0.668% of 0.75%); every instance and rail passes; the top's own cells 1.154% (VDD) and 1.645% (VSS) (`runs/nae_tile/ir_instances.txt`; release 1.0 at the whole run's mean: 2.425%) | `make check-ir`, top run 16, slice run 13 |
 | static IR drop, top, and power at the workload | 1.8% | at the window's power: VSS 1.574% (11.0 mV at `u_slice3`), VDD 1.362% (9.53 mV at `u_slice2`) with the bumps as sources; 147.83 mW (126.93 mW over the whole run; release 1.0: VSS 1.34%, VDD 1.16%, 126.89 mW, whole-run means) (sign-off `ir`, `power`, `--only power,ir --record`) | top run 16, layout at 6159a99, checks at c4db2fc (its layout misses hold, see above) |
 | flat timing across the hierarchy | slack >= 0 | func SS setup +64.0 ps, hold +7.4 ps; func FF hold +5.9 ps; shift SS setup +1,177.8 ps, hold +7.6 ps; shift FF hold +5.9 ps (`make check-flat`; top run 14 read shift SS hold -1.5 ps, NAE tile design review L8) | top run 15, fbfa04d |
@@ -82,23 +86,25 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | cells, slice | about 24,000 | 21,361 synthesized | slice run 11 |
 | cells, top's own | 32,398 (the specification, Top size; first planned at about 17,000) | 32,398 synthesized, 8,775 of them flops (ceiling 34,000); 63,087 cells and 15,098 taps and end caps as placed | top run 8 (sign-off `size`), top run 15 (`make tile-size`) |
 | instances, whole tile | about 209,000 and 48 SRAMs as placed | 295,633 as placed: the top's 78,185 cells, taps and end caps, eight slices of 27,181 and 48 SRAMs, fill left out (203,286 cells after synthesis); 1.41 times the plan, listed under Status | top run 15, slice run 12 (`make tile-size`) |
-| mutants (tile, all and control) | 85% and 70% | 29 of 30, 19 of 20 (96.7% and 95.0%) | CI, 086350b; release run of top run 15, fbfa04d |
-| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges (the release run of the slice passes) | CI, eb67af2; release runs of slice run 12, d8c585e and fbfa04d |
-| line and branch coverage | 90% | 100% and 100% at both levels | slice run 11, CI |
+| mutants (tile, all and control) | 85% and 70% | 29 of 30, 20 of 20 (96.7% and 100%) with the twelve bench runs | `signoff run --only ...mutants` at 104b36e (release 1.0: 29 of 30, 19 of 20) |
+| mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges | `signoff run --only ...mutants` at 104b36e; slice run 14's whole run |
+| line and branch coverage | 90% | slice 100% and 100%; tile 99.5% of lines (837 of 841) and of branches (370 of 372): the lite slave's return to idle from an address state, reached only by a master that withdraws its valid against AXI4 (NAE tile specification, RTL freeze) | `signoff run --only ...coverage` at 104b36e |
 | scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist, in the order of the chain view; the 384 start-dependent captured bits all on the masked-flop list (`make check-scan-tile`) | slice run 12, top run 15 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
-| slice power at the peak workload | | 15.93 mW over the all-hit window (13.49 mW over the whole run); the SRAMs' own 6.2 mW exactly as specified, and 0.37 mW of switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 13 |
+| slice power at the peak workload | | 16.19 mW over the all-hit window at the new data (internal 5.42, switching 4.54, leakage 0.02 mW, clock 1.85 mW of them, macros 6.60 mW); the earlier data gave 15.93 mW (13.49 mW over the whole run). The macros' figure is the SRAMs' own 6.2 mW as specified and the switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 14 |
 
 ## Status
 
-RTL freeze is at commit f0c41d9 (see the NAE tile specification, RTL freeze).
+RTL freeze was at commit f0c41d9, and the RTL has changed once since, at
+commit 7268433 (NAE tile specification, RTL freeze; design review, F1 to F3).
 The slice outline is 130.848 x 145.26 um and the tile outline 569.7 x
 382.32 um.
 
 Closed: the specification and its review table, both Murphi models, the RTL
-at full size (frozen), the testbench with its eleven runs, mutants and
+at full size, the testbench with its twelve runs, mutants and
 coverage at both levels (in CI), the four-state reset simulation (in CI), both
-levels from RTL to GDS through `make` alone with their hand-off views, the
+levels from RTL to GDS through `make` alone with their hand-off views, and,
+for the RTL before commit 7268433, the
 release runs of both levels from a clean checkout (`SIGNOFF PASS`, nothing
 open, top run 15 and slice run 12), the project's own checks on that layout
 (flat timing, scan shift, IR per instance, utilization, SLVT share, clock
@@ -108,6 +114,18 @@ checks are seen to fail on bad inputs (`make handoff-fault`, in CI).
 `signoff/pending` is empty.
 
 Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
+
+- No layout of the top with the current RTL is signed off. Top run 17
+  rebuilds it from synthesis (`runs/nae_tile/runs.csv`); its ECO round,
+  final stage, sign-off run, the project's checks, the top's power and IR
+  at the new data (`--only power,ir --record`, `make check-ir`) and the
+  hand-off are still to run. The slice's release run at the new data is
+  also still to run (its whole run passes, slice run 14).
+- The ECO round's estimate of the nets that its slow-corner edits change
+  (commit 9387050) was tried on the slice's routed database only (three
+  delay buffers ahead of a clock gate), not yet on the top. The hold
+  buffers' own short nets are still timed without parasitics in the
+  round's fast-corner session.
 
 - The clean run misses its 6-hour target. One pass with release 1.0's
   scripts takes about 7.7 hours on 15 cores: the slice 35 minutes, the
@@ -137,17 +155,15 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   tile design review, H6; in top runs 13 and 16 it inserted no buffer). Hold at FF ends
   at +5.9 ps in sign-off, under run 11's +10.2 ps: the ECO round's FF
   session read +12.1 ps with its new nets unextracted.
-- Top run 16's final layout (release 1.0.1's candidate) misses hold at FF
-  by up to 6.8 ps on 10 register inputs in each mode, scan links into the
-  park buffer's slot 28 (`runs/nae_tile/run16.rst`). The ECO round's SS
+- Top run 16's final layout (of the RTL before commit 7268433) misses hold
+  at FF by up to 6.8 ps on 10 register inputs in each mode, scan links into
+  the park buffer's slot 28 (`runs/nae_tile/run16.rst`). The ECO round's SS
   session delayed that slot's clock gate by three buffers, and its FF
   session timed the new clock nets without their wires, so its hold repair
-  did not see the later capture clock. The round's FF session must read the
-  delayed gates' clock with parasitics (or the patched layout must be timed
-  again and mended by a scripted patch stage) before the top is signed off;
-  until then release 1.0 (top run 15) is the signed-off top.
-- `runs/signoff.csv` holds the slice's figures of slice runs 12 and 13
-  (power over the window, renewed by `--only power,ir --record`), the
+  did not see the later capture clock. The round's FF session now reads
+  those nets with placement estimates (commit 9387050).
+- `runs/signoff.csv` holds the slice's figures of slice run 14 (whole run
+  with `--record`, the new data), the
   tile's power over the window from top run 16 (147.83 mW, renewed the same
   way) and top run 14's other figures, which the release run of top run 15
   matched within the record check's 2% (a release cannot record). The lock
@@ -159,9 +175,11 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   the tile) and taps add the rest.
 - Mutants that survive, none of which changes what the ports show: the
   reset of the slice's `s2_valid` (cleared by the pipeline within a reset of
-  two cycles, against the minimum of 8), the lite slave's hold of write data
-  (never read again after the register file takes it) and its RRESP while
-  RVALID is low (undefined by the interface). By the tile bench alone, as a
+  two cycles, against the minimum of 8) and the lite slave's hold of write
+  data (never read again after the register file takes it), the tile's one
+  survivor at 104b36e; release 1.0 also listed a mutant of RRESP while RVALID
+  is low (undefined by the interface), which is not among this run's
+  mutants. By the tile bench alone, as a
   release judges, three more slice mutants survive: a FILL_WRITE that writes
   although its tag is valid (never the case by the specification) and two
   mutants of `hit_way` bit 1, which the top reads only to compare the slices
