@@ -203,3 +203,53 @@ commit 1b50b3d (18:55 to 19:14 UTC) ended::
 
 Setup +62.8 ps and hold +8.2 ps are slice run 11's and 12's. ``lock``
 reads not applicable in the clone, as before.
+
+Slice run 14: the peak workload's present data
+----------------------------------------------
+
+The slice was rebuilt by ``make slice-gds slice-handoff slice-views
+NUM_CORES=6`` on a new machine (30.6 minutes of stages), with its RTL and
+scripts as in slice run 13. ``test=workload`` now alternates one complement
+pair, so every edge of the window inverts every feature and weight bit of
+the edge before it (NAE tile design review, F4). ``signoff run
+signoff/nae_slice.toml -j 6 --record`` on that build ended::
+
+    PASS  power        3 of 3 items passed, 535 s
+    PASS  ir           2 of 2 items passed, 637 s
+    PASS  mutants      2 of 2 items passed, 718 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nae_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - earlier data (run 13)
+     - present data (run 14)
+     - change
+   * - power over the window
+     - 15.93 mW
+     - 16.19 mW
+     - +1.6%
+   * - of it switching
+     - 4.31 mW
+     - 4.54 mW
+     - +5.4%
+   * - IR drop, VSS
+     - 0.535%
+     - 0.535% (3.74 mV)
+     - 0
+   * - IR drop, VDD
+     - 0.47%
+     - 0.470% (3.29 mV)
+     - 0
+
+Setup +62.8 ps, hold +8.2 ps, the cell area and the wire length are those of
+slice run 13, so the layout is the same. The drop stays at
+``sram_clock_buffer_0``. The release run at the present data was not run.
+The sign-off ran with the bench as it stood at commit c126bfe, eleven runs
+without ``test=flush_division`` and the handshake sweep of
+``test=reset_core``; the twelve runs of commit 104b36e pass the slice's
+``bench``, ``coverage`` and ``mutants`` checks on their own (29 of 30 and 20
+of 20 mutants).
