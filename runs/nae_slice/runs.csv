@@ -12,4 +12,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 11,"final stage of run 10 again with the tie cell and the two buffers that held scan_out low removed, with their wires (structure check failed on two drivers of scan_out[0] and scan_out[1] in the written netlist)",routed,62.7,0.0,8.2,0 (global route),0,10325
 12,"the clean run: make signoff from a fresh clone at d8c585e on a new machine rebuilt the slice from RTL with run 11's figures; whole sign-off run SIGNOFF PASS (27 checks, --record) and release run SIGNOFF PASS (28 checks)",routed (whole and release sign-off runs: SIGNOFF PASS),62.8,0.0,8.2,0 (global route),0 (router); DRC passes,10325
 13,"slice run 12 rebuilt by make from a fresh clone at 505d464 on a new machine: every database and view bit for bit (final.odb, LEF, Liberty), power and IR over the all-hit window of test=workload (15.932 mW against the whole run's 13.491 mW), signoff.csv renewed by --only power,ir --record; release run SIGNOFF PASS (28 checks) at 1b50b3d",routed (release sign-off run: SIGNOFF PASS),62.8,0.0,8.2,0 (global route),0 (router); DRC passes,10325
-14,"slice rebuilt by make on a new machine from a1a8c55 (slice RTL and scripts as in slice run 13; sign-off figures, setup +62.8 ps, hold +8.2 ps, wire length and cell area as in run 13), 30.6 min of stages at 6 threads; the peak workload's new data (each edge inverting the one before it): window power 16.19 mW against 15.93 mW, IR VDD 0.470% and VSS 0.535% of 0.6% (the SRAM clock buffer, unchanged); whole sign-off run with --record SIGNOFF PASS (28 checks)",routed (whole sign-off run with --record: SIGNOFF PASS),62.8,0.0,8.2,0 (global route),0 (router); DRC passes,10325
+14,"slice rebuilt by make on a new machine from a1a8c55 (slice RTL and scripts as in slice run 13; sign-off figures, setup +62.8 ps, hold +8.2 ps, wire length and cell area as in run 13), 30.6 min of stages at 6 threads; the peak workload's new data (each edge inverting the one before it): window power 16.19 mW against 15.93 mW, IR VDD 0.470% and VSS 0.535% of 0.6% (the SRAM clock buffer, unchanged); whole sign-off run with --record SIGNOFF PASS (28 checks); release run at 003ad89 with the twelve bench runs SIGNOFF PASS (29 checks)",routed (release sign-off run: SIGNOFF PASS),62.8,0.0,8.2,0 (global route),0 (router); DRC passes,10325

@@ -247,9 +247,19 @@ signoff/nae_slice.toml -j 6 --record`` on that build ended::
 
 Setup +62.8 ps, hold +8.2 ps, the cell area and the wire length are those of
 slice run 13, so the layout is the same. The drop stays at
-``sram_clock_buffer_0``. The release run at the present data was not run.
-The sign-off ran with the bench as it stood at commit c126bfe, eleven runs
+``sram_clock_buffer_0``. The sign-off ran with the bench as it stood at commit c126bfe, eleven runs
 without ``test=flush_division`` and the handshake sweep of
 ``test=reset_core``; the twelve runs of commit 104b36e pass the slice's
 ``bench``, ``coverage`` and ``mutants`` checks on their own (29 of 30 and 20
 of 20 mutants).
+
+``signoff run signoff/nae_slice.toml -j 6 --release`` on the same build at
+commit 003ad89, with the twelve bench runs, ended::
+
+    PASS  bench        15 of 15 items passed, 456 s
+    PASS  mutants      2 of 2 items passed, 640 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passes in the project's own folder. The mutants' survivors by the
+tile bench alone are the three that release 1.0 listed (README, Status).

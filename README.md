@@ -39,8 +39,9 @@ its power and IR figures of the earlier data and of the whole run's mean.
 
 The current RTL has no signed-off layout yet. The slice's RTL did not
 change: slice run 14 rebuilt its layout on a new machine with slice run 13's
-figures, and its whole sign-off run passes at the new data (`SIGNOFF PASS`,
-28 checks, window power 16.19 mW against 15.93 mW before). The top is
+figures, and its release run passes at the new data and with the new bench
+runs (`SIGNOFF PASS`, 29 checks, nothing open; window power 16.19 mW against
+15.93 mW before). The top is
 rebuilt from synthesis as top run 17 (`runs/nae_tile/runs.csv`), whose
 ECO round now times the nets that its slow-corner edits change with
 placement estimates instead of their old extraction (the cause of top run
@@ -60,7 +61,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off, slice | `SIGNOFF PASS` | whole run `SIGNOFF PASS`, 28 checks, with `--record`, at the peak workload's new data (slice run 13: release run `SIGNOFF PASS`, 28 checks, nothing open, at the earlier data; release 1.0: slice run 12, at the whole run's power) | slice run 14, a1a8c55 to 104b36e (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
+| whole sign-off, slice | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (lock included), nothing open, with the twelve bench runs, after a whole run with `--record` (28 checks), at the peak workload's new data (slice run 13: release run `SIGNOFF PASS`, 28 checks, nothing open, at the earlier data; release 1.0: slice run 12, at the whole run's power) | slice run 14, layout from a1a8c55, release run at 003ad89 (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
 | whole sign-off, top | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR, levels and record among them), nothing open, in the clean run; top run 13 failed only `clocks` (port skew 97.8 ps), top run 14 passed its whole run (28 checks) but not the project's flat timing | top run 15, fbfa04d (`runs/nae_tile/run15.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
@@ -119,8 +120,8 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   rebuilds it from synthesis (`runs/nae_tile/runs.csv`); its ECO round,
   final stage, sign-off run, the project's checks, the top's power and IR
   at the new data (`--only power,ir --record`, `make check-ir`) and the
-  hand-off are still to run. The slice's release run at the new data is
-  also still to run (its whole run passes, slice run 14).
+  hand-off are still to run. The slice's release run passes at the new
+  data (slice run 14).
 - The ECO round's estimate of the nets that its slow-corner edits change
   (commit 9387050) was tried on the slice's routed database only (three
   delay buffers ahead of a clock gate), not yet on the top. The hold
