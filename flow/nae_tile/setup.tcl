@@ -69,7 +69,7 @@ proc place_tile_pins {} {
   place_channel_pins [lmap port [get_ports s_axil_*] {get_full_name $port}] \
     [expr {($right(4) + $left(5)) / 2.0}] $slice_channel
   place_channel_pins [concat $south_low [lrange $result_data 0 127]] \
-    [expr {($right(5) + $left(6)) / 2.0}] $slice_channel
+    [expr {($right(5) + $left(6)) / 2.0}] $slice_channel clk
   place_channel_pins [lrange $result_data 128 end] \
     [expr {($right(6) + $left(7)) / 2.0}] $slice_channel
 
@@ -94,8 +94,11 @@ proc place_tile_pins {} {
 
 # south pins of one channel: slots on every M7 track and every second M5 track that no supply strap
 # of the same layer blocks, nearest the channel's centre first; the pins are sorted by the mean x of
-# the cells on their nets (their name before placement) and take the slots from west to east
-proc place_channel_pins {names center width} {
+# the cells on their nets (their name before placement) and take the slots from west to east.
+# The clock port's wire takes the tree's rule of double spacing, so no pin of its layer may stand
+# within its width and twice the layer's spacing: in top run 17 clk sat on M7 between res_valid and
+# res_dest[25] on the next tracks, and the route ended with two M7 spacing violations there.
+proc place_channel_pins {names center width {clocks {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tech [ord::get_db_tech]
@@ -140,10 +143,11 @@ proc place_channel_pins {names center width} {
       }
     }
   }
-  if {[llength $slots] < [llength $names]} {
+  set needed [expr {[llength $names] + 2 * [llength $clocks]}]
+  if {[llength $slots] < $needed} {
     error "channel at [format %.1f $center] um: [llength $slots] pin slots for [llength $names] pins"
   }
-  set slots [lsort -integer -index 0 [lrange [lsort -real -index 2 $slots] 0 [expr {[llength $names] - 1}]]]
+  set slots [lsort -integer -index 0 [lrange [lsort -real -index 2 $slots] 0 [expr {$needed - 1}]]]
 
   set keyed {}
   foreach name $names {
@@ -164,14 +168,52 @@ proc place_channel_pins {names center width} {
   }
   set keyed [lsort -real -index 1 [lsort -dictionary -index 0 $keyed]]
 
-  foreach entry $keyed slot $slots {
-    lassign $slot x layer_name
+  # slots in x order; a clock port takes the first slot clear of the last pin of its layer and
+  # leaves the next slots of its layer within the clearance empty
+  set taken {}
+  set last [dict create]
+  set clear_until [dict create]
+  set index 0
+  foreach entry $keyed {
+    set is_clock [expr {[lsearch -exact $clocks [lindex $entry 0]] >= 0}]
+    while 1 {
+      if {$index >= [llength $slots]} {
+        error "channel at [format %.1f $center] um: no pin slot left for [lindex $entry 0]"
+      }
+      lassign [lindex $slots $index] x layer_name
+      incr index
+      set layer [$tech findLayer $layer_name]
+      set clearance [expr {[$layer getWidth] + 2 * [$layer getSpacing]}]
+      if {[dict exists $clear_until $layer_name] && $x < [dict get $clear_until $layer_name]} {
+        continue
+      }
+      if {$is_clock && [dict exists $last $layer_name] && $x - [dict get $last $layer_name] < $clearance} {
+        continue
+      }
+      break
+    }
+    dict set last $layer_name $x
+    if {$is_clock} {
+      dict set clear_until $layer_name [expr {$x + $clearance}]
+    }
+    lappend taken [list [lindex $entry 0] $x $layer_name]
+  }
+
+  foreach placed $taken {
+    lassign $placed name x layer_name
     set layer [$tech findLayer $layer_name]
     set pin_width [expr {double([$layer getWidth]) / $dbu}]
     set pin_height [expr {ceil([$layer getArea] / $pin_width * 1000.0) / 1000.0}]
-    place_pin -pin_name [lindex $entry 0] -layer $layer_name -pin_size [list $pin_width $pin_height] \
+    place_pin -pin_name $name -layer $layer_name -pin_size [list $pin_width $pin_height] \
       -location [list [expr {double($x) / $dbu}] [expr {$pin_height / 2.0}]] -force_to_die_boundary
   }
   puts [format "south pins at x %.1f um: %d pins, %.1f to %.1f um" $center [llength $names] \
-    [expr {double([lindex $slots 0 0]) / $dbu}] [expr {double([lindex $slots end 0]) / $dbu}]]
+    [expr {double([lindex $taken 0 1]) / $dbu}] [expr {double([lindex $taken end 1]) / $dbu}]]
+  foreach placed $taken {
+    if {[lsearch -exact $clocks [lindex $placed 0]] >= 0} {
+      puts [format "clock pin %s on %s at x %.3f um, no pin of its layer within %.3f um" [lindex $placed 0] \
+        [lindex $placed 2] [expr {double([lindex $placed 1]) / $dbu}] \
+        [expr {double([[$tech findLayer [lindex $placed 2]] getWidth] + 2 * [[$tech findLayer [lindex $placed 2]] getSpacing]) / $dbu}]]
+    }
+  }
 }
