@@ -41,9 +41,12 @@ The current RTL has no signed-off layout yet. The slice's RTL did not
 change: slice run 14 rebuilt its layout on a new machine with slice run 13's
 figures, and its release run passes at the new data and with the new bench
 runs (`SIGNOFF PASS`, 29 checks, nothing open; window power 16.19 mW against
-15.93 mW before). The top is
-rebuilt from synthesis as top run 17 (`runs/nae_tile/runs.csv`), whose
-ECO round now times the nets that its slow-corner edits change with
+15.93 mW before). The top was
+rebuilt from synthesis as top run 17 (`runs/nae_tile/run17.rst`), whose
+detailed route ended with two M7 spacing violations between the clock pin
+and its neighbours; the channel's pin placement now keeps room beside the
+clock pin (commit b2ed2ee), and top run 18 starts again from the floorplan.
+The ECO round now times the nets that its slow-corner edits change with
 placement estimates instead of their old extraction (the cause of top run
 16's hold miss at FF, `runs/nae_tile/run16.rst`, `runs/nae_tile/eco_gap.txt`).
 Until its sign-off run passes, the top's figures in the table below are
@@ -117,14 +120,17 @@ checks are seen to fail on bad inputs (`make handoff-fault`, in CI).
 Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
 
 - No layout of the top with the current RTL is signed off. Top run 17
-  rebuilds it from synthesis (`runs/nae_tile/runs.csv`); its ECO round,
-  final stage, sign-off run, the project's checks, the top's power and IR
-  at the new data (`--only power,ir --record`, `make check-ir`) and the
-  hand-off are still to run. The slice's release run passes at the new
+  reached its detailed route with two violations at the clock pin
+  (`runs/nae_tile/run17.rst`); top run 18 rebuilds from the floorplan with
+  the pin placement mended. Its route, ECO round, final stage, sign-off run,
+  the project's checks, the top's power and IR at the new data (`--only
+  power,ir --record`, `make check-ir`) and the hand-off are still to run. The slice's release run passes at the new
   data (slice run 14).
 - The ECO round's estimate of the nets that its slow-corner edits change
   (commit 9387050) was tried on the slice's routed database only (three
-  delay buffers ahead of a clock gate), not yet on the top. The hold
+  delay buffers ahead of a clock gate). On top run 17's route the round's
+  slow-corner session delayed no clock gate, so the estimate had nothing to
+  do there. The hold
   buffers' own short nets are still timed without parasitics in the
   round's fast-corner session.
 
