@@ -130,6 +130,8 @@ fast corner's session read the extraction as it was
     worst slack min 12.1
     ECO: 58 cells added, 9 resized or swapped, 95 nets changed
 
+The trial's reroute was stopped after 33 minutes, still in the router's
+set-up, to leave the cores to top run 18; its final hold was not measured.
 So the new legalization of the slow corner's cells and the new order of the
 session ran on the top, but the estimate and ``flow/scripts/spef_merge.py``
 did not, since nothing called for them; they were tried on the slice only
