@@ -122,7 +122,8 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
 - No layout of the top with the current RTL is signed off. Top run 17
   reached its detailed route with two violations at the clock pin
   (`runs/nae_tile/run17.rst`); top run 18 rebuilds from the floorplan with
-  the pin placement mended. Its route, ECO round, final stage, sign-off run,
+  the pin placement mended and has run its stages through the lite hold
+  stage (`runs/nae_tile/runs.csv`). Its global route stage, route, ECO round, final stage, sign-off run,
   the project's checks, the top's power and IR at the new data (`--only
   power,ir --record`, `make check-ir`) and the hand-off are still to run. The slice's release run passes at the new
   data (slice run 14).
