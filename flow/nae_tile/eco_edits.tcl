@@ -56,6 +56,36 @@ proc eco_swap {inst_name master_name} {
   }
 }
 
+# one clock buffer between a clock pin and its net, placed at (x, y) in database units: the wire
+# from the net's driver to a far pin is split at (x, y), so that each half sees a quarter of its RC
+proc eco_clock_split {inst_name pin_name master_name x y} {
+  set block [ord::get_db_block]
+  set inst [eco_find_inst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: $inst_name/$pin_name is not connected"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $master_name"
+  }
+  regsub -all {[^A-Za-z0-9]} $inst_name _ base
+  set name clock_split_$base
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    error "ECO: $name exists already"
+  }
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+
 # a chain of count buffers between a clock pin and its net, at the pin's cell; the names follow
 # the cell's, with every character that is not a letter or a digit made an underscore. A buffer's
 # output net takes a name of its own, since a SPEF reader takes the nodes of a net named as an

@@ -14,7 +14,8 @@
 #   1. every net with a pin over ECO_SLEW_TARGET ps: a net whose loads lie together and at least
 #      40 um from the driver gets a BUFx4f at the midpoint between driver and loads, so that each
 #      half of the wire sees a quarter of its RC; any other net's driver takes the next drive
-#      strength of its cell;
+#      strength of its cell, or, where its cell has none, a BUFx4f beside the driver drives the
+#      net; on a clock net, a pin at least 40 um from the driver gets a BUFx12 at the midpoint;
 #   2. every endpoint with less than ECO_SETUP_TARGET ps of setup slack: the RVT cells on its worst
 #      path take the LVT cell of the same footprint (no pin moves, so no wire changes);
 #   3. the setup slack at SS of every register input with less than 100 ps, for the hold repair of
@@ -63,6 +64,7 @@ proc report_state {title} {
 report_state "slow corner, before the edits"
 
 set edits [open $build/eco_edits.tcl w]
+source flow/nae_tile/eco_edits.tcl
 puts $edits "# edits of the ECO round, written by flow/nae_tile/eco_slow.tcl (generated)"
 
 # 1. pins over the slew target
@@ -132,6 +134,8 @@ proc inside_macro {x y} {
 
 set nets_done {}
 set buffered 0
+set clock_split 0
+set clock_split_master BUFx12_ASAP7_75t_L
 set upsized 0
 set left {}
 foreach entry $slew_pins {
@@ -152,9 +156,61 @@ foreach entry $slew_pins {
   }
   lappend nets_done $net_name
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
-    puts "ECO: net $net_name ($pin_name, $slew ps) has no cell driver or is a clock or port net; left"
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    puts "ECO: net $net_name ($pin_name, $slew ps) has no cell driver or is a port net; left"
     lappend left $pin_name
+    continue
+  }
+  # a clock net: a clock buffer between the driver and a pin at least min_span um from it takes
+  # that pin (top run 18: a leaf net that reached the serializer's output gate
+  # 128 um from its buffer read 322.9 ps at the gate's clock pin)
+  if {[$net getSigType] eq "CLOCK"} {
+    set iterm [sta::sta_to_db_pin $pins]
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$iterm getAvgXY] ok px py
+    set span [expr {double(abs($px - $dx) + abs($py - $dy)) / $dbu}]
+    # the point halfway along one of the two L-shaped paths from driver to pin, or the nearest to
+    # it of 40, 60, 30 and 70%, that no slice covers
+    set found 0
+    set lx [expr {abs($px - $dx)}]
+    set total [expr {$lx + abs($py - $dy)}]
+    foreach f {0.5 0.4 0.6 0.3 0.7} {
+      set along [expr {$f * $total}]
+      foreach first {x y} {
+        if {$first eq "x"} {
+          set ax [expr {min($along, $lx)}]
+          set ay [expr {$along - $ax}]
+        } else {
+          set ay [expr {min($along, abs($py - $dy))}]
+          set ax [expr {$along - $ay}]
+        }
+        set mx [expr {$dx + ($px >= $dx ? $ax : -$ax)}]
+        set my [expr {$dy + ($py >= $dy ? $ay : -$ay)}]
+        if {![inside_macro $mx $my]} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {$span >= $min_span && $found} {
+      puts $edits [list eco_clock_split [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        $clock_split_master $mx $my]
+      puts [format "ECO: clock net %s (%s, %.0f ps): pin %.0f um from the driver; %s at (%.1f, %.1f)" \
+        $net_name $pin_name $slew $span $clock_split_master [expr {$mx / $dbu}] [expr {$my / $dbu}]]
+      incr clock_split
+      # applied at once, so that the setup edits below see the gate's new clock: the new net has no
+      # parasitics and the old one keeps its wire to the pin, so the pin's clock reads early by
+      # about the first segment's delay, which errs towards more setup edits; the second session
+      # times both nets with placement estimates
+      eco_clock_split [[$iterm getInst] getName] [[$iterm getMTerm] getName] $clock_split_master $mx $my
+    } else {
+      puts [format "ECO: clock net %s (%s, %.0f ps): pin %.0f um from the driver; left" \
+        $net_name $pin_name $slew $span]
+      lappend left $pin_name
+    }
     continue
   }
   lassign [$driver getAvgXY] ok dx dy
@@ -207,11 +263,16 @@ foreach entry $slew_pins {
     incr upsized
     continue
   }
-  puts [format "ECO: %s (%s, %.0f ps): %s; no stronger %s; left" \
-    $net_name $pin_name $slew $reason $driver_master]
-  lappend left $pin_name
+  # no stronger cell (a scan flop's QN, for one): a buffer beside the driver drives the net (top
+  # run 18: QN nets of the serializer's queue whose loads stood within 16 um took 23 to 25 fF of
+  # routed wire and read up to 377 ps)
+  set name eco_slew_$buffered
+  puts $edits [list eco_buffer_net $net_name $slew_buffer $dx $dy $name ${name}_net]
+  puts [format "ECO: %s (%s, %.0f ps): %s; no stronger %s; %s beside the driver" \
+    $net_name $pin_name $slew $reason $driver_master $slew_buffer]
+  incr buffered
 }
-puts "ECO: $buffered nets buffered, $upsized drivers upsized, [llength $left] pins left: $left"
+puts "ECO: $buffered nets buffered, $upsized drivers upsized, $clock_split clock pins split off, [llength $left] pins left: $left"
 
 # 2. setup: RVT cells on the worst path of each endpoint under the target take their LVT twin
 set swapped {}
@@ -354,8 +415,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
 close $file
 puts "ECO: setup slack of $count register inputs under 100 ps written"
 
-# the edits applied here, as a first look (new nets without parasitics)
+# the edits applied here, as a first look (new nets without parasitics); the clock pins split off
+# above are split already
 source flow/nae_tile/eco_edits.tcl
+proc eco_clock_split {args} {}
 source $build/eco_edits.tcl
 report_state "slow corner, after the edits (new nets without parasitics; slew against the target)"
 read_clock_arrivals
