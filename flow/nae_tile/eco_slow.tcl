@@ -43,6 +43,10 @@ set slew_buffer BUFx4f_ASAP7_75t_L
 # min_span um from the driver
 set load_spread 20
 set min_span 40
+# clock delay chains: the tree's BUFx12 and its delay at SS in the trunk of top run 13 (section 4)
+set gate_buffer_delay 24.0
+set gate_buffer_master BUFx12_ASAP7_75t_L
+set gate_most_buffers 6
 
 read_db $build/11_named.odb
 source $platform/setRC.tcl
@@ -136,6 +140,16 @@ set nets_done {}
 set buffered 0
 set clock_split 0
 set clock_split_master BUFx12_ASAP7_75t_L
+set splits {}
+set split_gates {}
+# an edit that this session applies at once, before the setup edits read the slack
+set applied_now {}
+proc apply_now {command} {
+  global edits applied_now
+  puts $edits $command
+  eval $command
+  lappend applied_now $command
+}
 set upsized 0
 set left {}
 foreach entry $slew_pins {
@@ -196,16 +210,25 @@ foreach entry $slew_pins {
       }
     }
     if {$span >= $min_span && $found} {
-      puts $edits [list eco_clock_split [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        $clock_split_master $mx $my]
+      set split_inst [$iterm getInst]
+      set split_pin [[$iterm getMTerm] getName]
+      # the clock that the cell passes on: a clock gate's output, or the pin itself
+      set out_pin $pins
+      set gclk [$split_inst findITerm GCLK]
+      if {$gclk ne "NULL"} {
+        foreach gate_pin [get_pins -hierarchical */GCLK] {
+          if {[sta::sta_to_db_pin $gate_pin] eq $gclk} {
+            set out_pin $gate_pin
+          }
+        }
+      }
+      set before [get_property $out_pin arrival_max_rise]
       puts [format "ECO: clock net %s (%s, %.0f ps): pin %.0f um from the driver; %s at (%.1f, %.1f)" \
         $net_name $pin_name $slew $span $clock_split_master [expr {$mx / $dbu}] [expr {$my / $dbu}]]
+      apply_now [list eco_clock_split [$split_inst getName] $split_pin $clock_split_master $mx $my]
+      lappend splits [list [$split_inst getName] $split_pin $out_pin $before $net_name \
+        clock_split_[regsub -all {[^A-Za-z0-9]} [$split_inst getName] _]_net]
       incr clock_split
-      # applied at once, so that the setup edits below see the gate's new clock: the new net has no
-      # parasitics and the old one keeps its wire to the pin, so the pin's clock reads early by
-      # about the first segment's delay, which errs towards more setup edits; the second session
-      # times both nets with placement estimates
-      eco_clock_split [[$iterm getInst] getName] [[$iterm getMTerm] getName] $clock_split_master $mx $my
     } else {
       puts [format "ECO: clock net %s (%s, %.0f ps): pin %.0f um from the driver; left" \
         $net_name $pin_name $slew $span]
@@ -274,6 +297,35 @@ foreach entry $slew_pins {
 }
 puts "ECO: $buffered nets buffered, $upsized drivers upsized, $clock_split clock pins split off, [llength $left] pins left: $left"
 
+# a split clock pin sees a sharper edge and a shorter wire, so its cell passes the clock on earlier
+# (top run 18: the serializer's output gate 62.7 ps earlier at SS, which took 22 ps of setup from
+# the result registers behind it, whose paths carry hold buffers sized for the late clock). Both
+# nets are read with placement estimates (flow/scripts/spef_merge.py), and a chain of the tree's
+# BUFx12 ahead of the pin brings the cell's output back to its arrival before the split.
+if {[llength $splits] > 0} {
+  estimate_parasitics -placement -spef_file $build/eco_split_estimate.spef
+  set file [open $build/eco_split_nets.txt w]
+  foreach split $splits {
+    puts $file [lindex $split 4]
+    puts $file [lindex $split 5]
+  }
+  close $file
+  exec python3 flow/scripts/spef_merge.py --base $build/eco_before.spef --update $build/eco_split_estimate.spef \
+    --nets $build/eco_split_nets.txt --out $build/eco_split.spef >@ stdout
+  read_spef $build/eco_split.spef
+  foreach split $splits {
+    lassign $split inst_name pin_name out_pin before
+    set after [get_property $out_pin arrival_max_rise]
+    set count [expr {min($gate_most_buffers, max(0, round(($before - $after) / $gate_buffer_delay)))}]
+    puts [format "ECO: clock of %s at SS %.1f ps before the split, %.1f ps after it (estimated); %d buffers ahead of its %s pin" \
+      $inst_name $before $after $count $pin_name]
+    if {$count > 0} {
+      apply_now [list eco_clock_delay $inst_name $pin_name $count $gate_buffer_master]
+    }
+    lappend split_gates $inst_name
+  }
+}
+
 # 2. setup: RVT cells on the worst path of each endpoint under the target take their LVT twin
 set swapped {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -316,9 +368,6 @@ puts "ECO: [llength $swapped] RVT cells on paths under $setup_target ps to LVT"
 # mean at gate_buffer_delay ps a buffer (the delay of one such repeater at SS in the trunk of top
 # run 13). The hold repair of the second session then sees the later clock at FF.
 set gate_early_limit 62.5
-set gate_buffer_delay 24.0
-set gate_buffer_master BUFx12_ASAP7_75t_L
-set gate_most_buffers 6
 proc clock_sinks {net} {
   # register clock pins under a net, through the tree's buffers
   set sinks {}
@@ -378,7 +427,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     continue
   }
   set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
+  if {$output eq "NULL" || [lsearch -exact $split_gates [$inst getName]] >= 0} {
     continue
   }
   set sinks [clock_sinks $output]
@@ -415,11 +464,17 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
 close $file
 puts "ECO: setup slack of $count register inputs under 100 ps written"
 
-# the edits applied here, as a first look (new nets without parasitics); the clock pins split off
-# above are split already
+# the edits applied here, as a first look (new nets without parasitics, but for the split clock
+# nets' estimates), but for those applied above
 source flow/nae_tile/eco_edits.tcl
-proc eco_clock_split {args} {}
-source $build/eco_edits.tcl
+set file [open $build/eco_edits.tcl]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [lsearch -exact $applied_now $line] >= 0} {
+    continue
+  }
+  eval $line
+}
+close $file
 report_state "slow corner, after the edits (new nets without parasitics; slew against the target)"
 read_clock_arrivals
 foreach name $delayed_gates {
