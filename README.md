@@ -45,10 +45,15 @@ runs (`SIGNOFF PASS`, 29 checks, nothing open; window power 16.19 mW against
 rebuilt from synthesis as top run 17 (`runs/nae_tile/run17.rst`), whose
 detailed route ended with two M7 spacing violations between the clock pin
 and its neighbours; the channel's pin placement now keeps room beside the
-clock pin (commit b2ed2ee), and top run 18 starts again from the floorplan.
+clock pin (commit b2ed2ee), and top run 18 started again from the floorplan.
+Top run 18 reached a final layout with a clean route and reroute, and its
+whole sign-off run passes slack at every mode and corner but fails
+`electrical`: five pins in the serializer read 325 to 423 ps of slew at SS
+against 320 ps (`runs/nae_tile/run18.rst`), so the top is not signed off.
 The ECO round now times the nets that its slow-corner edits change with
 placement estimates instead of their old extraction (the cause of top run
-16's hold miss at FF, `runs/nae_tile/run16.rst`, `runs/nae_tile/eco_gap.txt`).
+16's hold miss at FF, `runs/nae_tile/run16.rst`, `runs/nae_tile/eco_gap.txt`;
+on top run 18, 59 such nets).
 Until its sign-off run passes, the top's figures in the table below are
 those of top runs 15 and 16, both of the RTL before commit 7268433. The
 hand-off has standalone SDC files and timing views of both modes that an
@@ -121,19 +126,26 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
 
 - No layout of the top with the current RTL is signed off. Top run 17
   reached its detailed route with two violations at the clock pin
-  (`runs/nae_tile/run17.rst`); top run 18 rebuilds from the floorplan with
-  the pin placement mended and has run its stages through the lite hold
-  stage (`runs/nae_tile/runs.csv`). Its global route stage, route, ECO round, final stage, sign-off run,
-  the project's checks, the top's power and IR at the new data (`--only
-  power,ir --record`, `make check-ir`) and the hand-off are still to run. The slice's release run passes at the new
-  data (slice run 14).
+  (`runs/nae_tile/run17.rst`). Top run 18 rebuilt from the floorplan with
+  the pin placement mended, routed with 0 violations and went through the
+  ECO round (slow-corner rules of commit 068ddbe), final stage and GDS
+  (`runs/nae_tile/run18.rst`). Its whole sign-off run passes slack, clocks,
+  DRC, LVS and the rest that it reported, and fails `electrical`: at SS
+  `eco_slew_7/A` 422.7 ps, `u_serializer/g_column[2].u_collect/_532_/Y`
+  354.3 ps and three more of the round's slew buffers' inputs over 320 ps,
+  all in the serializer's region, where the route detours (nets of a few um
+  of span with 25 fF of wire). The congestion map and the buffers' placement
+  there have not been read yet. Commit 778e14b (the round keeps a split
+  clock pin's arrival) ran only in the round's slow-corner session, not
+  through a reroute. The project's checks, the top's IR per instance at the
+  new data (`make check-ir`), views, hand-off SDC and hand-off are still to
+  run on a signed-off layout. The slice's release run passes at the new data
+  (slice run 14; run again at 5f66551, `SIGNOFF PASS`, 29 checks).
 - The ECO round's estimate of the nets that its slow-corner edits change
-  (commit 9387050) was tried on the slice's routed database only (three
-  delay buffers ahead of a clock gate). On top run 17's route the round's
-  slow-corner session delayed no clock gate, so the estimate had nothing to
-  do there. The hold
-  buffers' own short nets are still timed without parasitics in the
-  round's fast-corner session.
+  (commit 9387050) ran on the top in top run 18 (59 nets); whether its fast
+  view matches sign-off's hold there was not measured (`make eco-gap` not
+  run). The hold buffers' own short nets are still timed without
+  parasitics in the round's fast-corner session.
 
 - The clean run misses its 6-hour target. One pass with release 1.0's
   scripts takes about 7.7 hours on 15 cores: the slice 35 minutes, the
