@@ -13,7 +13,9 @@
 # and writes the edits for the second session (flow/nae_tile/eco.tcl) to $BUILD/eco_edits.tcl:
 #   1. every net with a pin over ECO_SLEW_TARGET ps: a net whose loads lie together and at least
 #      40 um from the driver gets a BUFx4f at the midpoint between driver and loads, so that each
-#      half of the wire sees a quarter of its RC; any other net's driver takes the next drive
+#      half of the wire sees a quarter of its RC, and its driver takes the next drive strength of
+#      its cell where there is one (where there is none, the buffer stands a third of the way
+#      from the driver); any other net's driver takes the next drive
 #      strength of its cell, or, where its cell has none, a BUFx4f beside the driver drives the
 #      net; on a clock net, a pin at least 40 um from the driver gets a BUFx12 at the midpoint;
 #   2. every endpoint with less than ECO_SETUP_TARGET ps of setup slack: the RVT cells on its worst
@@ -264,9 +266,27 @@ foreach entry $slew_pins {
   set driver_master [[$driver_inst getMaster] getName]
   if {$spread <= $load_spread && $span >= $min_span && ![inside_macro $mx $my]} {
     set name eco_slew_$buffered
+    # the driver still drives the first part: it takes its next drive strength too, or, with no
+    # stronger cell, the buffer stands a third of the way from it (top run 18: midpoint buffers
+    # about 40 um from AO22x1 and AO221x2 drivers read up to 423 ps at their inputs)
+    set stronger [stronger_master $driver_master]
+    set where "at the midpoint"
+    if {$stronger ne ""} {
+      puts $edits [list eco_swap [$driver_inst getName] $stronger]
+      incr upsized
+    } else {
+      set stronger "no stronger cell"
+      set tx [expr {$dx + ($cx - $dx) / 3}]
+      set ty [expr {$dy + ($cy - $dy) / 3}]
+      if {![inside_macro $tx $ty]} {
+        set mx $tx
+        set my $ty
+        set where "a third of the way"
+      }
+    }
     puts $edits [list eco_buffer_net $net_name $slew_buffer $mx $my $name ${name}_net]
-    puts [format "ECO: %s (%s, %.0f ps): %s drives %d loads %.0f um away; %s at the midpoint" \
-      $net_name $pin_name $slew $driver_master $n $span $slew_buffer]
+    puts [format "ECO: %s (%s, %.0f ps): %s drives %d loads %.0f um away; %s %s, driver to %s" \
+      $net_name $pin_name $slew $driver_master $n $span $slew_buffer $where $stronger]
     incr buffered
     continue
   }
