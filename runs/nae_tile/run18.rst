@@ -147,7 +147,7 @@ started at 01:41 UTC at commit 068ddbe. What it printed by 02:36 UTC::
     PASS  size, design, equiv, structure, bench, crossings, coverage, gatesim,
           mutants, rtl, lvs, parasitics, corners, slack (39 of 39), grid,
           placement, macros, drc, power, exceptions, clocks (13 of 13),
-          constrained, sdc
+          constrained, sdc, ir
     FAIL  electrical   9 of 13 items passed
           fail slew/func/SS: 5 pins over; worst eco_slew_7/A 0.4227 ns (at most 0.32),
             u_serializer/g_column[2].u_collect/_532_/Y 0.3543 ns (at most 0.32)
@@ -160,7 +160,7 @@ The slews over 320 ps at SS (``timing/func/SS/max_slew.rpt``) are
 ``eco_slew_9/A`` 325.1 ps: the input pins of the round's own slew buffers
 and one driver in the serializer. Setup, hold at every corner and mode, the
 clocks and the port budgets pass. The run was still in its last checks
-(IR, routing, record) when this record was written, and its verdict can be
+(routing, record) when this record was written, and its verdict can be
 no better than ``SIGNOFF FAIL``; so this layout is not signed off, and
 ``runs/signoff.csv`` keeps its earlier figures.
 
@@ -172,8 +172,11 @@ stands at x 345 to 349 um after legalization, about 40 um from its driver,
 with its load, an OR4x1, another 30 um on. The midpoint rule halves the
 wire but leaves the weak driver on the first half, so the buffer's input
 (and the AO22x1's output ``_532_/Y``) still reads up to 423 ps. A rule that
-also takes the driver's next drive strength, or puts the buffer nearer a
-weak driver, follows from this; it was not written or tried in this run. The
+also takes the driver's next drive strength, or, with no stronger cell,
+puts the buffer a third of the way from it, is commit f46901d; on this run's
+routed database its slow-corner session upsizes 19 drivers (AO22x1 to
+AO22x2 among them) and moves the two AO221x2 nets' buffers, with a first
+look of setup +28.0 ps. It has not run through a reroute or sign-off. The
 congestion map and the layout picture of this region were not drawn.
 
 What was not run

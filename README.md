@@ -135,9 +135,11 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   354.3 ps and three more of the round's slew buffers' inputs over 320 ps,
   all in the serializer's region, where the route detours (nets of a few um
   of span with 25 fF of wire). The congestion map and the buffers' placement
-  there have not been read yet. Commit 778e14b (the round keeps a split
-  clock pin's arrival) ran only in the round's slow-corner session, not
-  through a reroute. The project's checks, the top's IR per instance at the
+  there have not been drawn. The four buffers stand about 40 um from weak
+  AO22x1 and AO221x2 drivers; commit f46901d upsizes such a driver or puts
+  the buffer a third of the way from it, and commit 778e14b keeps a split
+  clock pin's arrival. Both ran only in the round's slow-corner session on
+  top run 18's route, not through a reroute or sign-off. The project's checks, the top's IR per instance at the
   new data (`make check-ir`), views, hand-off SDC and hand-off are still to
   run on a signed-off layout. The slice's release run passes at the new data
   (slice run 14; run again at 5f66551, `SIGNOFF PASS`, 29 checks).
