@@ -141,13 +141,11 @@ reroute.
 Sign-off
 --------
 
-``signoff run signoff/nae_tile.toml -j 14 --record`` on the final layout
-started at 01:41 UTC at commit 068ddbe. What it printed by 02:36 UTC::
+``signoff run signoff/nae_tile.toml -j 14 --record`` on the final layout,
+01:41 to 02:44 UTC (63 minutes) at commit 068ddbe::
 
-    PASS  size, design, equiv, structure, bench, crossings, coverage, gatesim,
-          mutants, rtl, lvs, parasitics, corners, slack (39 of 39), grid,
-          placement, macros, drc, power, exceptions, clocks (13 of 13),
-          constrained, sdc, ir
+    SIGNOFF FAIL nae_tile (not signed off): 28 passed; failed: electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
     FAIL  electrical   9 of 13 items passed
           fail slew/func/SS: 5 pins over; worst eco_slew_7/A 0.4227 ns (at most 0.32),
             u_serializer/g_column[2].u_collect/_532_/Y 0.3543 ns (at most 0.32)
@@ -158,11 +156,26 @@ The slews over 320 ps at SS (``timing/func/SS/max_slew.rpt``) are
 ``eco_slew_7/A`` 422.7 ps, ``u_serializer/g_column[2].u_collect/_532_/Y``
 354.3 ps, ``eco_slew_0/A`` 348.0 ps, ``eco_slew_11/A`` 326.5 ps and
 ``eco_slew_9/A`` 325.1 ps: the input pins of the round's own slew buffers
-and one driver in the serializer. Setup, hold at every corner and mode, the
-clocks and the port budgets pass. The run was still in its last checks
-(routing, record) when this record was written, and its verdict can be
-no better than ``SIGNOFF FAIL``; so this layout is not signed off, and
-``runs/signoff.csv`` keeps its earlier figures.
+and one driver in the serializer. Every other check passes, among them
+slack, clocks, drc, lvs, routing, crossings, power, ir, levels and the bench
+groups. Figures of the run (``report.json``):
+
+- Setup: functional +15.8 ps at SS (``u_serializer/high_enable[0]`` into
+  ``res_data[154]``, the path that the estimate above read at -21.7 ps),
+  +173.2 ps at TT and +251.1 ps at FF (``lite_phase`` into the divider);
+  shift +4,917 ps at SS.
+- Hold: functional +25.3 ps at SS, +27.2 ps at TT, +9.9 ps at FF (the scan
+  link from ``u_serializer/g_queue[1].entry_data[136]`` into
+  ``g_queue[0].entry_data[228]``); shift +40.9 ps at SS, +24.4 ps at TT,
+  +9.9 ps at FF.
+- 8,978.8 um2 of the top's cell area (top run 14: 8,434.5), 1,238,450 um of
+  wire, 32,440 cells synthesized, 48,740 timed endpoints.
+- Power 150.90 mW over the all-hit window at the new data (top run 16,
+  earlier data: 147.83 mW); ``ir`` passes.
+
+With ``--record`` the run wrote its 17 figures to ``runs/signoff.csv``; since
+the run fails, that file was not committed and keeps the figures of the
+last passing runs.
 
 Cause, as read in the final database (``final.odb``): the four
 ``eco_slew_*`` buffers over the limit are the round's midpoint buffers of

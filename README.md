@@ -47,7 +47,8 @@ detailed route ended with two M7 spacing violations between the clock pin
 and its neighbours; the channel's pin placement now keeps room beside the
 clock pin (commit b2ed2ee), and top run 18 started again from the floorplan.
 Top run 18 reached a final layout with a clean route and reroute, and its
-whole sign-off run passes slack at every mode and corner but fails
+whole sign-off run (`SIGNOFF FAIL`, 28 checks passed) passes slack at
+every mode and corner (setup +15.8 ps at SS, hold +9.9 ps at FF) but fails
 `electrical`: five pins in the serializer read 325 to 423 ps of slew at SS
 against 320 ps (`runs/nae_tile/run18.rst`), so the top is not signed off.
 The ECO round now times the nets that its slow-corner edits change with
