@@ -16,4 +16,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 15,"the clean run of runs 13 and 14 continued: the ECO round reads input hold against the tile's flat mean clock arrival too (commit fbfa04d), 12 shift-mode and 93 functional hold buffers, reroute 0 violations in six passes; make signoff RELEASE=1","routed (release sign-off run: SIGNOFF PASS, 29 checks; make check-all check-scan check-reset-x pass)","63.1 (sign-off, SS)",0.0,"+5.9 (sign-off, functional and shift FF)","0 (global route, run 13)",0 (router); DRC passes,8435.0 (sign-off)
 16,"release 1.0.1 rebuild from a fresh clone of 505d464 on a new machine with slice run 13 (slice run 12's layout bit for bit); resumed after a stop at the detailed route, which was started again from the hold stage's database (commit 6159a99); ECO round with four clock gates delayed and 85 hold buffers, reroute 0 violations in eight passes","routed (sign-off --only timing: slack fails, hold at FF -6.8 ps on 10 scan links into the park buffer's slot 28; --only power,ir --record passes)","+40.2 (sign-off, SS)",0.0,"-6.8 (sign-off, functional and shift FF)","0 (global route)",0 (router); DRC not run,not measured
 17,"the top with the RTL of commit 7268433 (F1 to F3) from synthesis on a new machine with slice run 14; the hold stage put in 228 buffers; the detailed route stopped at its pass limit with two M7 spacing violations between the clk pin and its neighbours on the next tracks, fixed in the floorplan (b2ed2ee), so the run ends at the route",routed with 2 violations (detailed route),"+42.7 (global route stage, estimate)",0.0,"+15.5 (hold stage at FF, estimate)","0 (global route, 21.16%)","2 (router, M7 spacing at the clk pin)","160991 (cells, after the hold stage)"
-18,"top run 17 again from the floorplan with the clock pin's channel slots kept clear (b2ed2ee): global route 0 overflow (21.40%), hold stage 32 buffers, detailed route 0 violations in nine passes; ECO round with commit 068ddbe's slew rules (21 nets buffered, the serializer output gate's clock pin split off, 314 hold buffers), reroute 0 violations, final and GDS; the whole sign-off run passes slack at every mode and corner but fails electrical on five pins over 320 ps at SS in the serializer (worst eco_slew_7/A 422.7 ps), so the layout is not signed off","final (whole sign-off run: SIGNOFF FAIL, electrical only)",0 or better (sign-off slack passes at every mode and corner),0.0,0 or better (sign-off slack passes),"0 (global route, 21.40%)",0 (router and ECO reroute); sign-off drc and lvs pass,8978.8 (top cell area)
+18,"top run 17 again from the floorplan with the clock pin's channel slots kept clear (b2ed2ee): global route 0 overflow (21.40%), hold stage 32 buffers, detailed route 0 violations in nine passes; ECO round with commit 068ddbe's slew rules (21 nets buffered, the serializer output gate's clock pin split off, 314 hold buffers), reroute 0 violations, final and GDS; the whole sign-off run passes slack at every mode and corner but fails electrical on five pins over 320 ps at SS in the serializer (worst eco_slew_7/A 422.7 ps), so the layout is not signed off","final (whole sign-off run: SIGNOFF FAIL, electrical only)",+15.8 (sign-off SS),0.0,+9.9 (sign-off FF),"0 (global route, 21.40%)",0 (router and ECO reroute); sign-off drc and lvs pass,8978.8 (top cell area)
