@@ -318,10 +318,70 @@ foreach entry $slew_pins {
 puts "ECO: $buffered nets buffered, $upsized drivers upsized, $clock_split clock pins split off, [llength $left] pins left: $left"
 
 # a split clock pin sees a sharper edge and a shorter wire, so its cell passes the clock on earlier
-# (top run 18: the serializer's output gate 62.7 ps earlier at SS, which took 22 ps of setup from
-# the result registers behind it, whose paths carry hold buffers sized for the late clock). Both
-# nets are read with placement estimates (flow/scripts/spef_merge.py), and a chain of the tree's
-# BUFx12 ahead of the pin brings the cell's output back to its arrival before the split.
+# (top run 18: the serializer's output gate about 70 ps earlier at SS). Both nets are read with
+# placement estimates (flow/scripts/spef_merge.py), and the registers behind the pin (the gate's
+# registers, or the register itself) are then held to the core's mean arrival as section 4 holds a
+# gate's: a chain of the tree's BUFx12 ahead of the pin only where they now stand early, as many as
+# bring their mean nearest to the core's. Restoring the arrival before the split is no aim: in top
+# run 19 a chain of three did so and left the 282 result registers behind that gate 118 ps after
+# the mean at SS, beyond the 62.5 ps within which sign-off holds port registers (clocks), while
+# top run 18's round without a chain passed it.
+proc clock_sinks {net} {
+  # register clock pins under a net, through the tree's buffers
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+# arrival at SS of every clock pin, by its database pin
+proc read_clock_arrivals {} {
+  global clock_arrivals
+  set clock_arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+}
+proc clock_arrival {iterm} {
+  global clock_arrivals
+  if {![dict exists $clock_arrivals $iterm]} {
+    error "ECO: no clock arrival at [[$iterm getInst] getName]/CLK"
+  }
+  return [dict get $clock_arrivals $iterm]
+}
+# mean arrival at SS of the core's registers (the lite slave's apart), read afresh
+proc core_mean_arrival {} {
+  global block core_count
+  read_clock_arrivals
+  set core_arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match u_lite_slave/* [$inst getName]]} {
+      lappend core_arrivals [clock_arrival [$inst findITerm CLK]]
+    }
+  }
+  if {[llength $core_arrivals] == 0} {
+    error "ECO: no core register found for the clock mean"
+  }
+  set core_count [llength $core_arrivals]
+  return [expr {[tcl::mathop::+ {*}$core_arrivals] / $core_count}]
+}
 if {[llength $splits] > 0} {
   estimate_parasitics -placement -spef_file $build/eco_split_estimate.spef
   set file [open $build/eco_split_nets.txt w]
@@ -333,12 +393,26 @@ if {[llength $splits] > 0} {
   exec python3 flow/scripts/spef_merge.py --base $build/eco_before.spef --update $build/eco_split_estimate.spef \
     --nets $build/eco_split_nets.txt --out $build/eco_split.spef >@ stdout
   read_spef $build/eco_split.spef
+  set split_core_mean [core_mean_arrival]
   foreach split $splits {
     lassign $split inst_name pin_name out_pin before
     set after [get_property $out_pin arrival_max_rise]
-    set count [expr {min($gate_most_buffers, max(0, round(($before - $after) / $gate_buffer_delay)))}]
-    puts [format "ECO: clock of %s at SS %.1f ps before the split, %.1f ps after it (estimated); %d buffers ahead of its %s pin" \
-      $inst_name $before $after $count $pin_name]
+    set split_inst [$block findInst $inst_name]
+    set gclk [$split_inst findITerm GCLK]
+    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+      set sinks [clock_sinks [$gclk getNet]]
+    } else {
+      set sinks [list [$split_inst findITerm CLK]]
+    }
+    if {[llength $sinks] == 0} {
+      error "ECO: no register behind the split pin of $inst_name"
+    }
+    set arrivals [lmap iterm $sinks {clock_arrival $iterm}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early [expr {$split_core_mean - $mean}]
+    set count [expr {min($gate_most_buffers, max(0, round($early / $gate_buffer_delay)))}]
+    puts [format "ECO: clock of %s at SS %.1f ps before the split, %.1f ps after it (estimated); its %d registers at %.1f ps on average against the core's %.1f ps (%.1f ps early); %d buffers ahead of its %s pin" \
+      $inst_name $before $after [llength $sinks] $mean $split_core_mean $early $count $pin_name]
     if {$count > 0} {
       apply_now [list eco_clock_delay $inst_name $pin_name $count $gate_buffer_master]
     }
@@ -388,58 +462,8 @@ puts "ECO: [llength $swapped] RVT cells on paths under $setup_target ps to LVT"
 # mean at gate_buffer_delay ps a buffer (the delay of one such repeater at SS in the trunk of top
 # run 13). The hold repair of the second session then sees the later clock at FF.
 set gate_early_limit 62.5
-proc clock_sinks {net} {
-  # register clock pins under a net, through the tree's buffers
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-# arrival at SS of every clock pin, by its database pin
-proc read_clock_arrivals {} {
-  global clock_arrivals
-  set clock_arrivals [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    dict set clock_arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
-  }
-}
-proc clock_arrival {iterm} {
-  global clock_arrivals
-  if {![dict exists $clock_arrivals $iterm]} {
-    error "ECO: no clock arrival at [[$iterm getInst] getName]/CLK"
-  }
-  return [dict get $clock_arrivals $iterm]
-}
-read_clock_arrivals
-set core_arrivals {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match u_lite_slave/* [$inst getName]]} {
-    lappend core_arrivals [clock_arrival [$inst findITerm CLK]]
-  }
-}
-if {[llength $core_arrivals] == 0} {
-  error "ECO: no core register found for the clock mean"
-}
-set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
-puts [format "ECO: mean clock arrival of %d core registers at SS %.1f ps" [llength $core_arrivals] $core_mean]
+set core_mean [core_mean_arrival]
+puts [format "ECO: mean clock arrival of %d core registers at SS %.1f ps" $core_count $core_mean]
 set gates_delayed 0
 set delayed_gates {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
