@@ -17,3 +17,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 16,"release 1.0.1 rebuild from a fresh clone of 505d464 on a new machine with slice run 13 (slice run 12's layout bit for bit); resumed after a stop at the detailed route, which was started again from the hold stage's database (commit 6159a99); ECO round with four clock gates delayed and 85 hold buffers, reroute 0 violations in eight passes","routed (sign-off --only timing: slack fails, hold at FF -6.8 ps on 10 scan links into the park buffer's slot 28; --only power,ir --record passes)","+40.2 (sign-off, SS)",0.0,"-6.8 (sign-off, functional and shift FF)","0 (global route)",0 (router); DRC not run,not measured
 17,"the top with the RTL of commit 7268433 (F1 to F3) from synthesis on a new machine with slice run 14; the hold stage put in 228 buffers; the detailed route stopped at its pass limit with two M7 spacing violations between the clk pin and its neighbours on the next tracks, fixed in the floorplan (b2ed2ee), so the run ends at the route",routed with 2 violations (detailed route),"+42.7 (global route stage, estimate)",0.0,"+15.5 (hold stage at FF, estimate)","0 (global route, 21.16%)","2 (router, M7 spacing at the clk pin)","160991 (cells, after the hold stage)"
 18,"top run 17 again from the floorplan with the clock pin's channel slots kept clear (b2ed2ee): global route 0 overflow (21.40%), hold stage 32 buffers, detailed route 0 violations in nine passes; ECO round with commit 068ddbe's slew rules (21 nets buffered, the serializer output gate's clock pin split off, 314 hold buffers), reroute 0 violations, final and GDS; the whole sign-off run passes slack at every mode and corner but fails electrical on five pins over 320 ps at SS in the serializer (worst eco_slew_7/A 422.7 ps), so the layout is not signed off","final (whole sign-off run: SIGNOFF FAIL, electrical only)",+15.8 (sign-off SS),0.0,+9.9 (sign-off FF),"0 (global route, 21.40%)",0 (router and ECO reroute); sign-off drc and lvs pass,8978.8 (top cell area)
+19,"top run 18's routed database with the ECO round of commit a70a9c3 (weak-driver slew rule f46901d, chain of three BUFx12 ahead of the split clock pin 778e14b): 21 nets buffered, 19 drivers upsized, 308 hold buffers, reroute 0 violations in nine passes; the whole sign-off run passes electrical (worst 280.0 ps) but fails clocks: 282 result registers 118.4 ps after the mean at SS (limit 62.5 ps)","final (whole sign-off run: SIGNOFF FAIL, clocks only)",+2.4 (sign-off SS),0.0,+9.8 (sign-off FF),"0 (global route, run 18)",0 (router and ECO reroute); sign-off drc and lvs pass,8979.2 (top cell area)
