@@ -32,6 +32,7 @@ $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb 
   $(TILE)/9_hold.odb: override private NUM_CORES = 7
 $(TILE)/10_route.odb $(TILE)/11_eco.odb: override private NUM_CORES = 14
 $(TILE)/final.odb $(TILE)/final.gds: override private NUM_CORES = 10
+$(TILE)/11_clock_vt.odb: override private NUM_CORES = 8
 
 tile-synth: $(TILE)/1_synth.v
 $(TILE)/1_synth.v: $(TILE_SLICE_VIEWS)/nae_slice.lef FORCE
@@ -98,11 +99,11 @@ tile-image: $(TILE_CHECKED)
 
 # the clock tree and the stages after it pick cells under the dont-use list of synthesis
 TILE_BACK = $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb $(TILE)/9_grt.odb \
-  $(TILE)/9_hold.odb $(TILE)/11_eco.odb
+  $(TILE)/9_hold.odb $(TILE)/11_eco.odb $(TILE)/11_clock_vt.odb
 $(TILE_BACK): export DONT_USE := $(DONT_USE)
 
 .PHONY: tile-congestion tile-cts tile-post-cts tile-shift-hold tile-lite-hold tile-grt tile-hold tile-route tile-eco tile-eco-report \
-  tile-final tile-gds tile-handoff
+  tile-clock-vt tile-final tile-gds tile-handoff
 tile-cts: $(TILE)/7_cts.odb
 $(TILE)/7_cts.odb: $(TILE)/6_placed.odb FORCE
 	$(call hashed,$@,$< flow/nae_tile/cts.tcl $(TILE_SETUP) $(TILE_SDC) $(TILE_SLICE_FILES),\
@@ -192,9 +193,21 @@ tile-eco-report: $(TILE)/11_eco.odb
 	  grep -A4 "^ECO report" $(TILE)/logs/eco_report_$${run%:*}_$${run#*:}.log; \
 	done
 
+# clock gates whose registers stand late against the mean take a faster flavour of the same
+# footprint (flow/nae_tile/clock_vt.tcl): masters change, no wire does
+TILE_CLOCK_VT_TARGET = 50
+tile-clock-vt: $(TILE)/11_clock_vt.odb
+$(TILE)/11_clock_vt.odb: $(TILE)/11_eco.odb FORCE
+	$(call hashed,$@,$< flow/nae_tile/clock_vt.tcl flow/scripts/extract.tcl flow/scripts/cuts.tcl flow/scripts/checks.tcl \
+	    $(TILE_SDC) $(TILE_SLICE_FILES),\
+	  export EXTRACT_LEVEL=nae_tile EXTRACT_DB=$< EXTRACT_SPEF=$(TILE)/clock_vt.spef && \
+	  $(call openroad_stage,$(TILE),flow/scripts/extract.tcl,11_clock_vt_extract) && \
+	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) CLOCK_VT_TARGET=$(TILE_CLOCK_VT_TARGET) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/clock_vt.tcl,11_clock_vt))
+
 # fill, final database, DEF and SPEF
 tile-final: $(TILE)/final.odb
-$(TILE)/final.odb: $(TILE)/11_eco.odb FORCE
+$(TILE)/final.odb: $(TILE)/11_clock_vt.odb FORCE
 	$(call hashed,$@,$< flow/nae_tile/finish.tcl flow/scripts/cuts.tcl $(TILE_SETUP) $(TILE_SDC) $(TILE_SLICE_FILES),\
 	  $(call openroad_stage,$(TILE),flow/nae_tile/finish.tcl,11_final))
 
