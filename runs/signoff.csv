@@ -19,16 +19,16 @@ nae_tile,bench_cycles,2145
 nae_tile,bench_hit_edges_per_kcycle,1000
 nae_tile,bench_window_end_ns,2561.88
 nae_tile,bench_window_start_ns,763.125
-nae_tile,cell_area_um2,8434.47
+nae_tile,cell_area_um2,8978.89
 nae_tile,core_area_um2,216781
 nae_tile,die_area_um2,217808
 nae_tile,excepted_endpoints,18
 nae_tile,exceptions,5
-nae_tile,hold_slack_ns,0.005386
+nae_tile,hold_slack_ns,0.009637
 nae_tile,max_delays_ns,1.25
 nae_tile,period_ns,1.25
-nae_tile,power_mw,147.83
-nae_tile,setup_slack_ns,0.060412
-nae_tile,synth_cells,32398
-nae_tile,timed_endpoints,48720
-nae_tile,wire_length_um,1.19116e+06
+nae_tile,power_mw,150.912
+nae_tile,setup_slack_ns,0.00882
+nae_tile,synth_cells,32440
+nae_tile,timed_endpoints,48740
+nae_tile,wire_length_um,1.23848e+06
