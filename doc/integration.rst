@@ -903,8 +903,8 @@ slice's sign-off takes its activity from the same testbench run.
 The table below was taken with the workload's earlier data, whose
 transitions inverted every bit on only half of the window's edges (NAE tile
 design review, F4). At the present data the slice takes 16.19 mW over the
-window (slice run 14) against the 15.93 mW below. The tile's figures are
-renewed with the top's next layout.
+window (slice run 14) against the 15.93 mW of the earlier data, and top run
+21's sign-off run counts each instance with it (the window column below).
 
 Release 1.0 took the mean over the whole run instead (the energy of the
 whole run over its length, about 340.2 nJ over 2,680.875 ns for the tile).
@@ -924,18 +924,21 @@ tile figure below adds the slice's own whole-run mean instead.
      - whole run
      - run
    * - tile
-     - 147.83 mW (+16.5%)
-     - 126.93 mW (release 1.0, top run 15: 126.89 mW)
-     - top run 16, slice runs 13 and 12
+     - 150.91 mW (top run 16, earlier data: 147.83 mW)
+     - 126.93 mW (top run 16, earlier data; release 1.0, top run 15:
+       126.89 mW); not measured on top run 21
+     - window top run 21 and slice run 14; whole run top run 16, slice
+       runs 13 and 12
    * - eight slice instances
-     - 127.45 mW (8 x 15.93)
+     - 129.52 mW (8 x 16.19)
      - 107.93 mW (8 x 13.49)
-     - slice runs 13 and 12
-   * - top's own cells (internal 9.34, switching 10.82, leakage 0.21 mW in
-       the window, clock 3.76 mW of it; whole run 8.81, 9.99 and 0.20 mW)
-     - 20.38 mW (+7.3%)
-     - 19.00 mW (top run 15: 18.96 mW)
-     - top run 16
+     - window slice run 14; whole run slice runs 13 and 12
+   * - top's own cells (internal 9.78, switching 11.40, leakage 0.22 mW in
+       the window, clock 3.77 mW of it; whole run of top run 16: 8.81, 9.99
+       and 0.20 mW)
+     - 21.39 mW (top run 16: 20.38 mW)
+     - 19.00 mW (top run 16; top run 15: 18.96 mW)
+     - window top run 21; whole run top run 16
    * - slice (internal 5.41, switching 4.31, leakage 0.02 mW in the window,
        clock 1.85 mW of it)
      - 15.93 mW
@@ -972,10 +975,10 @@ power. The top takes 2.25% of it (bumps to the slice pins) and a slice 0.75%
 (its pins to its cells). Static drop is linear in current, so sign-off checks
 1.8% and 0.6% at the workload's power (NAE tile specification, IR drop).
 
-At the window's power, sign-off reads 1.574% on VSS (11.0 mV at the pins of
-``u_slice3``) and 1.362% on VDD (9.53 mV at ``u_slice2``) in the top (top
-run 16, ``--only power,ir --record``; release 1.0, top run 15, read 1.34% and
-1.16% at the whole run's mean). The slice fed at its 27 M6 pin shapes a
+At the window's power, sign-off reads 1.598% on VSS (11.2 mV at the pins of
+``u_slice3``) and 1.384% on VDD (9.69 mV at ``u_slice2``) in the top (top
+run 21's whole run; top run 16 at the earlier data read 1.574% and 1.362%;
+release 1.0, top run 15, read 1.34% and 1.16% at the whole run's mean). The slice fed at its 27 M6 pin shapes a
 rail reads 0.535% on VSS and 0.470% on VDD at the present data (slice run
 14), the same as at the earlier data (slice run 13) and at the whole run's
 mean (slice run 12), because the worst node of both rails is
@@ -985,8 +988,8 @@ in the window.
 ``make check-ir`` (``scripts/ir_instances.py``) adds, for each instance and
 rail at 1.25 times the workload's power, the top's drop at the instance's
 pins to the slice's own worst drop, 0.587% on VDD and 0.668% on VSS. It read
-the final databases of top run 16 and slice run 13, at 1.25 times the
-window's power of the earlier data (NAE tile design review, F4), and wrote ``runs/nae_tile/ir_instances.txt`` and the drop
+the final databases of top run 21 and slice run 14, at 1.25 times the
+window's power of the present data, and wrote ``runs/nae_tile/ir_instances.txt`` and the drop
 map (one report an instance and rail under ``build/checks/ir/reports``):
 
 .. list-table::
@@ -999,53 +1002,50 @@ map (one report an instance and rail under ``build/checks/ir/reports``):
      - VSS top
      - VSS total
    * - ``u_slice0``
-     - 1.579%
-     - 2.166%
-     - 1.584%
-     - 2.252%
+     - 1.604%
+     - 2.191%
+     - 1.610%
+     - 2.278%
    * - ``u_slice1``
-     - 1.626%
-     - 2.213%
-     - 1.720%
-     - 2.388%
+     - 1.654%
+     - 2.241%
+     - 1.751%
+     - 2.419%
    * - ``u_slice2``
-     - 1.738%
-     - 2.326%
-     - 1.782%
-     - 2.451%
+     - 1.767%
+     - 2.354%
+     - 1.813%
+     - 2.481%
    * - ``u_slice3``
-     - 1.715%
-     - 2.303%
-     - 2.069%
-     - 2.737%
+     - 1.743%
+     - 2.330%
+     - 2.101%
+     - 2.770%
    * - ``u_slice4``
-     - 1.435%
-     - 2.022%
-     - 1.365%
-     - 2.033%
+     - 1.458%
+     - 2.045%
+     - 1.387%
+     - 2.055%
    * - ``u_slice5``
-     - 1.432%
-     - 2.019%
-     - 1.606%
-     - 2.275%
+     - 1.457%
+     - 2.044%
+     - 1.636%
+     - 2.304%
    * - ``u_slice6``
-     - 1.585%
-     - 2.173%
-     - 1.624%
-     - 2.292%
+     - 1.618%
+     - 2.205%
+     - 1.659%
+     - 2.327%
    * - ``u_slice7``
-     - 1.551%
-     - 2.138%
-     - 1.890%
-     - 2.558%
+     - 1.576%
+     - 2.163%
+     - 1.922%
+     - 2.590%
 
-Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.737%
-against 3% (19.16 mV), with the top's share 2.069% of 2.25% (release 1.0 at
-the whole run's mean: 2.425%, top share 1.756%). The top's own cells drop
-at most 1.154% on VDD and 1.645% on VSS. Top run 16's layout misses hold
-(README, Status) and is not signed off, and its RTL is the one before
-commit 7268433. Power and drop are to be read again on the top's next
-layout at the present data.
+Every instance and rail passes. The worst is ``u_slice3`` on VSS, 2.770%
+against 3% (19.39 mV), with the top's share 2.101% of 2.25% (top run 16 at
+the earlier data: 2.737%; release 1.0 at the whole run's mean: 2.425%). The
+top's own cells drop at most 1.173% on VDD and 1.671% on VSS.
 Fed at one bump a rail (``make check-ir-fault``) the check fails on 34
 items, as it must (top runs 8 and 9).
 
@@ -1064,7 +1064,7 @@ that view and are estimates:
 - the SRAM power. The run-time copies of the views (``make slice-views``)
   have no power groups, and each SRAM counts the specification's 1.2 mW
   (``fakeram_256x128``) or 0.7 mW (``fakeram_256x64``) at full access rate.
-  The slice's 15.93 mW, the tile's 147.83 mW and every IR drop figure above
+  The slice's 16.19 mW, the tile's 150.91 mW and every IR drop figure above
   are therefore estimates.
 
 Every slice port is registered, so the Liberty views of both levels contain

@@ -19,3 +19,4 @@ run,description,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 18,"top run 17 again from the floorplan with the clock pin's channel slots kept clear (b2ed2ee): global route 0 overflow (21.40%), hold stage 32 buffers, detailed route 0 violations in nine passes; ECO round with commit 068ddbe's slew rules (21 nets buffered, the serializer output gate's clock pin split off, 314 hold buffers), reroute 0 violations, final and GDS; the whole sign-off run passes slack at every mode and corner but fails electrical on five pins over 320 ps at SS in the serializer (worst eco_slew_7/A 422.7 ps), so the layout is not signed off","final (whole sign-off run: SIGNOFF FAIL, electrical only)",+15.8 (sign-off SS),0.0,+9.9 (sign-off FF),"0 (global route, 21.40%)",0 (router and ECO reroute); sign-off drc and lvs pass,8978.8 (top cell area)
 19,"top run 18's routed database with the ECO round of commit a70a9c3 (weak-driver slew rule f46901d, chain of three BUFx12 ahead of the split clock pin 778e14b): 21 nets buffered, 19 drivers upsized, 308 hold buffers, reroute 0 violations in nine passes; the whole sign-off run passes electrical (worst 280.0 ps) but fails clocks: 282 result registers 118.4 ps after the mean at SS (limit 62.5 ps)","final (whole sign-off run: SIGNOFF FAIL, clocks only)",+2.4 (sign-off SS),0.0,+9.8 (sign-off FF),"0 (global route, run 18)",0 (router and ECO reroute); sign-off drc and lvs pass,8979.2 (top cell area)
 20,"top run 18's routed database with the ECO round of commit dc15345 (the split clock pin's chain sized to the core's mean: no buffer): 21 nets buffered, 19 drivers upsized, 314 hold buffers, reroute 0 violations in nine passes; the whole sign-off run fails clocks alone: the 282 result registers up to 72.0 ps after the mean at SS (limit 62.5 ps), mended by the Vt stage of fa0de09","final (whole sign-off run: SIGNOFF FAIL, clocks only)",+27.3 (sign-off SS),0.0,+9.6 (sign-off FF),"0 (global route, run 18)",0 (router and ECO reroute); sign-off drc and lvs pass,8978.9 (top cell area)
+21,"top run 20's ECO round with the stage of commit fa0de09 after it: the serializer's output gate from ICGx1 RVT to SLVT (its 282 result registers from 72.0 to 45.3 ps after the mean at SS), final and GDS; whole sign-off run with --record","final (whole sign-off run: SIGNOFF PASS, 29 checks)",+8.8 (sign-off SS),0.0,+9.6 (sign-off FF),"0 (global route, run 18)",0 (router and ECO reroute); sign-off drc and lvs pass,8978.9 (top cell area)

@@ -37,30 +37,30 @@ with a bench or model test that fails before the change and passes after
 it. Release 1.0's layouts are therefore of the RTL before those fixes, and
 its power and IR figures of the earlier data and of the whole run's mean.
 
-The current RTL has no signed-off layout yet. The slice's RTL did not
-change: slice run 14 rebuilt its layout on a new machine with slice run 13's
-figures, and its release run passes at the new data and with the new bench
-runs (`SIGNOFF PASS`, 29 checks, nothing open; window power 16.19 mW against
-15.93 mW before). The top was
-rebuilt from synthesis as top run 17 (`runs/nae_tile/run17.rst`), whose
-detailed route ended with two M7 spacing violations between the clock pin
-and its neighbours; the channel's pin placement now keeps room beside the
-clock pin (commit b2ed2ee), and top run 18 started again from the floorplan.
-Top run 18 reached a final layout with a clean route and reroute, and its
-whole sign-off run (`SIGNOFF FAIL`, 28 checks passed) passes slack at
-every mode and corner (setup +15.8 ps at SS, hold +9.9 ps at FF) but fails
-`electrical`: five pins in the serializer read 325 to 423 ps of slew at SS
-against 320 ps (`runs/nae_tile/run18.rst`), so the top is not signed off.
-The ECO round now times the nets that its slow-corner edits change with
-placement estimates instead of their old extraction (the cause of top run
-16's hold miss at FF, `runs/nae_tile/run16.rst`, `runs/nae_tile/eco_gap.txt`;
-on top run 18, 59 such nets).
-Until its sign-off run passes, the top's figures in the table below are
-those of top runs 15 and 16, both of the RTL before commit 7268433. The
-hand-off has standalone SDC files and timing views of both modes that an
-integrator's tools can read, each with a check of its own (NAE tile
-integration notes, Timing views and Constraints). What is still open is
-listed under Status.
+The current RTL is signed off at both levels in whole sign-off runs. The
+slice's RTL did not change: slice run 14 rebuilt its layout on a new machine
+with slice run 13's figures, and its release run passes at the new data and
+with the new bench runs (`SIGNOFF PASS`, 29 checks, nothing open; window
+power 16.19 mW against 15.93 mW before). The top was rebuilt from synthesis
+(top run 17, `runs/nae_tile/run17.rst`) and again from the floorplan with
+room kept beside the clock pin (top run 18, commit b2ed2ee), which routed
+with 0 violations. Its ECO round then took three more passes on that route,
+each after a fix at the cause of the last sign-off miss: slew at five pins
+behind weak drivers (top run 18, `electrical`; commit f46901d), the result
+registers' clock 118 ps after the mean with a delay chain (top run 19,
+`clocks`; commit dc15345) and 72 ps after it without (top run 20, `clocks`).
+A stage after the round (commit fa0de09, `make tile-clock-vt`) now gives a
+clock gate whose port registers stand late the next faster threshold flavour
+of its cell. **Top run 21 (the layout above) gives `SIGNOFF PASS`, 29
+checks, in its whole sign-off run** (`signoff run --record` at fa0de09):
+setup +8.8 ps at SS, hold +9.6 ps at FF, port registers within 58.2 ps of
+the mean (limit 62.5 ps), worst slew 311.2 ps (limit 320 ps), 150.91 mW over
+the all-hit window and IR drop 1.598% (`runs/nae_tile/run21.rst`). The top's
+release run (`--release`) has not been run on this layout; the project's
+own checks ran as recorded under Status. The hand-off has standalone SDC
+files and timing views of both modes that an integrator's tools can read,
+each with a check of its own (NAE tile integration notes, Timing views and
+Constraints). What is still open is listed under Status.
 
 ## Targets and measured results
 
@@ -71,25 +71,25 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | whole sign-off, slice | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (lock included), nothing open, with the twelve bench runs, after a whole run with `--record` (28 checks), at the peak workload's new data (slice run 13: release run `SIGNOFF PASS`, 28 checks, nothing open, at the earlier data; release 1.0: slice run 12, at the whole run's power) | slice run 14, layout from a1a8c55, release run at 003ad89 (`runs/signoff.csv`, `runs/nae_slice/signoff.rst`) |
-| whole sign-off, top | `SIGNOFF PASS` | release run `SIGNOFF PASS`, 29 checks (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR, levels and record among them), nothing open, in the clean run; top run 13 failed only `clocks` (port skew 97.8 ps), top run 14 passed its whole run (28 checks) but not the project's flat timing | top run 15, fbfa04d (`runs/nae_tile/run15.rst`) |
+| whole sign-off, top | `SIGNOFF PASS` | whole run with `--record` `SIGNOFF PASS`, 29 checks (slack, electrical, clocks, DRC, LVS, routing, equivalence, gate simulation, power, IR and levels among them), nothing open; release run not run on this layout (release 1.0: top run 15's release run `SIGNOFF PASS`, 29 checks); top runs 18 to 20 failed `electrical` once and `clocks` twice | top run 21, fa0de09 (`runs/nae_tile/run21.rst`) |
 | setup at SS with 5% OCV, slice | slack >= 0 | +62.8 ps, TNS 0, extracted | slice run 11 |
 | hold at SS and FF, slice | slack >= 0 | +8.2 ps (FF), +24.4 ps (SS) | slice run 11 |
-| setup at SS, top, functional | slack >= 0 | +63.1 ps (sign-off, `lite_phase` into the divider); every interface at least +73.4 ps in the tile (`m_axi_arready`, `runs/nae_tile/interfaces.txt`) | top run 15, fbfa04d |
-| setup, top, shift | slack >= 0 | +1,177.8 ps (sign-off, SS) | top run 15, fbfa04d |
-| hold, top | slack >= 0 | functional +17.1 ps (SS), +24.8 ps (TT), +5.9 ps (FF); shift +30.9 ps (SS), +24.9 ps (TT), +5.9 ps (FF) (sign-off; top run 12 read shift -7.9 ps at SS, fixed in top run 13) | top run 15, fbfa04d |
-| global route, top | no overflow | 0 overflows, 21.02% of M2 to M7 in use (`runs/nae_tile/congestion.png`); detailed route 0 violations in nine passes, and the ECO round's reroute 0 violations in six | top run 13, d8c585e (runs 9 to 12: 0 overflows, 20.94% to 21.12%); reroute top run 15 |
-| slew, top | at most 320 ps | no pin over at any corner; worst 231.3 ps at SS; capacitance at most 4.6 fF of 23.04 (sign-off `electrical`); output pins at most 68.2 ps (`runs/nae_tile/port_slew.txt`) | top run 15, fbfa04d |
-| DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 15, fbfa04d |
-| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass in the top's release run; port skew 35.8 ps at most at SS (limit 62.5 ps; top run 13: 97.8 ps), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart, both clocked ahead of the mean by the clock-tree stage on purpose | top run 15, fbfa04d |
+| setup at SS, top, functional | slack >= 0 | +8.8 ps (sign-off, `u_serializer/high_enable[0]` into `res_data[154]`), +173.7 ps at TT, +250.8 ps at FF; output setup at `res_data[154]` +83.5 ps; interface table of release 1.0 at least +73.4 ps (`runs/nae_tile/interfaces.txt`, top run 15, not run on top run 21) | top run 21, fa0de09 |
+| setup, top, shift | slack >= 0 | +972.1 ps (sign-off, SS) | top run 21, fa0de09 |
+| hold, top | slack >= 0 | functional +22.8 ps (SS), +25.2 ps (TT), +10.3 ps (FF); shift +40.0 ps (SS), +22.1 ps (TT), +9.6 ps (FF) (sign-off) | top run 21, fa0de09 |
+| global route, top | no overflow | 0 overflows, 21.40% of M2 to M7 in use (`runs/nae_tile/congestion.png`); detailed route 0 violations in nine passes, and the ECO round's reroute 0 violations in nine | top run 18, b2ed2ee; reroute top run 20 (the route of top run 21) |
+| slew, top | at most 320 ps | no pin over at any corner; worst 311.2 ps at SS (`u_serializer/wire2997/A`) (sign-off `electrical`); output pins at most 68.2 ps in release 1.0 (`runs/nae_tile/port_slew.txt`, top run 15, not run on top run 21) | top run 21, fa0de09 |
+| DRC and LVS, top | no class beyond a stock block's | `drc` and `lvs` pass | top run 21, fa0de09 |
+| port budgets (edge 560 ps, AXI4 read 625, result 500, pass-through 500, AXI4-Lite 1,250) | in the SDC against the mean clock arrival | `sdc`, `constrained`, `exceptions` and `clocks` pass; port registers within 58.2 ps of the mean at SS, 53.6 ps at TT and 57.4 ps at FF (limit 62.5 ps; top run 20: 72.0 ps at SS, mended by the output gate's SLVT cell), with the lite clock divider and the core reset synchronizer's output stage listed as registers clocked apart | top run 21, fa0de09 |
 | starting utilization of a partition | 52% | 52.01% (cells and SRAMs over the core, `make check-targets`) | slice run 3 onwards |
-| SLVT share | at most 32% of cells | slice 0.45%, top 16.66% (final layouts, `make check-targets`) | slice run 12, top run 15 |
+| SLVT share | at most 32% of cells | slice 0.45%, top 15.23% (10,693 of 70,216 cells; final layouts, `make check-targets`) | slice run 12, top run 21 |
 | static IR drop, slice | 0.6% at the peak workload's power | VDD 0.470%, VSS 0.535% at the window's power (sign-off `ir`); the worst node of both rails is the SRAM clock buffer, so the drop moved neither from the whole run's mean nor with the new data | slice run 14 |
-| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the window's power: worst `u_slice3` VSS 2.737% (top part 2.069% of 2.25%, slice part 0.668% of 0.75%); every instance and rail passes; the top's own cells 1.154% (VDD) and 1.645% (VSS) (`runs/nae_tile/ir_instances.txt`; release 1.0 at the whole run's mean: 2.425%) | `make check-ir`, top run 16, slice run 13 |
-| static IR drop, top, and power at the workload | 1.8% | at the window's power: VSS 1.574% (11.0 mV at `u_slice3`), VDD 1.362% (9.53 mV at `u_slice2`) with the bumps as sources; 147.83 mW (126.93 mW over the whole run; release 1.0: VSS 1.34%, VDD 1.16%, 126.89 mW, whole-run means) (sign-off `ir`, `power`, `--only power,ir --record`) | top run 16, layout at 6159a99, checks at c4db2fc (its layout misses hold, see above) |
-| flat timing across the hierarchy | slack >= 0 | func SS setup +64.0 ps, hold +7.4 ps; func FF hold +5.9 ps; shift SS setup +1,177.8 ps, hold +7.6 ps; shift FF hold +5.9 ps (`make check-flat`; top run 14 read shift SS hold -1.5 ps, NAE tile design review L8) | top run 15, fbfa04d |
+| static IR drop per slice instance at 1.25 x peak | 3% per rail, the top's drop at each instance's pins plus the slice's own | at 1.25 times the window's power: worst `u_slice3` VSS 2.770% (top part 2.101% of 2.25%, slice part 0.668% of 0.75%); every instance and rail passes; the top's own cells 1.173% (VDD) and 1.671% (VSS) (`runs/nae_tile/ir_instances.txt`; top run 16 at the earlier data: 2.737%; release 1.0 at the whole run's mean: 2.425%) | `make check-ir-record`, top run 21, slice run 14 |
+| static IR drop, top, and power at the workload | 1.8% | at the window's power: VSS 1.598% (11.2 mV at `u_slice3`), VDD 1.384% (9.69 mV at `u_slice2`) with the bumps as sources; 150.91 mW (top run 16, before commit 7268433: 147.83 mW; release 1.0: VSS 1.34%, VDD 1.16%, 126.89 mW, whole-run means) (sign-off `ir`, `power`) | top run 21, fa0de09 |
+| flat timing across the hierarchy | slack >= 0 | func SS setup +8.8 ps, hold +20.9 ps; func FF hold +8.2 ps; shift SS setup +972.1 ps, hold +21.6 ps; shift FF hold +8.2 ps (`make check-flat`) | top run 21, fa0de09 |
 | clock-pin slew, slice | at most 60 ps at TT | passes sign-off `clocks` | slice run 11 |
 | DRC and LVS, slice | no class beyond a stock block's | `drc` and `lvs` pass | slice run 11 |
-| clock balance across the levels | slices' flops with the top's | each slice's mean flop arrival within 53.4 ps of the top's at SS (`u_slice3`) and 28.5 ps at FF (limit 62.5 ps; top run 11: 26.5 ps and 12.7 ps); lite flops 0.649 ns against the mean of all registers, 0.578 ns, at SS (`make check-targets`) | top run 15 |
+| clock balance across the levels | slices' flops with the top's | **missed**: at SS `u_slice3`'s mean flop arrival stands 63.6 ps and `u_slice7`'s 63.3 ps from the top's (limit 62.5 ps; the other six and every slice at FF pass, FF at most 35.9 ps); `make check-targets` fails (top run 15: 53.4 ps and 28.5 ps) | top run 21 |
 | hit throughput (peak workload) | 1000 hit edges per 1000 cycles | 1000 | bench `test=workload` |
 | hit path to accumulation | at most 11 cycles | 9 cycles by construction, first result beat 12 edges after a lone hit (asserted) | bench |
 | merge-or-allocate | one cycle, covering the previous cycle's allocation | one cycle at M, exactly one read per source asserted | bench `test=protocol`, `test=deep` |
@@ -99,7 +99,7 @@ on the fakeram macros' typical-only Liberty and are estimates.
 | mutants (tile, all and control) | 85% and 70% | 29 of 30, 20 of 20 (96.7% and 100%) with the twelve bench runs | `signoff run --only ...mutants` at 104b36e (release 1.0: 29 of 30, 19 of 20) |
 | mutants (slice) | 85% and 70% | 29 of 30, 20 of 20 with the tile bench and the slice bench; 26 of 30 (86.7%) and 20 of 20 by the tile bench alone, which is what a release judges | `signoff run --only ...mutants` at 104b36e; slice run 14's whole run |
 | line and branch coverage | 90% | slice 100% and 100%; tile 99.5% of lines (837 of 841) and of branches (370 of 372): the lite slave's return to idle from an address state, reached only by a master that withdraws its valid against AXI4 (NAE tile specification, RTL freeze) | `signoff run --only ...coverage` at 104b36e |
-| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (16 of 1,299 and 4 of 2,192 flops) shift and capture on the final netlist, in the order of the chain view; the 384 start-dependent captured bits all on the masked-flop list (`make check-scan-tile`) | slice run 12, top run 15 |
+| scan shift through every chain | all chains | slice: two chains of 1,299 flops pass (`make check-scan-slice`); top: all 20 chains (29,556 flops with the slices') shift and capture on the final netlist, in the order of the chain view; the 384 start-dependent captured bits all on the masked-flop list (`make check-scan-tile`) | slice run 14, top run 21 |
 | four-state reset simulation | no control output unknown after reset | 11 tile outputs and the slice's outputs known after the minimum resets | `make check-reset-x`, CI |
 | slice power at the peak workload | | 16.19 mW over the all-hit window at the new data (internal 5.42, switching 4.54, leakage 0.02 mW, clock 1.85 mW of them, macros 6.60 mW); the earlier data gave 15.93 mW (13.49 mW over the whole run). The macros' figure is the SRAMs' own 6.2 mW as specified and the switching on the nets their read data drives, which the report books to the macros (NAE tile design review, L3) | slice run 14 |
 
@@ -120,32 +120,40 @@ open, top run 15 and slice run 12), the project's own checks on that layout
 (flat timing, scan shift, IR per instance, utilization, SLVT share, clock
 balance across the levels), each seen to fail on its fault case, and the
 hand-off set with its manifest (`runs/handoff_manifest.txt`), whose two
-checks are seen to fail on bad inputs (`make handoff-fault`, in CI).
-`signoff/pending` is empty.
+checks are seen to fail on bad inputs (`make handoff-fault`, in CI). For
+the current RTL: the slice's release run (slice run 14) and the top's whole
+sign-off run (top run 21), both `SIGNOFF PASS`. `signoff/pending` is empty.
 
 Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
 
-- No layout of the top with the current RTL is signed off. Top run 17
-  reached its detailed route with two violations at the clock pin
-  (`runs/nae_tile/run17.rst`). Top run 18 rebuilt from the floorplan with
-  the pin placement mended, routed with 0 violations and went through the
-  ECO round (slow-corner rules of commit 068ddbe), final stage and GDS
-  (`runs/nae_tile/run18.rst`). Its whole sign-off run passes slack, clocks,
-  DRC, LVS and the rest that it reported, and fails `electrical`: at SS
-  `eco_slew_7/A` 422.7 ps, `u_serializer/g_column[2].u_collect/_532_/Y`
-  354.3 ps and three more of the round's slew buffers' inputs over 320 ps,
-  all in the serializer's region, where the route detours (nets of a few um
-  of span with 25 fF of wire). The congestion map and the buffers' placement
-  there have not been drawn. The four buffers stand about 40 um from weak
-  AO22x1 and AO221x2 drivers; commit f46901d upsizes such a driver or puts
-  the buffer a third of the way from it, and commit 778e14b keeps a split
-  clock pin's arrival. Both ran only in the round's slow-corner session on
-  top run 18's route, not through a reroute or sign-off. The project's checks, the top's IR per instance at the
-  new data (`make check-ir`), views, hand-off SDC and hand-off are still to
-  run on a signed-off layout. The slice's release run passes at the new data
-  (slice run 14; run again at 5f66551, `SIGNOFF PASS`, 29 checks).
+- Top run 21, the top with the current RTL, passes its whole sign-off run
+  (`SIGNOFF PASS`, 29 checks, `runs/nae_tile/run21.rst`), but its release
+  run (`signoff run --release`) was not run, and the layout is not a clean
+  run: it is top run 18's route with the ECO round run again at commits
+  a70a9c3 and dc15345 (top runs 19 and 20) and the clock gate stage of
+  commit fa0de09 on top of it. Its margins are thin: setup +8.8 ps at SS,
+  port registers 4.3 ps inside the 62.5 ps window at SS and 5.1 ps at FF,
+  clock-pin slew 0.5 ps under 60 ps at TT, hold +9.6 ps at FF. The project's
+  checks on it (`make -k check-flat check-ir-record check-targets check-scan
+  check-reset-x`): flat timing, IR per instance, SLVT share, scan shift and
+  the four-state reset simulation pass; `check-targets` fails on the clock
+  balance across the levels (`u_slice3` 63.6 ps and `u_slice7` 63.3 ps from
+  the top's mean at SS, limit 62.5 ps; top run 15: 53.4 ps), whose cause has
+  not been analysed. The hand-off views and SDC copies were
+  written (`make tile-handoff`); their checks (`make views-check-tile`,
+  `make handoff-sdc-check`), `make handoff`, the interface table and the
+  output slew table were not run on it.
+- The ECO round's slow session reads clock arrivals as late arrivals alone,
+  without on-chip variation, and a split clock net on placement estimates:
+  it took the output gate's result registers for 4.1 ps late where
+  sign-off, at the midpoint of early and late latency under on-chip
+  variation on the routed extraction, read 72.0 ps (top run 20). The clock
+  gate stage measures as sign-off does, but can move a gate's registers
+  earlier only by its cell's flavour; the output gate now stands in SLVT
+  with none faster left.
 - The ECO round's estimate of the nets that its slow-corner edits change
-  (commit 9387050) ran on the top in top run 18 (59 nets); whether its fast
+  (commit 9387050) ran on the top in top runs 18 to 20 (63 nets in top run
+  20, the round of top run 21); whether its fast
   view matches sign-off's hold there was not measured (`make eco-gap` not
   run). The hold buffers' own short nets are still timed without
   parasitics in the round's fast-corner session.
@@ -186,12 +194,9 @@ Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
   did not see the later capture clock. The round's FF session now reads
   those nets with placement estimates (commit 9387050).
 - `runs/signoff.csv` holds the slice's figures of slice run 14 (whole run
-  with `--record`, the new data), the
-  tile's power over the window from top run 16 (147.83 mW, renewed the same
-  way) and top run 14's other figures, which the release run of top run 15
-  matched within the record check's 2% (a release cannot record). The lock
-  check is not applicable in a clone outside the project's own folder;
-  `signoff lock` passes in the project.
+  with `--record`, the new data) and the top's of top run 21 (whole run
+  with `--record`). The lock check is not applicable in a clone outside the
+  project's own folder; `signoff lock` passes in the project.
 - Instances: 295,633 as placed against the requirements' about 209,000
   (1.41 times): the top synthesizes to 32,398 cells against the 17,000 first
   planned (NAE tile specification, Top size), and hold buffers (34,091 in
@@ -259,7 +264,7 @@ the Debian and PyPI packages.
 | `make sim` | every bench run in Verilator, outside the sign-off command |
 | `make model` | both Murphi models (about three minutes, outside CI) |
 | `make slice-placed`, `make tile-placed` | a level through detailed placement; each stage's database is saved in `build/LEVEL/` and is redone only when the content of its inputs changes |
-| `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, a hold stage at FF alone after global route, `make tile-hold`, and one ECO round on the extracted route, `make tile-eco`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make slice-gds slice-handoff`, `make tile-gds tile-handoff` | a level through routing (at the top, a hold stage at FF alone after global route, `make tile-hold`, and one ECO round on the extracted route, `make tile-eco`, then a clock gate whose port registers stand over 50 ps after the mean at SS takes a faster threshold flavour of its cell, `make tile-clock-vt`), fill, extraction and GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make tile-eco-report` | the top after the ECO round timed in one mode and corner a session on its own extraction: a quick look ahead of the sign-off run, not a sign-off |
 | `make handoff HANDOFF_RUN=...` | collects both levels' hand-off set (databases, GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, scan order views, masked flops) under `build/handoff/`, times the standalone SDC from the set alone against sign-off (`make handoff-sdc-check`), and writes its manifest (size, SHA-256, commit, run, the verdicts of the reports in `HANDOFF_REPORTS`); release 1.0's is `runs/handoff_manifest.txt` |
 | `make slice-sdc`, `make tile-sdc` | each level's SDC resolved on its final database and SPEF, one file a mode and corner, with no `source` line (NAE tile integration notes, Constraints) |
