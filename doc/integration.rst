@@ -1077,10 +1077,11 @@ Open items
 
 - The clean run misses its 6-hour target: one pass with release 1.0's
   scripts takes about 7.7 hours on 15 cores (``runs/new_user.rst``).
-- The tree stage clocks the slices' registers before the top's own: at SS
-  the mean over all registers lies 26.7 ps before the top's, and
-  ``u_slice3``'s mean 53.4 ps before it (62.5 ps allowed by ``make
-  check-targets``). Port budgets count from the top's mean, as sign-off
+- The tree stage clocks the slices' registers before the top's own. On the
+  top's last layout (top run 21) ``u_slice3``'s mean flop arrival stands
+  63.6 ps and ``u_slice7``'s 63.3 ps from the top's mean at SS, over the
+  62.5 ps that ``make check-targets`` allows, so the check fails and the
+  current RTL is not signed off (release 1.0, top run 15: 53.4 ps). Port budgets count from the top's mean, as sign-off
   reads them; the ECO round holds the input paths to the flat mean as well
   (NAE tile design review, L8), and a gated branch that the tree leaves
   early is delayed there too (L7). The tree stage balances neither.

@@ -37,7 +37,10 @@ with a bench or model test that fails before the change and passes after
 it. Release 1.0's layouts are therefore of the RTL before those fixes, and
 its power and IR figures of the earlier data and of the whole run's mean.
 
-The current RTL is signed off at both levels in whole sign-off runs. The
+The current RTL is not signed off: the top's last layout (top run 21)
+passes its whole sign-off run, but one of the project's own checks, the
+clock balance across the levels (`make check-targets`), misses on it by
+1.1 ps, and it stands in `signoff/pending` with its figure. The
 slice's RTL did not change: slice run 14 rebuilt its layout on a new machine
 with slice run 13's figures, and its release run passes at the new data and
 with the new bench runs (`SIGNOFF PASS`, 29 checks, nothing open; window
@@ -122,7 +125,9 @@ balance across the levels), each seen to fail on its fault case, and the
 hand-off set with its manifest (`runs/handoff_manifest.txt`), whose two
 checks are seen to fail on bad inputs (`make handoff-fault`, in CI). For
 the current RTL: the slice's release run (slice run 14) and the top's whole
-sign-off run (top run 21), both `SIGNOFF PASS`. `signoff/pending` is empty.
+sign-off run (top run 21), both `SIGNOFF PASS`. `signoff/pending` lists the
+clock balance across the levels at SS (`u_slice3` 63.6 ps and `u_slice7`
+63.3 ps, limit 62.5 ps, top run 21), so the current RTL is not signed off.
 
 Open, and weaknesses that stay listed (records in `runs/nae_tile/`):
 
