@@ -52,10 +52,22 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # the slices get an H-tree of their own, since the builder's register tree has no early point near
 # their pins: a trunk from the clock port through the channel east of slice 5 to the middle of the
 # spine, a branch to each half, and from each half's centre a leaf buffer in the spine beside each
-# of its four slice pins. The slices' own trees take about 270 ps at SS to their flops, so their
-# pins must be clocked that much before the mean of the top's flops; repeaters at the trunk's root
-# add what the tree lacks.
-set slice_latency 270.0
+# of its four slice pins. The slice pins must be clocked as long before the mean of the top's flops
+# as the slice's own tree takes to its flops; repeaters at the trunk's root add what the tree
+# lacks. The slice's own figure is measured on its hand-off views by flow/nae_tile/slice_clock.tcl
+# (slice_clock_SS.txt): this session has both corners loaded, so it reads late arrivals at SS, and
+# it takes the slice's mean late arrival to match. Until commit 7268433's top it was a fixed 270 ps,
+# against the 205.1 ps midpoint (221.9 ps late) that slice run 14's views give, so the tree
+# clocked the slices about 55 to 65 ps before the top's flops, as the clock balance across the
+# levels read flat (top run 21: 63.6 ps at SS, of the 62.5 ps allowed).
+set slice_file [open $build/slice_clock_SS.txt]
+set slice_line [gets $slice_file]
+close $slice_file
+if {![regexp {^registers (\d+) mean_ps ([-0-9.]+) late_mean_ps ([-0-9.]+)$} $slice_line -> slice_registers slice_mid slice_latency]} {
+  error "CTS: cannot read $build/slice_clock_SS.txt: $slice_line"
+}
+puts [format "slice's own clock to its %d registers at SS: mean %.1f ps late, %.1f ps at the midpoint" \
+  $slice_registers $slice_latency $slice_mid]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set slice_buffers {}
 proc clock_buffer {name x y input} {

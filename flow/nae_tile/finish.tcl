@@ -2,7 +2,7 @@ source flow/nae_tile/setup.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/cuts.tcl
 
-read_db $build/11_clock_vt.odb
+read_db $build/11_levels.odb
 
 # instances named as a net
 # flow/nae_tile/rename.tcl renames those of the stages before the ECO; the ECO's own scan-link

@@ -48,7 +48,7 @@ proc flat_offsets {corner} {
   set file [open $::env(BUILD)/slice_clock_$corner.txt]
   set line [string trim [read $file]]
   close $file
-  if {![regexp {^registers (\d+) mean_ps ([-0-9.]+)$} $line -> slice_registers slice_mean]} {
+  if {![regexp {^registers (\d+) mean_ps ([-0-9.]+) late_mean_ps [-0-9.]+$} $line -> slice_registers slice_mean]} {
     error "ECO: unparsed slice_clock_$corner.txt: $line"
   }
   # the top's registers

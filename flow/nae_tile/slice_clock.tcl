@@ -2,9 +2,11 @@
 # (SLICE_CLOCK_CORNER: SS, TT or FF), from the slice's hand-off netlist, extraction and constraints
 # ($TILE_SLICE_VIEWS). Run in sta; it writes $BUILD/slice_clock_CORNER.txt, one line:
 #
-#   registers COUNT mean_ps MEAN
+#   registers COUNT mean_ps MEAN late_mean_ps LATE
 #
-# Each register counts with the midpoint of its early and late arrival at its active edge, and the
+# Each register counts with the midpoint of its early and late arrival at its active edge (MEAN), and
+# LATE is the mean of the late arrivals alone, for the clock tree stage, whose session has both
+# corners loaded and so reads late arrivals at SS only. The
 # SRAMs' clock pins are left out, as the project's flat timing check (scripts/flat_timing.tcl)
 # counts them. The slice's clock port is driven ideally here, while in the tile it takes the top
 # tree's slew, so the figure is an estimate. The ECO round (flow/nae_tile/flat_reference.tcl) adds it
@@ -50,6 +52,7 @@ foreach clock [all_clocks] {
 read_spef $views/nae_slice.spef
 
 set values {}
+set lates {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
@@ -77,13 +80,15 @@ foreach pin [all_registers -clock_pins] {
   # arrivals in the session's unit (ps), the clock's edge in seconds
   set edge_time [sta::time_sta_ui [[lindex $clocks 0] time $edge]]
   lappend values [expr {($early + $late) / 2.0 - $edge_time}]
+  lappend lates [expr {$late - $edge_time}]
 }
 if {$unclocked > 0 || [llength $values] == 0} {
   error "slice clock: $unclocked register clock pins see no clock edge, [llength $values] do"
 }
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 set file [open $out w]
-puts $file [format "registers %d mean_ps %.2f" [llength $values] $mean]
+set late_mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+puts $file [format "registers %d mean_ps %.2f late_mean_ps %.2f" [llength $values] $mean $late_mean]
 close $file
-puts [format "slice clock at %s: %d registers, mean %.2f ps, from %.2f to %.2f ps" $corner [llength $values] $mean \
-  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+puts [format "slice clock at %s: %d registers, mean %.2f ps, from %.2f to %.2f ps; late arrivals' mean %.2f ps" \
+  $corner [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $late_mean]

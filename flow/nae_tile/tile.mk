@@ -32,7 +32,7 @@ $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)/8_lite.odb 
   $(TILE)/9_hold.odb: override private NUM_CORES = 7
 $(TILE)/10_route.odb $(TILE)/11_eco.odb: override private NUM_CORES = 14
 $(TILE)/final.odb $(TILE)/final.gds: override private NUM_CORES = 10
-$(TILE)/11_clock_vt.odb: override private NUM_CORES = 8
+$(TILE)/11_clock_vt.odb $(TILE)/11_levels.odb: override private NUM_CORES = 8
 
 tile-synth: $(TILE)/1_synth.v
 $(TILE)/1_synth.v: $(TILE_SLICE_VIEWS)/nae_slice.lef FORCE
@@ -103,10 +103,14 @@ TILE_BACK = $(TILE)/7_cts.odb $(TILE)/8_post_cts.odb $(TILE)/8_shift.odb $(TILE)
 $(TILE_BACK): export DONT_USE := $(DONT_USE)
 
 .PHONY: tile-congestion tile-cts tile-post-cts tile-shift-hold tile-lite-hold tile-grt tile-hold tile-route tile-eco tile-eco-report \
-  tile-clock-vt tile-final tile-gds tile-handoff
+  tile-clock-vt tile-slice-balance tile-final tile-gds tile-handoff
 tile-cts: $(TILE)/7_cts.odb
 $(TILE)/7_cts.odb: $(TILE)/6_placed.odb FORCE
-	$(call hashed,$@,$< flow/nae_tile/cts.tcl $(TILE_SETUP) $(TILE_SDC) $(TILE_SLICE_FILES),\
+	$(call hashed,$@,$< flow/nae_tile/cts.tcl flow/nae_tile/slice_clock.tcl $(TILE_SETUP) $(TILE_SDC) $(TILE_SLICE_FILES) \
+	    $(TILE_SLICE_CLOCK_FILES),\
+	  SLICE_CLOCK_CORNER=SS BUILD=$(TILE) $(STA) -no_splash -exit flow/nae_tile/slice_clock.tcl \
+	    > $(TILE)/logs/7_slice_clock_SS.log 2>&1 && test -s $(TILE)/slice_clock_SS.txt \
+	    || { tail -n 20 $(TILE)/logs/7_slice_clock_SS.log; exit 1; } && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/cts.tcl,7_cts))
 
 tile-post-cts: $(TILE)/8_post_cts.odb
@@ -205,9 +209,46 @@ $(TILE)/11_clock_vt.odb: $(TILE)/11_eco.odb FORCE
 	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) CLOCK_VT_TARGET=$(TILE_CLOCK_VT_TARGET) && \
 	  $(call openroad_stage,$(TILE),flow/nae_tile/clock_vt.tcl,11_clock_vt))
 
+# the slices' clock pins held to the top's registers after every stage that moves a clock arrival
+# (flow/nae_tile/slice_balance.tcl): the buffers ahead of a slice pin take another flavour of the
+# same footprint until each slice stands within the target at SS; then a session at each other
+# corner and mode checks the limit, setup and hold. Masters change, no wire does, so the clock gate
+# stage's extraction serves. The slice's own clock arrival comes from the ECO round
+# (slice_clock_CORNER.txt).
+TILE_SLICE_BALANCE_TARGET = 40
+TILE_SLICE_BALANCE_LIMIT = 62.5
+TILE_SLICE_BALANCE_CHECKS = FF:func FF:shift TT:func SS:shift
+tile-slice-balance: $(TILE)/11_levels.odb
+$(TILE)/11_levels.odb: $(TILE)/11_clock_vt.odb FORCE
+	$(call hashed,$@,$< $(TILE)/clock_vt.spef $(foreach corner,SS TT FF,$(TILE)/slice_clock_$(corner).txt) \
+	    flow/nae_tile/slice_balance.tcl flow/scripts/checks.tcl $(TILE_SDC) $(TILE_SLICE_FILES),\
+	  export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) SLICE_BALANCE_TARGET=$(TILE_SLICE_BALANCE_TARGET) \
+	    SLICE_BALANCE_LIMIT=$(TILE_SLICE_BALANCE_LIMIT) && \
+	  export SLICE_BALANCE_STEP=trim SLICE_BALANCE_CORNER=SS SLICE_BALANCE_MODE=func && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/slice_balance.tcl,11_levels) && \
+	  for run in $(TILE_SLICE_BALANCE_CHECKS); do \
+	    export SLICE_BALANCE_STEP=check SLICE_BALANCE_CORNER=$${run%:*} SLICE_BALANCE_MODE=$${run#*:} && \
+	    $(call openroad_stage,$(TILE),flow/nae_tile/slice_balance.tcl,11_levels_$${run%:*}_$${run#*:}) || exit 1; \
+	  done)
+
+# the same figures on the database of any stage, without swaps, for a look at where the balance
+# moves: make tile-levels-look LOOK_DB=build/nae_tile/7_cts.odb LOOK_CORNER=SS [LOOK_SPEF=FILE]
+# (placement estimates without LOOK_SPEF); the log is logs/levels_look_STAGE_CORNER.log
+.PHONY: tile-levels-look
+LOOK_CORNER ?= SS
+LOOK_SPEF ?=
+tile-levels-look:
+	SLICE_CLOCK_CORNER=$(LOOK_CORNER) BUILD=$(TILE) TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) $(STA) -no_splash -exit \
+	  flow/nae_tile/slice_clock.tcl > $(TILE)/logs/slice_clock_look_$(LOOK_CORNER).log 2>&1
+	-export TILE_SLICE_VIEWS=$(TILE_SLICE_VIEWS) SLICE_BALANCE_TARGET=$(TILE_SLICE_BALANCE_TARGET) \
+	    SLICE_BALANCE_LIMIT=$(TILE_SLICE_BALANCE_LIMIT) SLICE_BALANCE_STEP=check SLICE_BALANCE_CORNER=$(LOOK_CORNER) \
+	    SLICE_BALANCE_MODE=func SLICE_BALANCE_DB=$(LOOK_DB) SLICE_BALANCE_SPEF=$(LOOK_SPEF) && \
+	  $(call openroad_stage,$(TILE),flow/nae_tile/slice_balance.tcl,levels_look_$(basename $(notdir $(LOOK_DB)))_$(LOOK_CORNER))
+	grep "^SLICE_BALANCE" $(TILE)/logs/levels_look_$(basename $(notdir $(LOOK_DB)))_$(LOOK_CORNER).log
+
 # fill, final database, DEF and SPEF
 tile-final: $(TILE)/final.odb
-$(TILE)/final.odb: $(TILE)/11_clock_vt.odb FORCE
+$(TILE)/final.odb: $(TILE)/11_levels.odb FORCE
 	$(call hashed,$@,$< flow/nae_tile/finish.tcl flow/scripts/cuts.tcl $(TILE_SETUP) $(TILE_SDC) $(TILE_SLICE_FILES),\
 	  $(call openroad_stage,$(TILE),flow/nae_tile/finish.tcl,11_final))
 

@@ -11,59 +11,31 @@ partition `nae_slice`, placed eight times, and the top `nae_tile`.
 
 ![top layout](runs/nae_tile/routed.png)
 
-Release 1.0 (commit 505d464) is signed off at both levels from a clean
-checkout. The clean run is one `make signoff` in a fresh clone on a new
-machine, which built both levels from RTL through `make` alone (slice run
-12; top runs 13 to 15, in the same clone and build folder, each redoing the
-ECO round and what follows after a fix at its cause). Its last pass, top
-run 15 (`make signoff NUM_CORES=14 RELEASE=1` at commit fbfa04d, the
-layout above), gives **`SIGNOFF PASS` in the release runs of both levels**
-(`signoff run --release`: the slice 28 checks, the top 29, nothing open),
-and the project's own checks pass on the same layout (`make check-all
-check-scan check-reset-x`). Between fbfa04d and 505d464 only the hand-off
-manifest's script and its fault test (commits bc7c244 and 956c14a) and the
-records changed. Its hand-off manifest, written at 956c14a, is
-`runs/handoff_manifest.txt` (`runs/nae_tile/run15.rst`,
-`runs/nae_slice/signoff.rst`).
+The current RTL (commit 7268433, with the peak workload's data of commit
+c126bfe) is **not signed off**:
 
-Four faults were found after release 1.0 and mended (NAE tile design
-review, F1 to F4): a destination that opened before a flush but waited
-behind replays could be computed with the new table, a core reset alone
-could split an AXI4-Lite handshake and leave the master without a response,
-three outputs documented as constant were register bits, and the peak
-workload's data inverted fully on only half of the window's transitions.
-The RTL changed at commit 7268433 and the workload's data at c126bfe, each
-with a bench or model test that fails before the change and passes after
-it. Release 1.0's layouts are therefore of the RTL before those fixes, and
-its power and IR figures of the earlier data and of the whole run's mean.
+- Slice: slice run 14 (layout of commit a1a8c55) gives `SIGNOFF PASS` in its
+  release run (`signoff run --release`, 29 checks, nothing open).
+- Top: the last finished layout is top run 21 (the layout above, of commit
+  fa0de09, on slice run 14). Its whole sign-off run gives `SIGNOFF PASS`, 29
+  checks (`runs/nae_tile/run21.rst`), and the project's own checks pass on
+  it except the clock balance across the levels (`make check-targets`:
+  `u_slice3` 63.6 ps and `u_slice7` 63.3 ps from the top's mean at SS, limit
+  62.5 ps), which stands in `signoff/pending`. Its release run, the hand-off
+  checks, `make handoff` and `make tile-size` were not run on it.
+- The flow now holds the slices' clock to the top's registers after the last
+  stage that moves a clock arrival (`make tile-slice-balance`). No finished
+  layout includes that stage yet; see Status.
 
-The current RTL is not signed off: the top's last layout (top run 21)
-passes its whole sign-off run, but one of the project's own checks, the
-clock balance across the levels (`make check-targets`), misses on it by
-1.1 ps, and it stands in `signoff/pending` with its figure. The
-slice's RTL did not change: slice run 14 rebuilt its layout on a new machine
-with slice run 13's figures, and its release run passes at the new data and
-with the new bench runs (`SIGNOFF PASS`, 29 checks, nothing open; window
-power 16.19 mW against 15.93 mW before). The top was rebuilt from synthesis
-(top run 17, `runs/nae_tile/run17.rst`) and again from the floorplan with
-room kept beside the clock pin (top run 18, commit b2ed2ee), which routed
-with 0 violations. Its ECO round then took three more passes on that route,
-each after a fix at the cause of the last sign-off miss: slew at five pins
-behind weak drivers (top run 18, `electrical`; commit f46901d), the result
-registers' clock 118 ps after the mean with a delay chain (top run 19,
-`clocks`; commit dc15345) and 72 ps after it without (top run 20, `clocks`).
-A stage after the round (commit fa0de09, `make tile-clock-vt`) now gives a
-clock gate whose port registers stand late the next faster threshold flavour
-of its cell. **Top run 21 (the layout above) gives `SIGNOFF PASS`, 29
-checks, in its whole sign-off run** (`signoff run --record` at fa0de09):
-setup +8.8 ps at SS, hold +9.6 ps at FF, port registers within 58.2 ps of
-the mean (limit 62.5 ps), worst slew 311.2 ps (limit 320 ps), 150.91 mW over
-the all-hit window and IR drop 1.598% (`runs/nae_tile/run21.rst`). The top's
-release run (`--release`) has not been run on this layout; the project's
-own checks ran as recorded under Status. The hand-off has standalone SDC
-files and timing views of both modes that an integrator's tools can read,
-each with a check of its own (NAE tile integration notes, Timing views and
-Constraints). What is still open is listed under Status.
+Release 1.0 (commit 505d464, the RTL before commit 7268433) is the last
+release signed off at both levels: one `make signoff NUM_CORES=14
+RELEASE=1` in a fresh clone (top run 15, slice run 12) gave `SIGNOFF PASS` in
+the release runs of both levels and the project's own checks passed on the
+same layout. Its hand-off manifest is `runs/handoff_manifest.txt`
+(`runs/nae_tile/run15.rst`, `runs/nae_slice/signoff.rst`). The hand-off has
+standalone SDC files and timing views of both modes that an integrator's
+tools can read, each with a check of its own (NAE tile integration notes,
+Timing views and Constraints).
 
 ## Targets and measured results
 
