@@ -194,6 +194,16 @@ proc driver_path {index} {
   return $path
 }
 
+# a master swap, with the placement estimates of the cell's nets made again where there is no
+# extraction (the swap drops them)
+proc swap {name master} {
+  global spef
+  replace_cell [sta::find_instance $name] $master
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+  }
+}
+
 proc flavour {master direction} {
   set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
   foreach suffix $order {
@@ -235,10 +245,12 @@ if {$step eq "trim"} {
         continue
       }
       set name [string map {\\ {}} [$buffer getName]]
-      set sta_inst [sta::find_instance $name]
-      replace_cell $sta_inst $next
+      if {[sta::find_instance $name] eq "NULL"} {
+        error "SLICE_BALANCE: $name not found by the timer"
+      }
+      swap $name $next
       set trial [offsets $mean]
-      replace_cell $sta_inst $master
+      swap $name $master
       if {[worst $trial] < $best_worst - 0.05} {
         set best [list $buffer $name $master $next]
         set best_worst [worst $trial]
@@ -249,7 +261,7 @@ if {$step eq "trim"} {
       break
     }
     lassign $best buffer name master next
-    replace_cell [sta::find_instance $name] $next
+    swap $name $next
     incr swaps
     set stood [lindex $values $at]
     set mean [top_mean]
