@@ -26,8 +26,11 @@ set and the SHA-256 of each file are in the release's manifest
 (``runs/handoff_manifest.txt``). Release 1.0.1 takes power and IR over the
 peak workload's all-hit window, and adds timing views and standalone
 constraints that an integrator's tools can read (Timing views,
-Constraints). Its slice is slice run 13, slice run 12's layout rebuilt bit
-for bit; its top has not yet been signed off.
+Constraints). Its slice is slice run 14, slice run 13's layout rebuilt bit
+for bit for the current RTL (release run ``SIGNOFF PASS``). Its top is not
+signed off: the last finished layout, top run 21, passes its whole sign-off
+run, but the clock balance across the levels misses on it (Open items), and
+its release run and hand-off checks were not run.
 
 Ports by edge
 -------------
@@ -1077,22 +1080,25 @@ Open items
 
 - The clean run misses its 6-hour target: one pass with release 1.0's
   scripts takes about 7.7 hours on 15 cores (``runs/new_user.rst``).
-- The tree stage clocks the slices' registers before the top's own. On the
-  top's last layout (top run 21) ``u_slice3``'s mean flop arrival stands
-  63.6 ps and ``u_slice7``'s 63.3 ps from the top's mean at SS, over the
-  62.5 ps that ``make check-targets`` allows, so the check fails and the
-  current RTL is not signed off (release 1.0, top run 15: 53.4 ps). Port budgets count from the top's mean, as sign-off
-  reads them; the ECO round holds the input paths to the flat mean as well
-  (NAE tile design review, L8), and a gated branch that the tree leaves
-  early is delayed there too (L7). The tree stage balances neither.
-- Hold at FF is +5.9 ps, under top run 11's +10.2 ps. The ECO round's FF
-  session read +12.1 ps with its new nets unextracted. Hold margins of this
-  size move with the top's detailed route, which differs from one machine
-  to another at the same thread count: a clean-checkout run of 505d464 on
-  another machine read +3.7 ps at FF in sign-off and +2.7 ps read flat at
-  SS (NAE tile design review, H4). ``make eco-gap`` measures where the
-  round's view and the final extraction part; it has not yet run on a top
-  layout.
+- Clock balance across the levels: on top run 21 ``u_slice3``'s mean
+  register arrival stands 63.6 ps and ``u_slice7``'s 63.3 ps before the
+  top's mean at SS, over the 62.5 ps that ``make check-targets`` allows (release
+  1.0, top run 15: 53.4 ps). The tree stage had balanced the slice pins
+  against a fixed 270 ps for the slice's own tree, where the slice's views
+  give 205.1 ps at the midpoint of early and late arrival (221.9 ps late).
+  The tree stage now takes the measured figure, and a stage after the ECO
+  round holds each slice within 40 ps at SS by the flavour of the buffers
+  ahead of its pin; no finished layout has both yet. Port budgets count from
+  the top's mean, as sign-off reads them; the ECO round holds the input
+  paths to the flat mean as well (NAE tile design review, L8), and a gated
+  branch that the tree leaves early is delayed there too (L7).
+- Hold at FF is +9.6 ps in top run 21's sign-off (release 1.0: +5.9 ps).
+  Hold margins of this size move with the top's detailed route, which
+  differs from one machine to another at the same thread count: a
+  clean-checkout run of 505d464 on another machine read +3.7 ps at FF in
+  sign-off and +2.7 ps read flat at SS (NAE tile design review, H4).
+  ``make eco-gap`` measures where the ECO round's view and the final
+  extraction part; it has not run on a layout of the current RTL.
 - Release 1.0's top Liberty views carry no arc for the 106 AXI4-Lite ports,
   ``lite_rst_n``, ``scan_en``, ``scan_mode`` or the seven constant
   ``m_axi_araddr`` bits (top run 15), and no view models the ``shift`` mode.
@@ -1117,15 +1123,18 @@ Open items
   tile design review, L3).
 - Release 1.0's power and IR figures are means over the whole workload run,
   reset and tag initialization included. Both sign-off configurations now
-  take the all-hit window; the slice's figures are renewed (slice run 13),
-  the top's and each instance's are not yet.
+  take the all-hit window; the figures under Power and IR drop are of that
+  window (slice run 14, top run 21).
 - The top's own repeaters (scan enable tree, register and lite clock roots)
   and the ECO round's buffers are named as the nets they drive. The ECO round
   and the final stage rename them, but the stages that create them do not
   yet name them apart.
 - Synthesis gives the top 32,398 cells of its own against the requirements'
   estimate of 17,000, within the locked ceiling of 34,000, and the tile
-  holds 295,633 instances as placed against about 209,000.
+  held 295,633 instances as placed against about 209,000 in release 1.0
+  (``make tile-size``, top run 15). Top run 21 places 70,216 cells of the
+  top's own against 63,087, about 302,800 instances in the tile; ``make
+  tile-size`` was not run on it.
 - Surviving mutants, none of which changes what the ports show: the reset of
   the slice's ``s2_valid`` (cleared by the pipeline within two cycles of
   reset, against the minimum of 8), the lite slave's hold of write data
