@@ -553,8 +553,10 @@ and no target or margin of the specification is relaxed.
 Faults found after top run 16
 -----------------------------
 
-Four faults of the top and its workload, each with the failing case that
-showed it. The RTL changes of F1 to F3 start top run 17 from synthesis.
+Faults of the top, its workload and its flow, each with the failing case
+that showed it. The RTL changes of F1 to F3 start top run 17 from
+synthesis; F5 changes the flow alone and starts top run 22 from the clock
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -611,3 +613,21 @@ showed it. The RTL changes of F1 to F3 start top run 17 from synthesis.
        16.19 mW (slice run 14).
      - ``test_workload_window_inverts_every_cycle`` in the reference model's
        tests
+   * - F5
+     - The tree stage balanced the slice pins against the top's flops with
+       a fixed 270 ps for the slice's own tree, where the slice's hand-off
+       views give a mean late arrival of 221.9 ps (205.1 ps at the midpoint
+       of early and late arrival, which the clock balance across the levels
+       reads). Failing case: top run 21, whose ``make check-targets`` read
+       ``u_slice3`` 63.6 ps and ``u_slice7`` 63.3 ps before the top's mean
+       at SS, against 62.5 ps. On one placement the stage with the fixed
+       figure left the slices 36.2 to 59.4 ps before the top's mean, with
+       the measured figure +8.5 to -14.6 ps (estimates).
+     - medium
+     - The tree stage reads the slice's own mean late arrival from its
+       hand-off views (commit 3197c03), and a stage after the clock gate
+       stage holds each slice within 40 ps at SS by the flavour of the
+       buffers ahead of its pin and checks the limit at FF and TT
+       (``make tile-slice-balance``, commits 3197c03 and b55bd21).
+     - ``make check-targets`` on top run 21; ``make tile-levels-look`` in
+       top run 22
