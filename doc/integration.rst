@@ -581,8 +581,10 @@ Clocks
 
 ``clk`` is the core clock (1.25 ns) and enters on the south edge at the
 centre. The register tree drives the top's flops and clock gates. An H-tree of
-BUFx12 drives the eight slice clock pins about 270 ps ahead of the top's
-flops, because each slice's own tree takes about that long at SS. The test
+BUFx12 drives the eight slice clock pins ahead of the top's flops by as much
+as each slice's own tree takes at SS (205.1 ps at the midpoint of early and
+late arrival on slice run 14's views); in release 1.0 the tree stage took a
+fixed 270 ps for it (NAE tile design review, F5). The test
 enable of every clock gate is ``scan_en``. Clock-pin slew is 46.3 ps at TT
 (60 ps allowed) in top run 15.
 

@@ -863,8 +863,9 @@ the multipliers and accumulators between the macros and the pin edge, and the
 drain multiplexer at the pins.
 
 ``clk`` enters on the south edge at the centre. Each slice has its own tree,
-which takes about 270 ps at SS from its ``clk`` pin to its flops. The top
-builds two trees from the port:
+which takes about 205 ps at SS from its ``clk`` pin to its flops (mean of
+the midpoints of early and late arrival, slice run 14's hand-off views). The
+top builds two trees from the port:
 
 - The register tree, built by the tree builder, drives the top's flops and
   clock gates. Its gated branches are balanced against the free ones.
@@ -874,10 +875,13 @@ builds two trees from the port:
   from there a leaf buffer in the spine beside each of the four slice pins of
   that half.
 
-The slices' pins must be clocked about 270 ps before the mean of the top's
-flops. The flow measures both sides after the trees are built and adds
-BUFx12 repeaters at the head of the side that is early, until the two agree
-within 15 ps. With the slices' clock on a tree of its own, the tree builder
+The slices' pins must be clocked before the mean of the top's flops by as
+much as the slice's own tree takes. The flow reads that figure from the
+slice's hand-off views, measures both sides after the trees are built and
+adds BUFx12 repeaters at the head of the side that is early, until the two
+agree within 15 ps. After the routed top's last change to a clock arrival,
+the buffers ahead of each slice pin take the threshold flavour that holds
+each slice instance's mean flop arrival within 40 ps of the top's at SS. With the slices' clock on a tree of its own, the tree builder
 does not balance the slices as macros against the registers, which had given
 1,435 delay buffers and a top clocked 3.4 ns late.
 
